@@ -437,7 +437,9 @@ fabric, so it is timed like any AHB input and used directly as the AHB domain's 
 the other's reset through a synchronizer.
 
 Only control state resets: phase and sequencer state, counters, valid bits, handshake flags, configuration and
-status. Datapath registers have no reset, because they are written before they are read. The pass-through registers
+status. The stream outputs' control bits (``smp_ready``, ``lyr_valid`` and ``lyr_last``) reset too, so that no
+control output is unknown after reset. Datapath registers have no reset, because they are written before they are
+read. The pass-through registers
 have neither reset nor clock gate, because they are the precoder's pipeline. Every clock gate is held open while its
 domain's synchronized reset is asserted, so the registers behind it see the reset.
 

@@ -88,6 +88,10 @@ module irc_front (
 
   logic [7:0]   guard_rb;
   logic [3:0]   guard_pos;
+  logic         guard_over;
+  logic [7:0]   guard_rb_taken;
+  logic [7:0]   num_rb_guard_taken;
+  logic [7:0]   num_rb_est_taken;
   logic [7:0]   guard_rb_now;
   logic [3:0]   guard_pos_now;
 
@@ -97,6 +101,9 @@ module irc_front (
 
   logic [7:0]   est_rb;
   logic [1:0]   est_pos;
+  logic         est_over;
+  logic         est_symbol_start;
+  logic [7:0]   est_rb_taken;
   logic [9:0]   est_word_q;
   logic [7:0]   est_rb_now;
   logic [1:0]   est_pos_now;
@@ -260,25 +267,45 @@ module irc_front (
   // Count guard subcarriers within the symbol
   assign guard_rb_now = guard_symbol_start ? 8'd0 : guard_rb;
   assign guard_pos_now = guard_symbol_start ? 4'd0 : guard_pos;
-  assign head_guard_drop = ~guard_symbol_start & (guard_rb >= num_rb);
+  assign head_guard_drop = ~guard_symbol_start & guard_over;
   assign guard_subband = guard_rb_now[7:4];
+
+  always_comb begin
+    guard_rb_taken = guard_rb_now;
+    if (guard_pos_now == 4'd11 && guard_rb_now != 8'hFF) begin
+      guard_rb_taken = guard_rb_now + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       guard_rb <= 8'd0;
       guard_pos <= 4'd0;
     end else if (take_guard) begin
+      guard_rb <= guard_rb_taken;
       if (guard_pos_now == 4'd11) begin
         guard_pos <= 4'd0;
-        if (guard_rb_now != 8'hFF) begin
-          guard_rb <= guard_rb_now + 8'd1;
-        end else begin
-          guard_rb <= guard_rb_now;
-        end
       end else begin
         guard_pos <= guard_pos_now + 4'd1;
-        guard_rb <= guard_rb_now;
       end
+    end
+  end
+
+  // Keep the drop compares in registers, since the clock gate of the broadcast register waits on them. Each compare
+  // is formed ahead of the take from the values that the take will load.
+  assign num_rb_guard_taken = (prev_tag != TAG_GUARD) ? num_rb_clamped : num_rb;
+  assign num_rb_est_taken = ((prev_tag != TAG_GUARD) & (prev_tag != TAG_EST)) ? num_rb_clamped : num_rb;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard_over <= 1'b0;
+      est_over <= 1'b0;
+    end else if (take_guard) begin
+      guard_over <= guard_rb_taken >= num_rb_guard_taken;
+      est_over <= est_rb >= num_rb_guard_taken;
+    end else if (take_est) begin
+      guard_over <= guard_rb >= num_rb_est_taken;
+      est_over <= est_rb_taken >= num_rb_est_taken;
     end
   end
 
@@ -314,10 +341,18 @@ module irc_front (
   assign flag_data_no_weights = take_data & data_zero;
 
   // Count estimate beats of the slot and place them at word 5r + l
-  assign est_rb_now = ((prev_tag != TAG_EST) | prev_last) ? 8'd0 : est_rb;
-  assign est_pos_now = ((prev_tag != TAG_EST) | prev_last) ? 2'd0 : est_pos;
-  assign est_word_now = ((prev_tag != TAG_EST) | prev_last) ? 10'd0 : est_word_q;
-  assign est_drop = est_rb_now >= num_rb;
+  assign est_symbol_start = (prev_tag != TAG_EST) | prev_last;
+  assign est_rb_now = est_symbol_start ? 8'd0 : est_rb;
+  assign est_pos_now = est_symbol_start ? 2'd0 : est_pos;
+  assign est_word_now = est_symbol_start ? 10'd0 : est_word_q;
+  assign est_drop = ~est_symbol_start & est_over;
+
+  always_comb begin
+    est_rb_taken = est_rb_now;
+    if (est_pos_now == 2'd3 && est_rb_now != 8'hFF) begin
+      est_rb_taken = est_rb_now + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -330,16 +365,11 @@ module irc_front (
       est_write <= take_est & ~est_drop;
       if (take_est) begin
         est_pos <= est_pos_now + 2'd1;
+        est_rb <= est_rb_taken;
         if (est_pos_now == 2'd3) begin
           est_word_q <= est_word_now + 10'd2;
-          if (est_rb_now != 8'hFF) begin
-            est_rb <= est_rb_now + 8'd1;
-          end else begin
-            est_rb <= est_rb_now;
-          end
         end else begin
           est_word_q <= est_word_now + 10'd1;
-          est_rb <= est_rb_now;
         end
         if (est_slot_start) begin
           est_count <= 10'd1;
@@ -380,6 +410,10 @@ module irc_front (
       reset_seen <= 1'b1;
     end
   end
+
+  // Check that the registered compares follow their counters
+  guard_over_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) guard_over == (guard_rb >= num_rb));
+  est_over_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) est_over == (est_rb >= num_rb));
 
   // Check that an estimate beat is taken only after every layer beat has left
   estimate_after_layers: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) take_est |-> !layers_pending_any);

@@ -158,6 +158,7 @@ module irc_out_stage #(
       queue_read <= '0;
       queue_count <= 2'd0;
       lyr_valid <= 1'b0;
+      lyr_last <= 1'b0;
       reserved <= 3'd0;
     end else begin
       if (queue_commit) begin
@@ -169,6 +170,7 @@ module irc_out_stage #(
       queue_count <= queue_count + {1'b0, queue_commit} - {1'b0, queue_pop};
       if (queue_pop) begin
         lyr_valid <= 1'b1;
+        lyr_last <= queue[queue_read][128];
       end else if (lyr_ready) begin
         lyr_valid <= 1'b0;
       end
@@ -186,7 +188,6 @@ module irc_out_stage #(
   );
 
   always_ff @(posedge output_clk) begin
-    lyr_last <= queue[queue_read][128];
     lyr_data <= queue[queue_read][127:0];
   end
 
