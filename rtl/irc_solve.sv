@@ -182,6 +182,22 @@ module irc_solve #(
     return {i, k};
   endfunction
 
+  // Bank places of every lane, indexed by the group in five-bit two's complement so that group -1,
+  // which the full pass decodes while form_group is 0, keeps its place
+  typedef logic [2:0][31:0][5:0] bank_table_t;
+
+  function automatic bank_table_t bank_table();
+    bank_table_t places;
+    for (int n = 0; n < 3; n++) begin
+      for (int g = 0; g < 32; g++) begin
+        places[n][g] = bank_entry(n, (g < 16) ? g : g - 32);
+      end
+    end
+    return places;
+  endfunction
+
+  localparam bank_table_t BankPlaces = bank_table();
+
   // Upper-triangle entry e(i, j) of the covariance, i <= j
   function automatic logic [5:0] covariance_entry(input int i, input int j);
     logic [5:0] row_start;
@@ -322,13 +338,36 @@ module irc_solve #(
     return t;
   endfunction
 
+  // Build the window tables at elaboration
+  typedef window_t [15:0] window_list_t;
+  typedef window_time_t [15:0] window_time_list_t;
+
+  function automatic window_list_t window_list();
+    window_list_t windows;
+    for (int w = 0; w < 16; w++) begin
+      windows[w] = window_table(w);
+    end
+    return windows;
+  endfunction
+
+  function automatic window_time_list_t window_time_list();
+    window_time_list_t times;
+    for (int w = 0; w < 16; w++) begin
+      times[w].first = 6'(window_first(w));
+      times[w].period = 5'(window_last(w) + 6);
+    end
+    return times;
+  endfunction
+
+  localparam window_list_t WindowTable = window_list();
+  localparam window_time_list_t WindowTiming = window_time_list();
+
   function automatic window_time_t window_timing(input logic [4:0] w);
     window_time_t t;
     t = '0;
     for (int i = 0; i < 16; i++) begin
       if (w == 5'(i)) begin
-        t.first = 6'(window_first(i));
-        t.period = 5'(window_last(i) + 6);
+        t = WindowTiming[i];
       end
     end
     return t;
@@ -339,18 +378,21 @@ module irc_solve #(
     t = '0;
     for (int i = 0; i < 16; i++) begin
       if (w == 5'(i)) begin
-        t = window_table(i);
+        t = WindowTable[i];
       end
     end
     return t;
   endfunction
 
-  // Early term of window t at offset v, or -1
+  // Early term of window t at offset v, or -1. Terms sit at even offsets only, so the halving is an
+  // arithmetic shift.
   function automatic int window_term(input int pre, input int early, input int v);
-    if (v < 0 && v >= -2 * pre && v % 2 == 0) begin
-      return pre + v / 2;
-    end else if (v >= 2 && v % 2 == 0 && pre + (v - 2) / 2 < early) begin
-      return pre + (v - 2) / 2;
+    int term;
+    term = pre + (v >>> 1);
+    if (v < 0 && !v[0] && term >= 0) begin
+      return term;
+    end else if (v >= 2 && !v[0] && term - 1 < early) begin
+      return term - 1;
     end
     return -1;
   endfunction
@@ -534,6 +576,22 @@ module irc_solve #(
     return f;
   endfunction
 
+  // Build the step of every factorization slot at elaboration, entry t for slot t + 1
+  typedef fact_pos_t [FactSlots-1:0] fact_list_t;
+
+  function automatic fact_list_t fact_list(input int lag);
+    fact_list_t steps;
+    for (int t = 0; t < FactSlots; t++) begin
+      steps[t] = fact_position(8'(t + 1), lag);
+    end
+    return steps;
+  endfunction
+
+  localparam fact_list_t FactPre = fact_list(6);
+  localparam fact_list_t FactUpdate = fact_list(13);
+  localparam fact_pos_t FactPreIdle = fact_position(8'd6, 6);
+  localparam fact_pos_t FactUpdateIdle = fact_position(8'd6, 13);
+
   fact_pos_t fact_pre;
   fact_pos_t fact_update;
 
@@ -541,13 +599,13 @@ module irc_solve #(
   always_ff @(posedge clk) begin
     fact_pos_t pre;
     fact_pos_t update;
-    pre = fact_position(8'd6, 6);
-    update = fact_position(8'd6, 13);
+    pre = FactPreIdle;
+    update = FactUpdateIdle;
     if (state == StateFact) begin
       for (int t = 0; t < FactSlots; t++) begin
         if (slot == 8'(t)) begin
-          pre = fact_position(8'(t + 1), 6);
-          update = fact_position(8'(t + 1), 13);
+          pre = FactPre[t];
+          update = FactUpdate[t];
         end
       end
     end
@@ -785,6 +843,9 @@ module irc_solve #(
     logic [15:0] fact;
     int          c;
     int          v;
+    logic [7:0]  diagonal_offset;
+    logic [7:0]  bias_offset;
+    logic [4:0]  store_offset;
     gen_common = '0;
     gen_ws_word = '0;
     gen_lane = '0;
@@ -797,12 +858,15 @@ module irc_solve #(
     fact = '0;
     c = 0;
     v = 0;
+    diagonal_offset = slot - 8'd4;
+    bias_offset = slot - 8'd5;
+    store_offset = slot[4:0] - 5'd12;
     case (state)
       StateForm: begin
         // Diagonal pass: F_ii for the block exponent
         if (s >= 4 && s < 16) begin
-          g = (s - 4) / 4;
-          p = (s - 4) % 4;
+          g = int'(diagonal_offset[7:2]);
+          p = int'(diagonal_offset[1:0]);
           gen_common.ws_valid = 1'b1;
           gen_ws_word = 3'(p);
           for (n = 0; n < 3; n++) begin
@@ -817,19 +881,19 @@ module irc_solve #(
               gen_lane[n].op.first = (p == 0);
               gen_lane[n].op.bias = (p == 0);
               gen_lane[n].op.last = (p == 3);
-              gen_lane[n].op.acc = 1'((g + 1) % 2);
+              gen_lane[n].op.acc = 1'(g + 1);
               gen_lane[n].op.tag = {KindDiagonal, 5'd0};
             end
           end
         end
         if (s >= 5 && s < 17) begin
-          g = (s - 5) / 4;
-          n = (s - 5) % 4;
+          g = int'(bias_offset[7:2]);
+          n = int'(bias_offset[1:0]);
           i = n + 3 * g;
           if (n < 3 && i < 8) begin
             gen_lane[n].bias_valid = 1'b1;
             gen_lane[n].bias_src = BiasCovariance;
-            gen_lane[n].bias_reg = 1'((g + 1) % 2);
+            gen_lane[n].bias_reg = 1'(g + 1);
             gen_common.cov_valid = 1'b1;
             gen_common.cov_entry = covariance_entry(i, i);
             gen_common.cov_diagonal = 1'b1;
@@ -843,7 +907,7 @@ module irc_solve #(
             gen_common.ws_valid = 1'b1;
             gen_ws_word = 3'(p);
             for (n = 0; n < 3; n++) begin
-              entry = bank_entry(n, g);
+              entry = BankPlaces[n][g[4:0]];
               gen_lane[n].op.valid = 1'b1;
               gen_lane[n].op.own_addr = 6'(28 + int'(entry[5:3]));
               gen_lane[n].op.b_src = BBeam;
@@ -852,7 +916,7 @@ module irc_solve #(
               gen_lane[n].op.conj = 1'b1;
               gen_lane[n].op.first = (p == 0);
               gen_lane[n].op.bias = (p == 0);
-              gen_lane[n].op.acc = 1'(g % 2);
+              gen_lane[n].op.acc = 1'(g);
             end
           end
           if (p == 4 && g >= 1 && g <= 12) begin
@@ -861,7 +925,7 @@ module irc_solve #(
               gen_lane[n].op.flush = 1'b1;
               gen_lane[n].op.first = 1'b1;
               gen_lane[n].op.last = 1'b1;
-              gen_lane[n].op.acc = 1'((g - 1) % 2);
+              gen_lane[n].op.acc = 1'(g - 1);
               gen_lane[n].op.shift_mode = ShiftExponent;
               gen_lane[n].op.tag = {KindWrite, 5'(g - 1)};
             end
@@ -871,10 +935,10 @@ module irc_solve #(
           g = int'(form_group);
           n = int'(form_pos);
           if (n < 3 && g < 12) begin
-            entry = bank_entry(n, g);
+            entry = BankPlaces[n][g[4:0]];
             gen_lane[n].bias_valid = 1'b1;
             gen_lane[n].bias_src = BiasCovariance;
-            gen_lane[n].bias_reg = 1'(g % 2);
+            gen_lane[n].bias_reg = 1'(g);
             gen_common.cov_valid = 1'b1;
             gen_common.cov_entry = covariance_entry(int'(entry[2:0]), int'(entry[5:3]));
             gen_common.cov_diagonal = (entry[5:3] == entry[2:0]);
@@ -941,16 +1005,16 @@ module irc_solve #(
           for (n = 0; n < LANES; n++) begin
             for (c = 0; c < 4; c++) begin
               v = s - ((c == 3) ? 1 : 0);
-              if (chain_lane(c) == n && v >= 0 && v < 16 && v % 2 == 0) begin
+              if (chain_lane(c) == n && v >= 0 && v < 16 && !v[0]) begin
                 gen_lane[n].op.valid = 1'b1;
-                gen_lane[n].op.own_addr = column_local(c, v / 2);
+                gen_lane[n].op.own_addr = column_local(c, int'(v[3:1]));
                 gen_lane[n].op.b_src = BPower;
                 gen_lane[n].op.b_exp_table = 1'b1;
-                gen_lane[n].op.b_exp = 5'(v / 2);
+                gen_lane[n].op.b_exp = {2'd0, v[3:1]};
                 gen_lane[n].op.first = 1'b1;
                 gen_lane[n].op.last = 1'b1;
                 gen_lane[n].op.shift_mode = ShiftWeight;
-                gen_lane[n].op.tag = {KindWeight, 5'(4 * ((v / 2) % 2) + c)};
+                gen_lane[n].op.tag = {KindWeight, 2'd0, v[1], 2'(c)};
               end
             end
           end
@@ -961,10 +1025,10 @@ module irc_solve #(
             gen_common.ws_write = 1'b1;
             gen_ws_word = 3'd4;
           end
-          if (s >= 12 && s <= 24 && (s - 12) % 4 == 0) begin
+          if (s >= 12 && s <= 24 && store_offset[1:0] == 2'd0) begin
             gen_common.ws_valid = 1'b1;
             gen_common.ws_write = 1'b1;
-            gen_ws_word = 3'((s - 12) / 4);
+            gen_ws_word = store_offset[4:2];
           end
         end
       end
