@@ -19,11 +19,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_SDC := constraints/irc_common.tcl constraints/irc_flow.sdc
 MODE_SDC := constraints/irc_common.tcl constraints/irc_func.sdc constraints/irc_shift.sdc constraints/irc_flow.sdc
 
-.PHONY: test function model-check synth floorplan place ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
-  slice-map clean FORCE
+.PHONY: test function model-check synth floorplan place cts route ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
+  slice-map route final xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad own-checks signoff clean FORCE
 
 # The test command of continuous integration
-test: function model-check ci check-floorplan-bad
+test: function model-check xcheck xcheck-bad pivot-loop-bad ci check-floorplan-bad
 
 # Testbench, coverage and mutants on the RTL, in a folder of their own
 function:
@@ -44,6 +44,8 @@ model-check:
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/3_5_slices.odb
 place: $(BUILD)/4_4_detail_place.odb
+cts: $(BUILD)/5_2_cts_repair.odb
+route: $(BUILD)/6_2_detail_route.odb
 ci: flow-checks check-floorplan early
 
 # Content stamps: a stamp is rewritten, and so dated anew, only when the content of its file changes
@@ -121,8 +123,41 @@ $(BUILD)/4_2_scan_chains.odb: $(call inputs,flow/scan_chains.tcl,$(BUILD)/4_1_gl
 $(BUILD)/4_3_repair.odb: $(call inputs,flow/repair.tcl,$(BUILD)/4_2_scan_chains.odb $(FLOW_SDC))
 	$(call openroad,flow/repair.tcl)
 
-$(BUILD)/4_4_detail_place.odb: $(call inputs,flow/detail_place.tcl,$(BUILD)/4_3_repair.odb $(FLOW_SDC) flow/slice_map.tsv)
+$(BUILD)/4_4_detail_place.odb: $(call inputs,flow/detail_place.tcl,$(BUILD)/4_3_repair.odb $(FLOW_SDC) flow/slice_map.tsv scripts/check_slices.tcl)
 	$(call openroad,flow/detail_place.tcl)
+
+# Clock tree
+$(BUILD)/5_1_cts.odb: $(call inputs,flow/cts.tcl,$(BUILD)/4_4_detail_place.odb $(FLOW_SDC))
+	$(call openroad,flow/cts.tcl)
+
+$(BUILD)/5_2_cts_repair.odb: $(call inputs,flow/cts_repair.tcl,$(BUILD)/5_1_cts.odb $(FLOW_SDC) flow/corners.tcl)
+	$(call openroad,flow/cts_repair.tcl)
+
+# Routing
+$(BUILD)/6_1_global_route.odb: $(call inputs,flow/global_route.tcl,$(BUILD)/5_2_cts_repair.odb $(FLOW_SDC) flow/corners.tcl)
+	$(call openroad,flow/global_route.tcl)
+
+# Detailed routing runs alone, so it takes more threads; the count is fixed, since the result depends on it
+$(BUILD)/6_2_detail_route.odb: private OPENROAD := openroad -threads 12 -exit -no_init
+$(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_global_route.odb)
+	$(call openroad,flow/detail_route.tcl)
+
+$(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_detail_route.odb)
+	$(call openroad,flow/fill.tcl)
+
+# Final views, extraction and timing of the routed database
+$(BUILD)/final.odb: $(call inputs,flow/final_report.tcl,$(BUILD)/6_3_fill.odb $(FLOW_SDC) flow/corners.tcl)
+	$(call openroad,flow/final_report.tcl)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef: $(BUILD)/final.odb
+
+# GDS stream-out
+$(BUILD)/final.gds: $(call inputs,flow/gds.py,$(BUILD)/final.def)
+	@mkdir -p $(LOGS)
+	@echo "== flow/gds.py"
+	$${PYTHON_EXE:-python3} flow/gds.py $(BUILD)/final.def $@ | tee $(LOGS)/gds.log
+
+final: $(BUILD)/final.gds
 
 # Checks on the globally placed design: endpoints, constraints, macros and supplies, then the floorplan and scan targets
 flow-checks: $(BUILD)/4_2_scan_chains.odb
@@ -170,6 +205,129 @@ check-floorplan-bad: $(BUILD)/4_2_scan_chains.odb
 	else \
 	  echo "check_floorplan rejected the bad floorplan, as it must"; \
 	fi
+
+# Four-state reset simulation on the RTL, as Yosys elaborates it, and on the synthesized netlist
+xcheck:
+	@echo "== scripts/xcheck.py on the RTL"
+	python3 scripts/xcheck.py --work $(BUILD)/xcheck_rtl
+
+xcheck-gate: $(BUILD)/synth.v
+	@echo "== scripts/xcheck.py on $(BUILD)/synth.v"
+	python3 scripts/xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/xcheck_gate
+
+# The reset simulation must reject the front end with the reset of the smp_ready register removed
+xcheck-bad:
+	@echo "== scripts/xcheck.py with the reset of ready_q removed"
+	@mkdir -p $(BUILD)/xcheck_bad
+	sed "/ready_q <= 1'b0;/d" rtl/irc_front.sv > $(BUILD)/xcheck_bad/irc_front.sv
+	@if cmp -s rtl/irc_front.sv $(BUILD)/xcheck_bad/irc_front.sv; then echo "no reset of ready_q to remove"; exit 1; fi
+	@if python3 scripts/xcheck.py --replace rtl/irc_front.sv=$(BUILD)/xcheck_bad/irc_front.sv --work $(BUILD)/xcheck_bad \
+	  | tee $(BUILD)/xcheck_bad/xcheck.log; then \
+	  echo "xcheck passed a front end without the reset of ready_q"; exit 1; \
+	fi
+	@if ! grep -q '^xcheck: FAIL rtl: .*smp_ready unknown' $(BUILD)/xcheck_bad/xcheck.log; then \
+	  echo "xcheck failed, but not on smp_ready"; exit 1; \
+	fi
+	@echo "xcheck rejected the front end without the reset of ready_q, as it must"
+
+# Every pivot loop of the workload's full solve
+pivot-loop:
+	@echo "== scripts/pivot_loop.py"
+	python3 scripts/pivot_loop.py --work $(BUILD)/pivot_loop
+
+# The pivot loop check must reject a trace with one write-back three cycles late
+pivot-loop-bad: pivot-loop
+	@echo "== scripts/pivot_loop.py on a trace with one write-back three cycles late"
+	@mkdir -p $(BUILD)/pivot_loop_bad
+	awk '$$3 == "next" && ++n == 100 {$$2 = $$2 + 3} 1' $(BUILD)/pivot_loop/trace.txt > $(BUILD)/pivot_loop_bad/trace.txt
+	@if python3 scripts/pivot_loop.py --trace $(BUILD)/pivot_loop_bad/trace.txt | tee $(BUILD)/pivot_loop_bad/pivot_loop.log; then \
+	  echo "pivot_loop passed a loop of 19 cycles"; exit 1; \
+	fi
+	@if ! grep -q '^pivot_loop: FAIL .*loop 19 cycles, over 18' $(BUILD)/pivot_loop_bad/pivot_loop.log; then \
+	  echo "pivot_loop failed, but not on the late write-back"; exit 1; \
+	fi
+	@echo "pivot_loop rejected the late write-back, as it must"
+
+# SLVT share of the standard cells, on the final database unless SLVT_ODB names another
+SLVT_ODB ?= $(BUILD)/final.odb
+slvt-share:
+	@echo "== scripts/slvt_share.tcl on $(SLVT_ODB)"
+	SLVT_ODB=$(SLVT_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+# The share check must reject a placed database with every second LVT logic cell swapped to SLVT
+slvt-share-bad: $(BUILD)/4_4_detail_place.odb
+	@echo "== scripts/slvt_share.tcl on $< with every second LVT logic cell swapped to SLVT"
+	@mkdir -p $(BUILD)/slvt_share_bad
+	SLVT_SWAP_ODB=$< SLVT_SWAP_OUT=$(BUILD)/slvt_share_bad/swapped.odb $(OPENROAD) scripts/slvt_share_swap.tcl
+	@if SLVT_ODB=$(BUILD)/slvt_share_bad/swapped.odb $(OPENROAD) scripts/slvt_share.tcl \
+	  | tee $(BUILD)/slvt_share_bad/slvt_share.log; then \
+	  echo "slvt_share passed a database with half its logic cells SLVT"; exit 1; \
+	fi
+	@if ! grep -q '^slvt_share: FAIL .* over 25' $(BUILD)/slvt_share_bad/slvt_share.log; then \
+	  echo "slvt_share failed, but not on the SLVT share"; exit 1; \
+	fi
+	@echo "slvt_share rejected the database with half its logic cells SLVT, as it must"
+
+# Slice placement on any database: every slice register within 1 um of its map position
+SLICE_ODB ?= $(BUILD)/final.odb
+check-slices: $(SLICE_ODB)
+	@echo "== scripts/check_slices.tcl on $(SLICE_ODB)"
+	CHECK_ODB=$(SLICE_ODB) $(OPENROAD) scripts/check_slices.tcl
+
+# The slice check must reject a placement with one lane register moved 3 um
+check-slices-bad: $(BUILD)/4_4_detail_place.odb
+	@echo "== scripts/check_slices.tcl on tests/cases/slices_bad.tcl"
+	$(OPENROAD) tests/cases/slices_bad.tcl
+	@if CHECK_ODB=$(BUILD)/slices_bad.odb $(OPENROAD) scripts/check_slices.tcl; then \
+	  echo "check_slices passed a moved slice register"; exit 1; \
+	else echo "check_slices rejected the moved register, as it must"; fi
+
+# Insertion delay, skew, port registers and clock-pin slew of the built tree, by mode and corner
+CLOCK_ODB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(if $(filter $(BUILD)/final.odb,$(CLOCK_ODB)),$(BUILD)/final_slow.spef)
+clock-report: $(CLOCK_ODB)
+	@echo "== scripts/clock_report.tcl on $(CLOCK_ODB)"
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNERS="typical slow fast" $(OPENROAD) scripts/clock_report.tcl
+
+# The clock report must reject the placed design, which has no tree
+clock-report-bad: $(BUILD)/4_4_detail_place.odb
+	@mkdir -p $(BUILD)/clock_report_bad
+	@if CLOCK_ODB=$< CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_WORK=$(BUILD)/clock_report_bad \
+	  CLOCK_REPORT=$(BUILD)/clock_report_bad/report.txt $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/clock_report_bad/log; then \
+	  echo "clock_report passed a design without a clock tree"; exit 1; fi
+	@grep -q 'no tree' $(BUILD)/clock_report_bad/log || { echo "clock_report failed, but not for the missing tree"; exit 1; }
+	@echo "clock_report rejected the placed design without a tree, as it must"
+
+# Shift paths behind the clock gates and the scan enable pins, with the scan enable free
+GATED_ODB ?= $(BUILD)/final.odb
+GATED_SPEF ?= $(if $(filter $(BUILD)/final.odb,$(GATED_ODB)),$(BUILD)/final_slow.spef)
+shift-gated-sta: $(GATED_ODB)
+	@echo "== scripts/shift_gated_sta.tcl on $(GATED_ODB)"
+	GATED_ODB=$(GATED_ODB) GATED_SPEF=$(GATED_SPEF) $(OPENROAD) scripts/shift_gated_sta.tcl
+
+# The gated shift timing must reject a hold uncertainty of 40 ps
+shift-gated-sta-bad: $(GATED_ODB)
+	@mkdir -p $(BUILD)/shift_gated_bad
+	@if GATED_ODB=$(GATED_ODB) GATED_SPEF=$(GATED_SPEF) GATED_SDC=tests/cases/shift_gated_bad.sdc GATED_WORK=$(BUILD)/shift_gated_bad \
+	  GATED_REPORT=$(BUILD)/shift_gated_bad/report.txt $(OPENROAD) scripts/shift_gated_sta.tcl; then \
+	  echo "shift_gated_sta passed a 40 ps hold uncertainty"; exit 1; \
+	else echo "shift_gated_sta rejected the 40 ps hold uncertainty, as it must"; fi
+
+# The project's own checks on the final design, each with its failing case
+OWN_CHECKS := xcheck xcheck-bad xcheck-gate pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad \
+  clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad scan-shift scan-shift-bad
+own-checks: $(BUILD)/final.gds
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(BUILD)/final.odb || { echo "own check $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+# Sign-off: the whole flow from the checkout, the project's own checks, and every check of the sign-off command. The
+# sign-off run goes ahead when an own check fails, and the target fails after it.
+signoff: $(BUILD)/final.gds
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	echo "== signoff run signoff/irc.toml"; \
+	signoff run signoff/irc.toml --out $(BUILD)/signoff -j 8 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

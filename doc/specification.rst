@@ -511,17 +511,19 @@ the planned placed size is therefore corrected to about 130,000 cells. No logic 
      - Contents
    * - South band, 84 um tall (the macro height)
      - from west to east: a column for the ``dl_in`` registers, two lane regfiles (MY), a covariance macro (R0), two
-       weight-store macros (MY, R0), the central channel, the third weight-store macro (MY), the second covariance macro
-       (R0), the third lane regfile (MY), and a column for the ``dl_out`` registers
+       weight-store macros (MY, MY), the central channel, the third weight-store macro (R0), the second covariance
+       macro (R0), the third lane regfile (MY), and a column for the ``dl_out`` registers
    * - Central south channel
      - output stage, AHB slave, crossings, and the south pins
    * - North part, from north to south
      - broadcast register under the ``smp_*`` pins (10% of the height), lane 0 (20%), lane 1 (20%), the solve band with
        the register file and pivot unit (22%), lane 2 (20%), and the weight register over the weight store (8%)
 
-The macros' pins lie on one vertical edge, so every macro is placed R0 or MY, and two macros face each other across each
-12 um pin channel. A channel holds the macros' interface registers and room for about five hold buffers on each macro
-input. Each macro has a 1.08 um halo. Lanes are east-west bands. The slice script (``flow/slices.tcl``) places the
+The macros' pins lie on one vertical edge, so every macro is placed R0 or MY, and a 12 um pin channel opens wherever
+pins face a neighbour. The two weight-store macros beside the central channel face it, because the data engine that
+reads all three weight macros is placed there. Facing away, their 256-bit read data crossed the macros on M6, the only
+horizontal layer above them, and global routing overflowed over the weight macros (run R6). A channel holds the
+macros' interface registers and room for about five hold buffers on each macro input. Each macro has a 1.08 um halo. Lanes are east-west bands. The slice script (``flow/slices.tcl``) places the
 operand, product and accumulator registers of each lane and the broadcast register bit by bit at the positions of the
 committed map ``flow/slice_map.tsv``, which ``flow/gen_slice_map.tcl`` writes, so bit i of every register of a lane
 shares one x position. Every slice-placed register must lie within 1 um of its map position after repair and
@@ -562,17 +564,35 @@ drop analysis takes 6 mW for each 256x256 macro, 4 mW for each 256x128 and 2 mW 
 Clock tree and scan
 -------------------
 
-Both clocks enter at the south centre. The core tree is built after the macros' clock pins are moved off the macro tree
-onto the register tree, with clock wires estimated on M5 and LVT buffers. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
-the ``irc_clock_gate`` wrapper: one for each lane, one for the solve engine, one for each of the guard accumulator, the
-fold engine and the data engine, and ten more on wide load-enabled data registers. Registers on port paths sit at all
-four edges, so their clock arrival must stay within the port-skew window of the tree's mean.
+Both clocks enter at the south centre. Clock gates are mapped to ``ICGx1_ASAP7_75t_R`` behind the
+``irc_clock_gate`` wrapper and swapped to ``ICGx2_ASAP7_75t_L`` ahead of the tree, for a shorter enable setup: one
+for each lane, one for the solve engine, one for each of the guard accumulator, the fold engine and the data engine,
+and ten more on wide load-enabled data registers. The trees are built with clock wires estimated on M5, LVT buffers
+(``BUFx12f`` at the root and trunk, ``BUFx8`` at the leaves) and clusters of at most 16 registers within 20 um.
+
+The tree builder's result is then adjusted in four ways (``flow/cts.tcl``):
+
+* The macros' clock pins are taken off the clock nets before the tree is built, because the builder would give them a
+  macro tree of their own. Each macro then gets a ``BUFx12f`` beside its pins, driven from the input net of the
+  nearest leaf buffer of its own branch, so the macro is clocked a little ahead of the registers, which eases hold at
+  its inputs, with a sharp edge.
+* Registers that hang on a branch net beside the next level's buffers get a leaf buffer of their own.
+* A leaf net whose registers spread over more than 40 um (x plus y) is cut into parts, each with a sibling of the leaf
+  buffer at its centre. The builder's clusters fail on registers in a long thin row, such as the sample registers
+  along the north edge, whose clock pins then switch too slowly.
+* Registers on port paths sit at all four edges, and the chains' end registers count too, so every such register
+  more than 35 ps from the mean arrival moves to a leaf net of its own branch within 40 um whose registers lie nearer
+  the mean. Sign-off allows 5% of the period (50.9 ps).
+
+Sign-off limits clock-pin slew to 60 ps at the typical corner.
 
 Full scan uses 16 chains of ``SDFH`` flops, stitched by placement. Chains 0 to 14 hold the core domain and chain 15 the
 AHB domain, so no chain changes clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 Because ``SDFHx1`` has only an inverted output, each chain inverts at every flop. Sign-off mode ``shift`` holds
-``test_se`` at 1, and OpenSTA then passes no clock edge through a gate, so the scan paths behind the gates must be timed
-by a project run with the shift clocks propagated through every gate, on the routed and extracted design.
+``test_se`` at 1. Stock OpenSTA then passes no clock edge through a gate, but sign-off edits the gates' timing views so
+that a gate held open passes the edge, and so times the shift paths behind the gates. It does not time the scan
+enable pins, which are constant in that mode. A project run (``make shift-gated-sta``) times both on the routed and
+extracted design, with ``test_se`` free so that the stock views pass the clock.
 
 Verification plan
 -----------------

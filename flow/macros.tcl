@@ -30,10 +30,10 @@ proc master_height {name} {
   return [ord::dbu_to_microns [[[ord::get_db] findMaster $name] getHeight]]
 }
 
-# Gap between two columns: a pin channel where the pins face each other, else room for the halos
+# Gap between two columns: a pin channel where pins face into it, else room for the halos
 proc column_gap {west east} {
   global macro_pin_channel macro_back_gap
-  if {[lindex $west 1] eq "MY" && [lindex $east 1] eq "R0"} { return $macro_pin_channel }
+  if {[lindex $west 1] eq "MY" || [lindex $east 1] eq "R0"} { return $macro_pin_channel }
   return $macro_back_gap
 }
 

@@ -101,6 +101,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; scan ports are tied off in the RTL"
 
+# AHB-Lite slave outputs fixed by the register map
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has no wait states and always answers OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register is wider than 24 bits, and these bits of the block identifier 0x4952_4301 are zero"
+
+# AHB-Lite inputs that word registers do not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]"]
+reason = "only word accesses are defined, so the byte offset is ignored and a write narrower than a word is dropped"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "a sequential transfer is taken like a nonsequential one, and burst type and protection are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register is wider than 24 bits"
+
 # Asynchronous core reset
 [[crossing]]
 scheme = "reset"
@@ -108,9 +135,31 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, two-flop synchronizer in the core domain"
 
+# Handshake request and acknowledge levels
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized core reset released in shift"
+scheme = "synchroniser"
+from = ["u_cfg_crossing.req_reg", "u_cfg_crossing.ack_reg", "u_status_crossing.req_reg", "u_status_crossing.ack_reg"]
+reason = "each request and acknowledge is a level that changes once a transfer and enters a two-stage synchronizer"
+
+# Each domain's reset seen from the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_crossing.ahb_reset_released_reg"]
+reason = "the AHB reset is registered on hclk and reaches the core through a two-stage synchronizer, which cancels a configuration transfer in flight"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2_reg"]
+reason = "the synchronized core reset reaches the AHB side of both handshakes through two-stage synchronizers, which abandon a transfer in flight"
+
+# Held data of the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.hold[*]_reg"]
+reason = "the configuration is loaded only while the handshake is idle, so it is stable while the request is raised, and the core captures it when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.hold[*]_reg"]
+reason = "the status is loaded only while the handshake is idle, so it is stable while the request is raised, and the AHB side captures it when the synchronized request arrives"
 

@@ -13,14 +13,16 @@ set floorplan_min_layer M2
 set floorplan_max_layer M7
 
 # Macros, south band from west to east: master, orientation and how many stack in the column. The pins lie on the
-# west edge in R0 and on the east edge in MY, so a pin channel opens where an MY column meets an R0 column.
+# west edge in R0 and on the east edge in MY, and a pin channel opens wherever pins face a neighbour. The two weight
+# macros beside the central channel face it, since the data engine that reads all three sits there (run R6: facing
+# away, their read data crossed the macros on M6 and global routing overflowed).
 set macro_columns {
   {fakeregfile_128x64 MY 2}
   {fakeram_256x128 R0 1}
   {fakeram7_256x256 MY 1}
-  {fakeram7_256x256 R0 1}
-  central
   {fakeram7_256x256 MY 1}
+  central
+  {fakeram7_256x256 R0 1}
   {fakeram_256x128 R0 1}
   {fakeregfile_128x64 MY 1}
 }

@@ -1,0 +1,28 @@
+# Timing repair after the clock tree
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/settings/place.tcl
+source flow/settings/cts_repair.tcl
+open_stage_corners $build_dir/5_1_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_wire_parasitics
+estimate_parasitics -placement
+report_stage_timing cts_before_repair
+
+# Repair setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing cts_repair
+report_worst_slack -min -digits 1
+write_checkpoint $build_dir/5_2_cts_repair.odb

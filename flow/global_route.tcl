@@ -1,0 +1,35 @@
+# Global routing
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+open_stage_corners $build_dir/5_2_cts_repair.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_wire_parasitics
+
+# Route
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Repair with the routed parasitics, and route again what moved
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+report_worst_slack -min -digits 1
+write_checkpoint $build_dir/6_1_global_route.odb
