@@ -121,8 +121,10 @@ Second review
      - Sign-off mode ``shift`` holds ``test_se`` at 1, so no scan path behind a clock gate is timed in either
        sign-off mode.
      - medium
-     - A project timing run on the routed design with the shift clocks through every gate.
-     - open: the routed design does not exist yet
+     - Sign-off edits the gates' timing views so that a gate held open passes the clock edge, so its ``shift`` mode
+       does time the shift paths behind the gates; it leaves the scan enable pins untimed, since they are constant
+       there. A project run, ``make shift-gated-sta``, times both with ``test_se`` free and the stock views.
+     - handled in the flow; see the README for the routed figures
    * - SR-3
      - The pre-formed Cholesky product underflows when it is narrowed to 24 bits with one exponent an RB, so a weak
        interference block drives a pivot negative.

@@ -33,8 +33,8 @@ Placement and power
 
 The die is 289.278 um by 194.400 um, long side east to west. The ``smp_*`` pins are on the north edge, facing the
 channel estimator. The ``lyr_*``, ``ahb_*``, clock, reset and test pins are on the south edge, the ``dl_in`` pins on the
-west edge and the ``dl_out`` pins on the east edge, both within the southern 84 um, so the downlink precoder's bus
-passes straight through from west to east. The block's supplies are on M9 straps of 1.6 um at a 21.6 um pitch, and
+west edge and the ``dl_out`` pins on the east edge, both from 90.16 um to 188.24 um above the die's south edge, so
+the downlink precoder's bus passes straight through from west to east. The block's supplies are on M9 straps of 1.6 um at a 21.6 um pitch, and
 the top-level grid must connect to them on M9. M8 and M9 above the block belong to the top-level grid. Signal routing
 inside the block uses M1 to M7.
 

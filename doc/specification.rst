@@ -510,27 +510,32 @@ the planned placed size is therefore corrected to about 130,000 cells. No logic 
    * - Region
      - Contents
    * - South band, 84 um tall (the macro height)
-     - from west to east: a column for the ``dl_in`` registers, two lane regfiles (MY), a covariance macro (R0), two
-       weight-store macros (MY, MY), the central channel, the third weight-store macro (R0), the second covariance
-       macro (R0), the third lane regfile (MY), and a column for the ``dl_out`` registers
+     - from west to east: an 8 um edge column, two lane regfiles (MY), a covariance macro (R0), two weight-store
+       macros (MY, MY), the central channel, the third weight-store macro (R0), the second covariance macro (R0), the
+       third lane regfile (MY), and an 8 um edge column
    * - Central south channel
      - output stage, AHB slave, crossings, and the south pins
    * - North part, from north to south
      - broadcast register under the ``smp_*`` pins (10% of the height), lane 0 (20%), lane 1 (20%), the solve band with
-       the register file and pivot unit (22%), lane 2 (20%), and the weight register over the weight store (8%)
+       the register file and pivot unit (22%), lane 2 (20%), and the weight register over the weight store (8%); the
+       ``dl_in`` registers in a 6.92 um column on the west edge and the ``dl_out`` registers in one on the east edge
 
 The macros' pins lie on one vertical edge, so every macro is placed R0 or MY, and a 12 um pin channel opens wherever
 pins face a neighbour. The two weight-store macros beside the central channel face it, because the data engine that
 reads all three weight macros is placed there. Facing away, their 256-bit read data crossed the macros on M6, the only
 horizontal layer above them, and global routing overflowed over the weight macros (run R6). A channel holds the
-macros' interface registers and room for about five hold buffers on each macro input. Each macro has a 1.08 um halo. Lanes are east-west bands. The slice script (``flow/slices.tcl``) places the
+macros' interface registers and room for about five hold buffers on each macro input. Each macro has a 1.08 um halo.
+Lanes are east-west bands. The slice script (``flow/slices.tcl``) places the
 operand, product and accumulator registers of each lane and the broadcast register bit by bit at the positions of the
 committed map ``flow/slice_map.tsv``, which ``flow/gen_slice_map.tcl`` writes, so bit i of every register of a lane
 shares one x position. Every slice-placed register must lie within 1 um of its map position after repair and
 legalization, and on the routed design.
 
-The ``dl_*`` pins sit on the west and east edges within the south band, so the 272 pass-through wires cross on M6 over
-the macros (which block only M1 to M4) and never cross the lane rows. Signals route on M2 to M7 with M1 for pin access.
+The ``dl_*`` pins sit on the west and east edges of the north part, from 4 um above the south band to 4 um below the
+core's top, each bit's register in the row nearest its pin, and the 272 pass-through wires cross the lane rows on M4
+and M6. Within the south band they took about a quarter of M6 over the macros, the only horizontal layer there, beside
+the third weight macro's read data, and global routing did not converge in 50 iterations (run R7). Signals route on
+M2 to M7 with M1 for pin access.
 
 Power grid
 ----------

@@ -108,7 +108,7 @@ foreach band [dict keys $bands lane*] {
   add_rows $band [band_rows [lane_registers $lane] $slice_lane_columns]
 }
 
-# Row pieces and fixed cells of each row, in database units, for the pass-through columns in the south band
+# Row pieces and fixed cells of each row, in database units, for the pass-through columns
 set site [ord::microns_to_dbu $floorplan_site_width]
 set pitch [ord::microns_to_dbu $floorplan_row_height]
 set row_pieces {}
@@ -146,10 +146,8 @@ proc column_x {y x width} {
   error "no free site near [ord::dbu_to_microns $x] um in the row at [ord::dbu_to_microns $y] um"
 }
 
-# Pass-through registers in the edge columns, between the core edge and the first macro column's halo on the west, and
-# as wide from the core edge on the east. Each bit goes to the row nearest its pin, or the next row up when the bit below
+# Pass-through registers in the edge columns north of the macros, as wide as the south band's edge columns. Each bit goes to the row nearest its pin, or the next row up when the bit below
 # holds that row, so that the column stays bit-ordered with one bit a row.
-set band_top [expr {$north_bottom - $macro_halo}]
 set column_width [expr {$macro_edge_column - $macro_halo}]
 set core_bottom [$core yMin]
 foreach {register port edge} $slice_passthru {
@@ -166,7 +164,7 @@ foreach {register port edge} $slice_passthru {
     set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
     set index [expr {max(round(($pin_y - $pitch / 2.0 - $core_bottom) / $pitch), $previous + 1)}]
     set y [expr {$core_bottom + $index * $pitch}]
-    if {$y + $pitch > [ord::microns_to_dbu $band_top]} { error "$name falls above the south band" }
+    if {$y + $pitch > [$core yMax]} { error "$name falls above the core" }
     set width [dict get $widths $name]
     set x [column_x $y [ord::microns_to_dbu [expr {$left + ($column_width - [ord::dbu_to_microns $width]) / 2.0}]] $width]
     lappend entries [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

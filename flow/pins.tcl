@@ -114,9 +114,11 @@ set north [concat [lrange $smp_data 0 [expr {$half - 1}]] [ports smp_valid] [por
   [ports smp_ready] [lrange $smp_data $half end]]
 place_edge $north top [expr {$core_left + $pins_edge_margin}] [expr {$core_right - $pins_edge_margin}]
 
-# Pass-through on the west and east edges within the south band
-place_edge [ports dl_in*] left [expr {$core_bottom + $pins_edge_margin}] [expr {$band_top - $pins_edge_margin}]
-place_edge [ports dl_out*] right [expr {$core_bottom + $pins_edge_margin}] [expr {$band_top - $pins_edge_margin}]
+# Pass-through on the west and east edges above the south band. Routed within the band, its 272 wires took a quarter
+# of M6 over the macros, the only horizontal layer there, and global routing overflowed (run R7).
+set core_top [ord::dbu_to_microns [$core yMax]]
+place_edge [ports dl_in*] left [expr {$band_top + $pins_edge_margin}] [expr {$core_top - $pins_edge_margin}]
+place_edge [ports dl_out*] right [expr {$band_top + $pins_edge_margin}] [expr {$core_top - $pins_edge_margin}]
 
 # Clocks, reset and test in the middle of the central channel, the layer stream west of them and AHB east
 set control [concat [ports clk] [ports hclk] [ports rst_n] [ports test_se] [ports test_mode] [ports scan_in*] [ports scan_out*]]

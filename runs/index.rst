@@ -75,3 +75,26 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - not run
      - 118,969
      - 16,799
+   * - R6 (first clock tree, route probe)
+     - 00fe7d4, R5's placement
+     - global route, three iterations
+     - +13.4 after repair at the tree
+     - 0
+     - +763.0
+     - 14,855 hold buffers
+     - 11,476
+     - not run
+     - 
+     - 18,079
+   * - R7 (frozen RTL, weight macros turned)
+     - 3562b96, flow 0faf9f1
+     - global route, stopped after 50 iterations
+     - +4.7 after repair at the tree
+     - 0
+     - +733.5
+     - 8,622 hold buffers
+     - 2,095 after three iterations
+     - not run
+     - 119,129 placed
+     - 
+

@@ -5,14 +5,16 @@ set route_min_layer M2
 set route_max_layer M7
 set route_clock_min_layer M4
 
-# Global routing capacity left to the detailed router, by layer
+# Global routing capacity left to the detailed router, by layer. With 0.50 on M2 down to 0.20 on M6 and M7, three
+# iterations left 8,787 edges overflowed, all horizontal and over the west weight macros (run R7), so the
+# horizontal layers keep less back.
 set route_layer_adjustments {
-  M2 0.50
-  M3 0.35
-  M4 0.25
-  M5 0.25
-  M6 0.20
-  M7 0.20
+  M2 0.35
+  M3 0.30
+  M4 0.15
+  M5 0.20
+  M6 0.10
+  M7 0.15
 }
 set route_congestion_iterations 50
 
