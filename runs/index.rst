@@ -96,5 +96,16 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 2,095 after three iterations
      - not run
      - 119,129 placed
-     - 
+     -
+   * - R8 (pass-through pins north)
+     - 3562b96, flow c3d413e
+     - global route with 50 iterations, not finished at this record
+     - +13.7 after repair at the tree
+     - 0
+     - +719.0
+     - +7.0 ps, 7,250 hold buffers
+     - 680 after three iterations
+     - not run
+     - 119,017 placed
+     - 18,845
 

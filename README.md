@@ -11,42 +11,74 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the self-checking testbench are complete at full
-size, and the flow runs through detailed placement with 16 stitched scan chains. Placed timing at the slow corner
-meets the 1017 ps period with ideal clocks. Clock tree, routing, GDS, the hand-off views and the sign-off of the
-layout are open, and so is RTL freeze. The figures below come from commit 00fe7d4 (RTL) with the flow of commit
-2b15141 (run R5, repeated in the checkout with the same figures) or 6b0d565 (run R4), and from the testbench on the
-same RTL.
+The design is **not signed off**. RTL is frozen (below), and the flow runs from synthesis through the clock tree,
+timing repair at SS and FF, and global routing, with 16 stitched scan chains. Detailed routing, fill, the GDS and
+the whole sign-off run in both modes have not yet been run on the frozen RTL, so every layout, timing and deck check
+stays in `signoff/pending`. The figures below name their run and commit. Runs R7 and R8 were made in copies of the
+repository at the commits named in [runs/index.rst](runs/index.rst).
+
+**RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test. Since the
+previous figures (00fe7d4) the RTL gained registered drop compares in the front end (the broadcast clock gate's
+enable missed by 213 ps after the tree, run R6), a reset on `lyr_last` (unknown after reset in the four-state
+simulation), and solve tables built at elaboration (the sign-off RTL check ran out of memory reading them).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +52.6 ps, TNS 0, ideal clocks | run R5 |
-| AHB clock at SS, placed | 400 MHz | WNS +768.1 ps | run R5 |
+| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +40.0 ps, TNS 0, ideal clocks | run R8 |
+| Core clock at SS, after the tree and repair | 1017 ps | WNS +13.7 ps, TNS 0, propagated clocks, estimated wires | run R8 |
+| Hold after the tree and repair | no violation | +7.0 ps worst, 7,250 hold buffers, estimated wires | run R8 |
+| AHB clock at SS, after the tree | 400 MHz | WNS +719.0 ps | run R8 |
 | Setup and hold at SS and FF, routed, both modes | no violation | not run | |
-| `re_cycles` | at most 11 | 10.995 | bench on 00fe7d4, workload run |
-| `solve_cycles` | at most 80,000 | 57,146 | bench on 00fe7d4, workload run |
-| `passthru_latency` | exactly 2 | 2 | bench on 00fe7d4, workload run |
-| Pivot loop | at most 18 cycles | 16 on every loop (RTL assertion at 18 in every run) | bench on 00fe7d4 |
-| Outline | 3:2, 52% at first floorplan | core 284.958 x 190.080 um, 52.4% at floorplan, 53% placed | runs R1, R5 |
-| SLVT share | at most 25% of cells | 0.0% | run R5 |
-| Slice-placed registers | within 1 um of the map | at most 0.729 um after placement, pass-through registers 0.000 um (routed: not run) | run R5 |
-| Scan | 16 chains, shift through every chain | 16 chains, `make scan-shift` passes on the placed netlists of R4 and R5 | runs R4, R5 |
-| Cells | planned 52,000 (estimate) | 119,120 synthesized, 118,969 placed; plan corrected to about 130,000 | runs R3, R5 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff `--only coverage` on 00fe7d4 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | signoff `--only mutants` on 00fe7d4 |
+| Global routing | no overflow | 680 edges after three iterations (R8); R7 did not converge in 50 | runs R7, R8 |
+| `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
+| `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
+| `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
+| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | workload run on 3562b96 |
+| Control outputs after reset | never unknown | known in every cycle after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | 3562b96 |
+| Clock tree | port registers within 50.9 ps of the mean, clock-pin slew at most 60 ps at TT | see the clock report below | run R8 |
+| Outline | 3:2, 52% at first floorplan | die 289.278 x 194.400 um (56,236 um2), core 284.958 x 190.080 um (54,165 um2) | frozen, `flow/outline.tcl` |
+| SLVT share | at most 25% of cells | 0.0% | run R8, placed |
+| Slice-placed registers | within 1 um of the map | all 4,655 within 1 um after placement (routed: not run) | run R8 |
+| Scan | 16 chains, shift through every chain | 16 chains stitched and checked by `make check-floorplan`; the shift simulation was last run on R4 and R5 | runs R4, R5, R8 |
+| Cells | planned 52,000 (estimate) | 119,509 synthesized, 119,017 placed | run R8 |
+| Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | signoff `--only coverage` on 3562b96 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | signoff `--only mutants` on 3562b96 |
 | Static IR drop | within 2% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
+The clock report of run R8 after the tree and repair, on estimated wires (`make clock-report`; ps, `func` mode;
+`shift` gives the same latencies with a 500 ps port window). It fails on 22 port registers at SS, up to 52.2 ps
+from the mean against 50.9 ps: repair after the tree moved them, and the tree stage moves port registers only before
+repair. Utilization is 42.1% of the core less macros (55.0% with them).
+
+| Corner | Clock | Registers | Insertion min | max | mean | Skew | Worst port register | Worst clock-pin slew |
+|---|---|---|---|---|---|---|---|---|
+| TT | core_clk | 16,090 | 235.2 | 345.6 | 304.7 | 110.4 | 40.9 | 56.3 |
+| SS | core_clk | 16,090 | 324.7 | 470.9 | 418.7 | 146.2 | 52.2 | 66.2 |
+| FF | core_clk | 16,090 | 186.5 | 279.3 | 242.2 | 92.8 | 37.1 | 53.5 |
+| TT | ahb_clk | 166 | 88.4 | 99.7 | 90.9 | 11.3 | 8.7 | 38.1 |
+| SS | ahb_clk | 166 | 125.2 | 137.4 | 128.4 | 12.2 | 9.0 | 40.8 |
+| FF | ahb_clk | 166 | 68.2 | 79.4 | 70.6 | 11.3 | 8.9 | 37.7 |
+
 Open items and weaknesses:
 
-- Every layout, timing and deck check of the sign-off waits for the routed database; `signoff/pending` lists them.
-- The `dl_in` registers now stand next to their pins with +34 ps of hold margin at ideal clocks; the clock tree will
-  likely need hold buffers there.
-- The faster global placement (R4, R5) costs 9% of wire length against the timing-driven one of R3.
-- Scan paths behind the clock gates are not timed by either sign-off mode (`test_se` held at 1 in `shift`); the
-  project run that times them on the routed design is planned, not built (review case SR-2).
+- Detailed routing, fill, the GDS, extraction and the whole sign-off run (`make signoff`) have not run on the frozen
+  RTL. `signoff/pending` lists every check that waits for them.
+- Global routing on R8 still had 680 overflowed edges after three iterations, over the inner west weight macro. The
+  third weight macro's read data crosses that macro on M6 to reach the data engine.
+- The enable of the sample head's clock gate is the worst setup path after the tree (+3.6 ps in R7 with the repair's
+  10 ps margin unmet).
 - Mutant survivor: `solve_busy` stuck at 1 in the solve clock gate's enable. Every register behind the gate is reloaded
   before use, so no test can observe it, but no proof was completed either.
+- The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
+  pipeline; the lane operand arrives in cycle 11, the last cycle the pivot unit takes it. The start-to-start period of
+  pivot 0 to pivot 1 is 24 cycles (18 from pivots 1 to 4, 16 after), so the factorization takes about 139 cycles a
+  resource block against the plan's 128; the specification bounds the loop, not this period.
+- The four-state simulation's bad case (a missing reset on `ready_q`) shows only during reset and three cycles after,
+  since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for every
+  flavour, on the synthesized netlist only.
+- The clock report and the gated shift timing share their session setup (about 25 lines each), which `duplicates`
+  lists; they were left apart.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
 - The block has one level, so there is no flat timing across levels to run.
@@ -62,18 +94,30 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`, the model's self-test and its
-failing case, the flow through global placement and scan stitching with its checks (unconstrained endpoints,
-constraints that match nothing, macros, supplies, the floorplan and scan targets), `signoff run --early` on the placed
-database, and the floorplan check's failing case. From a clean checkout with an empty `HOME` it took 17 minutes on
-a quiet machine (commit a759653) and 26 minutes beside a placement run (commit a076df7).
+failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
+global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
+supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
+failing case. From a clean checkout with an empty `HOME` it took 31 minutes (commit c3d413e, beside a routing run).
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis, with a cell table by unit in `build/irc/reports/synth_units.txt` |
 | `make floorplan` | scan swap, floorplan, macros, power grid, pins and slices |
 | `make place` | global placement, repair and detailed placement |
+| `make cts` | clock tree (with the adjustments of the specification, section Clock tree and scan) and repair at SS and FF |
+| `make route` | global routing with repair, and detailed routing |
+| `make final` | fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS |
+| `make signoff` | the whole flow, the project's own checks, and `signoff run signoff/irc.toml` with every check |
+| `make own-checks` | the own checks on the final design, each with its failing case |
 | `make ci` | the flow through global placement and scan stitching, its checks and `signoff --early` |
-| `make scan-shift` | shifts a pattern through every scan chain of the placed netlist |
+| `make scan-shift` | shifts a pattern through every scan chain of the placed netlist (`SCAN_ODB` names another) |
+| `make xcheck`, `xcheck-gate` | four-state reset simulation of the RTL and of the synthesized netlist |
+| `make pivot-loop` | every pivot loop of the workload's full solve, at most 18 cycles |
+| `make slvt-share` | SLVT share of the standard cells of a database (`SLVT_ODB`) |
+| `make check-slices` | slice registers within 1 um of the map on a database (`SLICE_ODB`) |
+| `make clock-report` | insertion delay, skew, port registers and clock-pin slew by mode and corner (`CLOCK_ODB`) |
+| `make shift-gated-sta` | shift paths behind the clock gates and the scan enable pins, with `test_se` free (`GATED_ODB`) |
+| `$PYTHON_EXE scripts/layout_png.py GDS PNG` | draws a GDS's routing layers to a PNG with the platform's layer colours |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases` from the reference model |
 | `python3 model/selftest.py` | the model's floating-point and review-case checks |
 
