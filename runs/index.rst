@@ -107,5 +107,5 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 680 after three iterations
      - not run
      - 119,017 placed
-     - 18,845
+     - 17,759
 
