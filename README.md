@@ -64,6 +64,8 @@ Open items and weaknesses:
 
 - Detailed routing, fill, the GDS, extraction and the whole sign-off run (`make signoff`) have not run on the frozen
   RTL. `signoff/pending` lists every check that waits for them.
+- The project's clock report fails on R8 after repair: 22 port registers lie up to 52.2 ps from the mean arrival at SS
+  against 50.9 ps. Sign-off's pending list takes only its own checks, so this miss stands here and under `clocks`.
 - Global routing on R8 still had 680 overflowed edges after three iterations, over the inner west weight macro. The
   third weight macro's read data crosses that macro on M6 to reach the data engine.
 - The enable of the sample head's clock gate is the worst setup path after the tree (+3.6 ps in R7 with the repair's
