@@ -99,7 +99,7 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      -
    * - R8 (pass-through pins north)
      - 3562b96, flow c3d413e
-     - global route with 50 iterations, not finished at this record
+     - global route, 50 iterations without converging, stopped
      - +13.7 after repair at the tree
      - 0
      - +719.0

@@ -29,7 +29,7 @@ simulation), and solve tables built at elaboration (the sign-off RTL check ran o
 | Hold after the tree and repair | no violation | +7.0 ps worst, 7,250 hold buffers, estimated wires | run R8 |
 | AHB clock at SS, after the tree | 400 MHz | WNS +719.0 ps | run R8 |
 | Setup and hold at SS and FF, routed, both modes | no violation | not run | |
-| Global routing | no overflow | 680 edges after three iterations (R8); R7 did not converge in 50 | runs R7, R8 |
+| Global routing | no overflow | not converged: 680 edges after three iterations (R8); R7 and R8 each ran 50 iterations, then the router took the non-default rule off a clock net and started again, and both were stopped | runs R7, R8 |
 | `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
 | `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
 | `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
@@ -66,7 +66,8 @@ Open items and weaknesses:
   RTL. `signoff/pending` lists every check that waits for them.
 - The project's clock report fails on R8 after repair: 22 port registers lie up to 52.2 ps from the mean arrival at SS
   against 50.9 ps. Sign-off's pending list takes only its own checks, so this miss stands here and under `clocks`.
-- Global routing on R8 still had 680 overflowed edges after three iterations, over the inner west weight macro. The
+- Global routing does not converge: R8 still had 680 overflowed edges after three iterations, over the inner west
+  weight macro, and its full run was stopped after 50 iterations and a restart. The
   third weight macro's read data crosses that macro on M6 to reach the data engine.
 - The enable of the sample head's clock gate is the worst setup path after the tree (+3.6 ps in R7 with the repair's
   10 ps margin unmet).
