@@ -510,8 +510,8 @@ the planned placed size is therefore corrected to about 130,000 cells. No logic 
    * - Region
      - Contents
    * - South band, 84 um tall (the macro height)
-     - from west to east: an 8 um edge column, two lane regfiles (MY), a covariance macro (R0), two weight-store
-       macros (MY, MY), the central channel, the third weight-store macro (R0), the second covariance macro (R0), the
+     - from west to east: an 8 um edge column, two lane regfiles (MY), two weight-store macros (MY, MY), the central
+       channel, the third weight-store macro (R0), the two covariance macros (MY, R0) facing one pin channel, the
        third lane regfile (MY), and an 8 um edge column
    * - Central south channel
      - output stage, AHB slave, crossings, and the south pins
@@ -523,7 +523,11 @@ the planned placed size is therefore corrected to about 130,000 cells. No logic 
 The macros' pins lie on one vertical edge, so every macro is placed R0 or MY, and a 12 um pin channel opens wherever
 pins face a neighbour. The two weight-store macros beside the central channel face it, because the data engine that
 reads all three weight macros is placed there. Facing away, their 256-bit read data crossed the macros on M6, the only
-horizontal layer above them, and global routing overflowed over the weight macros (run R6). A channel holds the
+horizontal layer above them, and global routing overflowed over the weight macros (run R6). With a covariance macro
+and the regfiles' logic also west of the central channel, 984 nets had all their pins in the south band on both sides
+of the inner west weight macro, against about 1,000 free M6 tracks over it, and global routing did not converge (run
+R8). Both covariance macros are therefore placed east, so that the third weight macro is the only macro whose pins lie
+beyond another macro on the west side. A channel holds the
 macros' interface registers and room for about five hold buffers on each macro input. Each macro has a 1.08 um halo.
 Lanes are east-west bands. The slice script (``flow/slices.tcl``) places the
 operand, product and accumulator registers of each lane and the broadcast register bit by bit at the positions of the
@@ -575,7 +579,7 @@ for each lane, one for the solve engine, one for each of the guard accumulator, 
 and ten more on wide load-enabled data registers. The trees are built with clock wires estimated on M5, LVT buffers
 (``BUFx12f`` at the root and trunk, ``BUFx8`` at the leaves) and clusters of at most 16 registers within 20 um.
 
-The tree builder's result is then adjusted in four ways (``flow/cts.tcl``):
+The tree builder's result is then adjusted in five ways (``flow/cts.tcl``):
 
 * The macros' clock pins are taken off the clock nets before the tree is built, because the builder would give them a
   macro tree of their own. Each macro then gets a ``BUFx12f`` beside its pins, driven from the input net of the
@@ -585,6 +589,10 @@ The tree builder's result is then adjusted in four ways (``flow/cts.tcl``):
 * A leaf net whose registers spread over more than 40 um (x plus y) is cut into parts, each with a sibling of the leaf
   buffer at its centre. The builder's clusters fail on registers in a long thin row, such as the sample registers
   along the north edge, whose clock pins then switch too slowly.
+* The builder balances a clock gate's branch with delay buffers ahead of the gate, and these overshot by up to 36 ps
+  on the sample skid registers (run R8). A gate whose registers' mean arrival is more than 8 ps after the clock's
+  mean therefore has its clock input moved up the buffers ahead of it, at most three, while that brings the mean
+  nearer. Buffers left without a load are removed.
 * Registers on port paths sit at all four edges, and the chains' end registers count too, so every such register
   more than 35 ps from the mean arrival moves to a leaf net of its own branch within 40 um whose registers lie nearer
   the mean. Sign-off allows 5% of the period (50.9 ps).

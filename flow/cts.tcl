@@ -254,6 +254,89 @@ global_connect
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+
+# Centre each clock gate's registers on their clock's mean arrival. The builder balances a gate's branch with delay
+# buffers ahead of the gate, and overshot by up to 36 ps on the sample skid registers (run R8), so the gate's clock
+# input climbs the buffers ahead of it while that brings its registers' mean nearer the clock's.
+proc gate_offsets {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set by_gate {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set early [lindex [get_property $pin arrival_min_rise] 0]
+    set late [lindex [get_property $pin arrival_max_rise] 0]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    set latency [expr {($early + $late) / 2.0}]
+    set clock [get_name [lindex $clocks 0]]
+    dict lappend arrivals $clock $latency
+    set source [net_source [$iterm getNet]]
+    if {$source ne "NULL" && [string match *dbITerm $source]} {
+      dict lappend by_gate [[$source getInst] getName] [list $clock $latency]
+    }
+  }
+  set offsets {}
+  dict for {gate entries} $by_gate {
+    set clock [lindex $entries 0 0]
+    set values [dict get $arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set sum 0.0
+    foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
+    dict set offsets $gate [expr {$sum / [llength $entries] - $mean}]
+  }
+  return $offsets
+}
+
+set offsets [gate_offsets]
+set climbed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![dict exists $offsets [$inst getName]]} continue
+  set offset [dict get $offsets [$inst getName]]
+  set start $offset
+  set clock_pin [$inst findITerm CLK]
+  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $cts_gate_centre_window} {incr level} {
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set trial [dict get [gate_offsets] [$inst getName]]
+    if {abs($trial) >= abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $trial
+    incr climbed
+
+    # Remove the buffers that drive nothing now
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set buffer [$driver getInst]
+      set upper [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $upper
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    }
+  }
+  if {$offset != $start} {
+    puts [format "cts: clock gate %s from %+.1f to %+.1f ps off the mean" [$inst getName] $start $offset]
+  }
+}
+puts "cts: clock gates climbed $climbed buffer levels"
+
 # Move port registers that the tree clocks far from the mean arrival onto a nearby leaf net of their own branch
 # whose registers lie near it. Sign-off holds every register on a port path close to the mean, and the chains' end
 # registers count too, since the scan ports are timed in every mode.

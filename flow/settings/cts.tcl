@@ -21,3 +21,7 @@ set cts_macro_buffer_offset 1.2
 # Port registers further than this from the mean arrival, in ps, move to a leaf within the radius, in um
 set cts_port_window 35.0
 set cts_port_radius 40.0
+
+# Clock gates whose registers' mean arrival is later than this, in ps, climb up to so many buffers
+set cts_gate_centre_window 8.0
+set cts_gate_climb_levels 3

@@ -15,14 +15,17 @@ set floorplan_max_layer M7
 # Macros, south band from west to east: master, orientation and how many stack in the column. The pins lie on the
 # west edge in R0 and on the east edge in MY, and a pin channel opens wherever pins face a neighbour. The two weight
 # macros beside the central channel face it, since the data engine that reads all three sits there (run R6: facing
-# away, their read data crossed the macros on M6 and global routing overflowed).
+# away, their read data crossed the macros on M6 and global routing overflowed). The third weight macro is the only
+# one west of them, and both covariance copies go east, facing each other across one pin channel: with the
+# covariance copy and the regfiles' logic also west, 984 nets crossed the inner west weight macro on M6, the only
+# horizontal layer over it, against about 1,000 free tracks (run R8).
 set macro_columns {
   {fakeregfile_128x64 MY 2}
-  {fakeram_256x128 R0 1}
   {fakeram7_256x256 MY 1}
   {fakeram7_256x256 MY 1}
   central
   {fakeram7_256x256 R0 1}
+  {fakeram_256x128 MY 1}
   {fakeram_256x128 R0 1}
   {fakeregfile_128x64 MY 1}
 }
