@@ -322,11 +322,12 @@ own-checks: $(BUILD)/final.gds
 	done; exit $$status
 
 # Sign-off: the whole flow from the checkout, the project's own checks, and every check of the sign-off command. The
-# sign-off run goes ahead when an own check fails, and the target fails after it.
+# sign-off run goes ahead when an own check fails, and the target fails after it. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: $(BUILD)/final.gds
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	echo "== signoff run signoff/irc.toml"; \
-	signoff run signoff/irc.toml --out $(BUILD)/signoff -j 8 || status=1; \
+	signoff run signoff/irc.toml --out $(BUILD)/signoff -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

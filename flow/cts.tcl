@@ -131,7 +131,8 @@ proc sink_span {iterms} {
 set max_span [ord::microns_to_dbu $cts_leaf_max_span]
 
 # Give the registers that hang directly on a branch net of the tree (beside the next level's buffers) leaf buffers
-# of their own. They would otherwise be clocked a level early, on a long net with a slow edge.
+# of their own. They would otherwise be clocked a level early, on a long net with a slow edge. The branch may be driven
+# by a repeater that the builder added on a long clock net (run R9: 135 ps of slew behind one).
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set lifted 0
 foreach net [$block getNets] {
@@ -150,7 +151,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "NULL" || !$buffers || ![llength $registers]} continue
-  if {![string match clkbuf* [[$driver getInst] getName]]} continue
+  if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
   set cx 0
   set cy 0
   foreach iterm $registers {

@@ -54,15 +54,38 @@ hierarchy -check -top $design_top
 techmap -map flow/clock_gate_map.v
 hierarchy -top $design_top
 
+# Map register arrays to flops word by word. The memory passes of synth would widen the words and pull registers into
+# read ports, so that flops lose the names of their array elements, and FSM recoding is off for the same reason: the
+# RTL equivalence check pairs registers by name.
+yosys proc
+memory_collect
+memory_map
+
+# Leave reads past the end of an array undefined, as in the RTL
+setundef -undriven -undef
+
 # Elaborate and optimize with the hierarchy kept for the unit report
-synth -top $design_top -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design_top -booth -noabc -nofsm -nordff -run :fine
+
+# Map to gates, keeping don't-cares so that no flops are merged. A merge of flops with equal next states holds only
+# from their first clock, and it leaves RTL registers without a partner in the equivalence check. Flops that hold a
+# constant are still removed.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+opt_dff -nodffe -nosdff
+opt_clean
 chformal -remove
 delete t:\$print
 
 # Name each flop after the register bit it holds
 splitnets -driver
 yosys rename -wire -suffix _reg t:\$_*DFF*
-opt -purge
+opt -purge -keepdc
+opt_dff -nodffe -nosdff
+opt_clean -purge
 
 # Map flops, then logic
 dfflibmap -liberty $flop_lib {*}$dont_use_args

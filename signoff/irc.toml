@@ -1,7 +1,7 @@
 # Fuengirola-IRC sign-off configuration
 include = "signoff/irc.limits.toml"
 design = "design.json"
-patience = 6
+patience = 10
 
 [files]
 synth = "build/irc/synth.v"
