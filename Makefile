@@ -19,7 +19,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_SDC := constraints/irc_common.tcl constraints/irc_flow.sdc
 MODE_SDC := constraints/irc_common.tcl constraints/irc_func.sdc constraints/irc_shift.sdc constraints/irc_flow.sdc
 
-.PHONY: test function model-check synth floorplan place cts route ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
+.PHONY: test function model-check synth floorplan place cts route eco ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
   slice-map route final xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad own-checks signoff clean FORCE
 
 # The test command of continuous integration
@@ -141,6 +141,14 @@ $(BUILD)/6_1_global_route.odb: $(call inputs,flow/global_route.tcl,$(BUILD)/5_2_
 $(BUILD)/6_2_detail_route.odb: private OPENROAD := openroad -threads 12 -exit -no_init
 $(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_global_route.odb)
 	$(call openroad,flow/detail_route.tcl)
+
+# Timing ECO on the extracted routed design. It is not yet a step of the chain to fill: its detailed routing has not
+# completed (run R9 ran it beside the sign-off run and ran out of memory).
+eco: $(BUILD)/6_2_eco.odb
+
+$(BUILD)/6_2_eco.odb: private OPENROAD := openroad -threads 12 -exit -no_init
+$(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(FLOW_SDC) flow/corners.tcl)
+	$(call openroad,flow/eco.tcl)
 
 $(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_detail_route.odb)
 	$(call openroad,flow/fill.tcl)

@@ -1,7 +1,7 @@
 # Filler cells
 
 source flow/common.tcl
-source flow/settings/route.tcl
+source flow/settings/fill.tcl
 open_stage $build_dir/6_2_detail_route.odb
 
 filler_placement $fill_cells

@@ -109,3 +109,14 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 119,017 placed
      - 17,759
 
+   * - R9 (covariance macros east, routed)
+     - 3562b96, flow badab89 with the detailed-routing options of 6c71e52
+     - final database and GDS, sign-off run in both modes
+     - -95.8 routed and extracted (-49.9 at global route)
+     - -3,697.4
+     - +750.6
+     - -27.8 ps at FF, -5.0 ps at SS, 11,688 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passes on its sampled windows
+     - 119,543 synthesized
+     - 17,944

@@ -9,10 +9,17 @@ set work [expr {[info exists ::env(SCAN_WORK)] ? $::env(SCAN_WORK) : "$build_dir
 file mkdir $work
 set cell_models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Write the netlist of the database
+# Write the netlist of the database, without taps and fill
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $work/netlist.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals [lmap pin [$master getMTerms] { expr {[$pin getSigType] ni {POWER GROUND}} }]
+    if {[lsearch $signals 1] < 0} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $work/netlist.v
 puts "scan_shift: netlist of $::env(SCAN_ODB) written"
 
 # Map every LVT and SLVT cell onto the kit's RVT model. Flop outputs switch 1 ps after the clock edge, so that a zero-delay
@@ -20,7 +27,7 @@ puts "scan_shift: netlist of $::env(SCAN_ODB) written"
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_WELLTAP" \
+  if {[string match CORE* [$master getType]] && [$master getName] ni $physical_only \
     && [regexp {_ASAP7_75t_(L|SL)$} [$master getName]]} {
     dict set masters [$master getName] $master
   }

@@ -24,6 +24,3 @@ set route_hold_margin 10.0
 
 # Detailed routing
 set route_end_iteration 64
-
-# Fill
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
