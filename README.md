@@ -7,70 +7,84 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Placement by unit, run R5](runs/r05_placed.png)
+![Routed layout, run R9](runs/r09_routed.png)
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (below), and the flow runs from synthesis through the clock tree,
-timing repair at SS and FF, and global routing, with 16 stitched scan chains. Detailed routing, fill, the GDS and
-the whole sign-off run in both modes have not yet been run on the frozen RTL, so every layout, timing and deck check
-stays in `signoff/pending`. The figures below name their run and commit. Runs R7 and R8 were made in copies of the
-repository at the commits named in [runs/index.rst](runs/index.rst).
+The design is **not signed off**. Run R9 took the frozen RTL through the whole flow to the GDS for the first time, and
+the whole sign-off run (`make signoff`, every check in `func` and `shift` at SS, TT and FF) ended with the misses
+listed in `signoff/pending`, and its figures are recorded in `runs/signoff.csv`: setup and hold on the routed tree, port-register skew and one clock pin's slew, signal
+slew, and the RTL check. Every other check passed on R9, among them equiv, structure, crossings, gatesim, mutants,
+coverage, placement, macros, grid, power, LVS (metal traced to the cells' pins, since the kit has no deck) and DRC on
+the windows that sign-off draws. R9 ran the flow of commit badab89 with the detailed-routing options of 6c71e52, on
+RTL 3562b96, in a copy of the repository. The block has one level, so there is no flat timing across levels to run.
 
-**RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test. Since the
-previous figures (00fe7d4) the RTL gained registered drop compares in the front end (the broadcast clock gate's
-enable missed by 213 ps after the tree, run R6), a reset on `lyr_last` (unknown after reset in the four-state
-simulation), and solve tables built at elaboration (the sign-off RTL check ran out of memory reading them).
+Two flow changes came after R9 and have not yet been routed: the synthesis of commit 9f51aa0, which keeps register
+names and unmerged flops so that the RTL check can pair every register (on its scan netlist that check proves 16,902
+of 16,936 next states and equiv proves all 16,249), and the branch-register lift behind the tree builder's repeaters.
+A run with them reached global routing (no overflow, setup -57.1 ps, hold -53.2 ps with estimated parasitics) and was
+not routed further.
+
+**RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +40.0 ps, TNS 0, ideal clocks | run R8 |
-| Core clock at SS, after the tree and repair | 1017 ps | WNS +13.7 ps, TNS 0, propagated clocks, estimated wires | run R8 |
-| Hold after the tree and repair | no violation | +7.0 ps worst, 7,250 hold buffers, estimated wires | run R8 |
-| AHB clock at SS, after the tree | 400 MHz | WNS +719.0 ps | run R8 |
-| Setup and hold at SS and FF, routed, both modes | no violation | not run | |
-| Global routing | no overflow | not converged: 680 edges after three iterations (R8); R7 and R8 each ran 50 iterations, then the router took the non-default rule off a clock net and started again, and both were stopped | runs R7, R8 |
+| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +47.7 ps, TNS 0, ideal clocks | run R9 |
+| Core clock at SS, after the tree and repair | 1017 ps | WNS +13.1 ps, TNS 0, estimated wires | run R9 |
+| Setup, routed and extracted | no violation | SS: WNS -95.8 ps, TNS -3,697 ps, 163 endpoints; FF: +216.1 ps; the same in `func` and `shift` | R9, sign-off slack |
+| Hold, routed and extracted | no violation | FF: -27.8 ps, 50 endpoints; TT: -16.3 ps; SS: -5.0 ps, 3 endpoints; the same in both modes | R9, sign-off slack |
+| AHB clock at SS, routed | 400 MHz | WNS +750.6 ps | R9 |
+| Global routing | no overflow | none, after 13 extra iterations | R9 |
+| Detailed routing | no marker | none; 1,245,695 um of wire, 1,538,498 vias | R9, sign-off routing |
 | `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
 | `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
 | `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
-| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | workload run on 3562b96 |
-| Control outputs after reset | never unknown | known in every cycle after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | 3562b96 |
-| Clock tree | port registers within 50.9 ps of the mean, clock-pin slew at most 60 ps at TT | see the clock report below | run R8 |
+| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | 3562b96, R9's sign-off run |
+| Control outputs after reset | never unknown | known after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | R9's sign-off run |
+| Clock tree, routed | port registers within 50.85 ps of the mean, clock-pin slew at most 60 ps at TT | 67 of 1,226 port registers over at SS (worst 105.7 ps), 5 at TT and FF; worst slew 87.4 ps at TT on one pin | R9, clock report and sign-off clocks |
 | Outline | 3:2, 52% at first floorplan | die 289.278 x 194.400 um (56,236 um2), core 284.958 x 190.080 um (54,165 um2) | frozen, `flow/outline.tcl` |
-| SLVT share | at most 25% of cells | 0.0% | run R8, placed |
-| Slice-placed registers | within 1 um of the map | all 4,655 within 1 um after placement (routed: not run) | run R8 |
-| Scan | 16 chains, shift through every chain | 16 chains stitched and checked by `make check-floorplan`; the shift simulation was last run on R4 and R5 | runs R4, R5, R8 |
-| Cells | planned 52,000 (estimate) | 119,509 synthesized, 119,017 placed | run R8 |
+| Utilization | | standard cells 17,944 um2, 42.6% of the core less macros, 55.3% with macros | R9, routed |
+| SLVT share | at most 25% of cells | 0.10% (131 of 132,946) | R9, routed |
+| Slice-placed registers | within 1 um of the map | all 4,655 within 1 um, routed | R9 |
+| Scan | 16 chains, shift through every chain | a pattern shifted through all 16 chains of the routed netlist at 100 MHz (`make scan-shift`) | R9 |
+| Static IR drop | within 2% per rail | 0.86% (6.0 mV), fed over the M9 pins | R9, sign-off ir |
+| Power | | 95.6 mW at TT over the workload, 49.5 mW of it in the macros | R9, sign-off power |
+| DRC, LVS | clean | DRC clean on the 116 windows drawn; LVS traced clean | R9, sign-off drc and lvs |
+| Cells | planned 52,000 (estimate) | 119,543 synthesized, 118,896 placed | R9 |
 | Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | signoff `--only coverage` on 3562b96 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | signoff `--only mutants` on 3562b96 |
-| Static IR drop | within 2% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R9's sign-off run |
 
-The clock report of run R8 after the tree and repair, on estimated wires (`make clock-report`; ps, `func` mode;
-`shift` gives the same latencies with a 500 ps port window). It fails on 22 port registers at SS, up to 52.2 ps
-from the mean against 50.9 ps: repair after the tree moved them, and the tree stage moves port registers only before
-repair. Utilization is 42.1% of the core less macros (55.0% with them).
+The clock report of run R9 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
+the same latencies with a 500 ps port window).
 
 | Corner | Clock | Registers | Insertion min | max | mean | Skew | Worst port register | Worst clock-pin slew |
 |---|---|---|---|---|---|---|---|---|
-| TT | core_clk | 16,090 | 235.2 | 345.6 | 304.7 | 110.4 | 40.9 | 56.3 |
-| SS | core_clk | 16,090 | 324.7 | 470.9 | 418.7 | 146.2 | 52.2 | 66.2 |
-| FF | core_clk | 16,090 | 186.5 | 279.3 | 242.2 | 92.8 | 37.1 | 53.5 |
-| TT | ahb_clk | 166 | 88.4 | 99.7 | 90.9 | 11.3 | 8.7 | 38.1 |
-| SS | ahb_clk | 166 | 125.2 | 137.4 | 128.4 | 12.2 | 9.0 | 40.8 |
-| FF | ahb_clk | 166 | 68.2 | 79.4 | 70.6 | 11.3 | 8.9 | 37.7 |
+| TT | core_clk | 16,090 | 256.0 | 392.5 | 300.7 | 136.6 | 91.9 | 87.4 |
+| SS | core_clk | 16,090 | 336.0 | 501.3 | 395.6 | 165.3 | 105.7 | 88.4 |
+| FF | core_clk | 16,090 | 212.4 | 330.8 | 248.4 | 118.5 | 82.4 | 89.5 |
+| TT | ahb_clk | 166 | 65.2 | 73.6 | 69.9 | 8.3 | 4.7 | 14.3 |
+| SS | ahb_clk | 166 | 92.8 | 100.9 | 97.3 | 8.1 | 4.5 | 19.1 |
+| FF | ahb_clk | 166 | 50.1 | 59.0 | 55.0 | 8.9 | 5.0 | 12.0 |
 
 Open items and weaknesses:
 
-- Detailed routing, fill, the GDS, extraction and the whole sign-off run (`make signoff`) have not run on the frozen
-  RTL. `signoff/pending` lists every check that waits for them.
-- The project's clock report fails on R8 after repair: 22 port registers lie up to 52.2 ps from the mean arrival at SS
-  against 50.9 ps. Sign-off's pending list takes only its own checks, so this miss stands here and under `clocks`.
-- Global routing does not converge: R8 still had 680 overflowed edges after three iterations, over the inner west
-  weight macro, and its full run was stopped after 50 iterations and a restart. The
-  third weight macro's read data crosses that macro on M6 to reach the data engine.
-- The enable of the sample head's clock gate is the worst setup path after the tree (+3.6 ps in R7 with the repair's
-  10 ps margin unmet).
+- Setup and hold miss on the routed design, from clock skew: the worst setup path launches 86.5 ps after it captures,
+  and the hold misses lie between neighbouring registers of the first guard regfile's logic in the west pin channel.
+  The tree was built on estimated M5 wires, and the routed tree's skew is 165 ps at SS against 95 ps estimated after
+  repair. The ECO stage (`make eco`) repaired both on R9's extracted design (setup +0.2 ps, hold +5.0 ps), but its
+  routing ran out of memory beside the sign-off run, so it is not yet a step of the chain.
+- Port registers: 67 lie more than 50.85 ps from the mean at SS on the routed tree, the front end's input tag and skid
+  registers the worst. The project's clock report fails on the same registers.
+- 281 pins break the 320 ps slew limit at SS (sign-off electrical).
+- The RTL check fails on R9's netlist (1,161 RTL registers without a partner); the synthesis of 9f51aa0 answers it on
+  its scan netlist but has not been through layout.
+- The project's gated shift timing (`make shift-gated-sta`) fails on R9 with the same hold misses as sign-off on the
+  scan-in pins (worst -21.1 ps at FF), and on four ungated scan-in pins at the edges (worst -10.2 ps).
+- In R9's sign-off run the scan shift simulation stopped on the final database, because the fill cells had no model.
+  The script now leaves physical-only cells out, and run again on R9 it passed on all 16 chains.
+- Detailed routing of 120,000 cells took 80 minutes at 12 threads with a peak of 47 GB, the machine's memory, so no
+  other large job can run beside it.
+- Sign-off's DRC ran its deck on 116 of the die's 580 windows, as it draws them; the rest were not checked.
 - Mutant survivor: `solve_busy` stuck at 1 in the solve clock gate's enable. Every register behind the gate is reloaded
   before use, so no test can observe it, but no proof was completed either.
 - The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
@@ -84,7 +98,6 @@ Open items and weaknesses:
   lists; they were left apart.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
-- The block has one level, so there is no flat timing across levels to run.
 
 ## Using the repository
 
@@ -109,8 +122,9 @@ failing case. From a clean checkout with an empty `HOME` it took 31 minutes (com
 | `make place` | global placement, repair and detailed placement |
 | `make cts` | clock tree (with the adjustments of the specification, section Clock tree and scan) and repair at SS and FF |
 | `make route` | global routing with repair, and detailed routing |
+| `make eco` | timing repair on the extracted routed design, and routing of the touched nets (not yet in the chain) |
 | `make final` | fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS |
-| `make signoff` | the whole flow, the project's own checks, and `signoff run signoff/irc.toml` with every check |
+| `make signoff` | the whole flow, the project's own checks, and `signoff run signoff/irc.toml` with every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the own checks on the final design, each with its failing case |
 | `make ci` | the flow through global placement and scan stitching, its checks and `signoff --early` |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist (`SCAN_ODB` names another) |
