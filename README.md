@@ -95,7 +95,9 @@ Open items and weaknesses:
   since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for every
   flavour, on the synthesized netlist only.
 - The clock report and the gated shift timing share their session setup (about 25 lines each), which `duplicates`
-  lists; they were left apart.
+  lists; they were left apart. `duplicates` also lists the clock tree stage's two passes over the register clock pins
+  (the gate centring and the port-register move, 8 lines), and the list of physical-only cells that both the final
+  report and the scan shift simulation build (8 lines).
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
 
