@@ -115,7 +115,7 @@ It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`
 failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
 global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
 supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
-failing case. From a clean checkout with an empty `HOME` it took 31 minutes (commit c3d413e, beside a routing run).
+failing case. From a clean checkout with an empty `HOME` it took 33 minutes (commit ee15c90, beside the sign-off run).
 
 | Command | What it does |
 |---|---|
