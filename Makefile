@@ -142,15 +142,18 @@ $(BUILD)/6_2_detail_route.odb: private OPENROAD := openroad -threads 12 -exit -n
 $(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_global_route.odb)
 	$(call openroad,flow/detail_route.tcl)
 
-# Timing ECO on the extracted routed design. It is not yet a step of the chain to fill: its detailed routing has not
-# completed (run R9 ran it beside the sign-off run and ran out of memory).
-eco: $(BUILD)/6_2_eco.odb
+# Timing ECO on the extracted routed design, then detailed routing of the nets that it changed. The ECO's timing
+# session and the router each take most of the machine's memory, so they run as stages of their own.
+eco: $(BUILD)/6_2_eco_route.odb
 
-$(BUILD)/6_2_eco.odb: private OPENROAD := openroad -threads 12 -exit -no_init
 $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(FLOW_SDC) flow/corners.tcl)
 	$(call openroad,flow/eco.tcl)
 
-$(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_detail_route.odb)
+$(BUILD)/6_2_eco_route.odb: private OPENROAD := openroad -threads 12 -exit -no_init
+$(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb)
+	$(call openroad,flow/eco_route.tcl)
+
+$(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_eco_route.odb)
 	$(call openroad,flow/fill.tcl)
 
 # Final views, extraction and timing of the routed database

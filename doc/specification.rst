@@ -599,6 +599,16 @@ The tree builder's result is then adjusted in five ways (``flow/cts.tcl``):
 
 Sign-off limits clock-pin slew to 60 ps at the typical corner.
 
+The tree is built on estimated wires, and the routed wires move its arrivals (run R9: 165 ps of skew at SS routed,
+against 95 ps estimated). The timing ECO on the routed design (``flow/eco.tcl``) therefore judges the port registers
+again on the extracted wires at SS. A register more than 35 ps from the mean moves to a leaf net of its own branch
+within 50 um whose registers lie within 35 ps of the mean, four at most to a leaf. The registers still beyond, by leaf
+net, get a ``BUFx4`` leaf buffer of their own: a late group on a net up to four levels further up its branch, an
+early group on its own leaf net, at the level that brings the group's mean nearest the clock's. The ECO then repairs
+signal slew, setup and hold on the extracted wires, with buffer removal, pin swaps and cloning left out, legalizes
+only the new and resized cells, takes the wires off every net whose pins or cells changed, and routes those nets
+again, first globally and then in a stage of its own in detail (``flow/eco_route.tcl``).
+
 Full scan uses 16 chains of ``SDFH`` flops, stitched by placement. Chains 0 to 14 hold the core domain and chain 15 the
 AHB domain, so no chain changes clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 Because ``SDFHx1`` has only an inverted output, each chain inverts at every flop. Sign-off mode ``shift`` holds

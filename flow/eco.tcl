@@ -1,4 +1,6 @@
-# Timing ECO on the routed design
+# Timing ECO on the routed design: port registers onto leaves near the mean clock arrival, signal slew, setup and
+# hold, all judged on the extracted wires. The stage ends with the changed nets' wires taken off and their global
+# routes made again; the next stage routes them in detail.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -17,38 +19,278 @@ write_spef $spef
 foreach corner [dict keys $signoff_corners] {
   read_spef -corner $corner $spef
 }
+file delete $spef
 set ::clock_tree_built 1
 read_flow_sdc
 report_stage_timing eco_before
 report_worst_slack -min -digits 1
 
-# Note each cell's master and place. A change of threshold flavour keeps the footprint and the pins, so it is noted
-# as no change.
+# Note each net's pins, and each cell's footprint and place. A change of threshold flavour keeps the footprint and
+# the pins, so it is noted as no change.
 proc cell_state {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
   return [list $base {*}[$inst getLocation] [$inst getOrient]]
 }
-set before {}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set cells_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
-# Repair hold, then setup, with moves that keep every old cell's pins on their nets
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-detailed_placement
-check_placement -verbose
 
-# Take the wires off every net of a new, resized or moved cell, and route those nets again
-set touched {}
+# Port registers. Sign-off holds every register on a port path near its clock's mean arrival, and the routed tree
+# clocks some of them far from it (run R9: 67 of 1,226 beyond the limit at SS, up to 105.7 ps). Each register beyond
+# the window moves to the leaf net of its own branch within the radius whose registers lie nearest the mean, if they
+# lie within the window. The slow corner, which gives the latest arrivals, is judged.
+proc clock_pin_latency {pin} {
+  set late [lindex [get_property $pin arrival_max_rise] 0]
+  if {![string is double -strict $late] || abs($late) > 1e5} { return "" }
+  return $late
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+# Registers on port paths: those that capture from an input other than the clocks, the reset and the test controls,
+# and those that launch to an output
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk hclk rst_n test_se test_mode}} { lappend data_inputs $port }
+}
+set port_registers {}
+foreach cell [concat [sta::get_fanout -from $data_inputs -endpoints_only -only_cells] \
+  [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [is_register $inst]} { dict set port_registers [$inst getName] $inst }
+}
+puts "eco: [dict size $port_registers] registers on port paths"
+
+# Arrivals at every register clock pin, by clock and by leaf net
+set arrivals {}
+set leaf_arrivals {}
+set leaf_driver {}
+set register_clock {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![is_register [$iterm getInst]]} continue
+  set clocks [get_property $pin clocks]
+  set latency [clock_pin_latency $pin]
+  if {![llength $clocks] || $latency eq ""} continue
+  set clock [get_name [lindex $clocks 0]]
+  set net [$iterm getNet]
+  dict lappend arrivals $clock $latency
+  dict lappend leaf_arrivals [$net getName] $latency
+  dict set register_clock [[$iterm getInst] getName] [list $clock $latency]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} { dict set leaf_driver [$net getName] [list $net [$driver getInst]] }
+  }
+}
+set means {}
+dict for {clock values} $arrivals {
+  dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set radius [ord::microns_to_dbu $eco_port_radius]
+set far {}
+dict for {name inst} $port_registers {
+  if {![dict exists $register_clock $name]} continue
+  lassign [dict get $register_clock $name] clock latency
+  set offset [expr {$latency - [dict get $means $clock]}]
+  if {abs($offset) > $eco_port_window} { lappend far [list $name $inst $clock $offset] }
+}
+puts "eco: [llength $far] port registers beyond $eco_port_window ps of the mean"
+
+# The farthest first. A leaf takes a few registers at most, so that their load leaves its arrival where it was, and
+# only a leaf within the window serves.
+set taken {}
+set moved 0
+foreach entry [lsort -real -decreasing -index 3 [lmap entry $far { lset entry 3 [expr {abs([lindex $entry 3])}] }]] {
+  lassign $entry name inst clock
+  set mean [dict get $means $clock]
+  set offset [expr {[lindex [dict get $register_clock $name] 1] - $mean}]
+  set iterm [$inst findITerm CLK]
+  set old [$iterm getNet]
+  set source [net_source $old]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_offset $eco_port_window
+  dict for {leaf values} $leaf_arrivals {
+    if {![dict exists $leaf_driver $leaf]} continue
+    lassign [dict get $leaf_driver $leaf] net driver
+    if {$leaf eq [$old getName] || ![regexp {^BUF} [[$driver getMaster] getName]] || [net_source $net] ne $source} continue
+    if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_port_leaf_cap} continue
+    lassign [$driver getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > $radius} continue
+    set leaf_offset [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $mean)}]
+    if {$leaf_offset < $best_offset} {
+      set best $net
+      set best_offset $leaf_offset
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: port register %s at %+.1f ps from the mean, no leaf within the window" $name $offset]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr taken [$best getName]
+  incr moved
+  puts [format "eco: port register %s at %+.1f ps from the mean moved to %s (leaf at %.1f ps)" $name $offset \
+    [$best getName] $best_offset]
+}
+puts "eco: $moved port registers moved to leaves nearer the mean arrival"
+
+# The rest, by leaf net: a group clocked late gets a leaf buffer of its own on a net further up its branch, and a
+# group clocked early one on its own leaf net, one level later. Each level is tried and timed, and the one that brings
+# the group's mean nearest the clock's mean is kept if it gains.
+proc register_arrival {inst} {
+  return [clock_pin_latency [get_pins "[$inst getName]/CLK"]]
+}
+proc group_offset {insts mean} {
+  set sum 0.0
+  foreach inst $insts {
+    set latency [register_arrival $inst]
+    if {$latency eq ""} { return 1e9 }
+    set sum [expr {$sum + $latency}]
+  }
+  return [expr {$sum / [llength $insts] - $mean}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc hang_group {insts parent name master} {
+  set block [ord::get_db_block]
+  set cx 0
+  set cy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr cx $x
+    incr cy $y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$cx / [llength $insts]}] [expr {$cy / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+proc unhang_group {insts buffer old} {
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $old
+  }
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set groups {}
+dict for {name inst} $port_registers {
+  if {![dict exists $register_clock $name]} continue
+  set clock [lindex [dict get $register_clock $name] 0]
+  set latency [register_arrival $inst]
+  if {$latency eq ""} continue
+  set offset [expr {$latency - [dict get $means $clock]}]
+  if {abs($offset) <= $eco_port_window} continue
+  dict lappend groups [list [[[$inst findITerm CLK] getNet] getName] [expr {$offset > 0}] $clock] $inst
+}
+set leaf_master [[ord::get_db] findMaster $eco_port_buffer]
+set hung 0
+dict for {key insts} $groups {
+  lassign $key leaf late clock
+  set mean [dict get $means $clock]
+  set old [$block findNet $leaf]
+  set start [group_offset $insts $mean]
+  set candidates {}
+  if {$late} {
+    set net $old
+    for {set level 0} {$level < $eco_port_levels} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend candidates $net
+    }
+  } else {
+    lappend candidates $old
+  }
+  set name "clkbuf_eco_port_$hung"
+  set best ""
+  set best_offset $start
+  foreach parent $candidates {
+    set buffer [hang_group $insts $parent $name $leaf_master]
+    set offset [group_offset $insts $mean]
+    unhang_group $insts $buffer $old
+    if {abs($offset) < abs($best_offset)} {
+      set best $parent
+      set best_offset $offset
+    }
+  }
+  if {$best eq "" || abs($start) - abs($best_offset) < $eco_port_gain} {
+    puts [format "eco: %d port registers on %s at %+.1f ps from the mean, no level gains" [llength $insts] $leaf $start]
+    continue
+  }
+  hang_group $insts $best $name $leaf_master
+  incr hung
+  puts [format "eco: %d port registers on %s from %+.1f to %+.1f ps off the mean, through %s on %s" [llength $insts] \
+    $leaf $start $best_offset $name [$best getName]]
+}
+puts "eco: $hung groups of port registers given leaf buffers of their own"
+
+# Slew and capacitance, then setup and hold. Buffer removal, pin swaps and gate cloning are left out, as they would
+# move pins between nets without moving any cell.
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+  -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+
+# Legalize the new and resized cells, with every other cell held in place
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or whose cells changed or moved, and route those nets again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} { dict set touched $name $net }
 }
 set destroyed 0
 dict for {name net} $touched {
@@ -58,13 +300,12 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets touched, $destroyed wires taken off"
-global_route -end_incremental
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "eco: $added cells added, [dict size $touched] nets touched, $destroyed wires taken off"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $report_dir/eco_antennas.rpt
-file delete $spef
 
+# Timing with the extracted wires of the untouched nets and estimates for the rest, for the log only
+report_stage_timing eco_after
+report_worst_slack -min -digits 1
 write_checkpoint $build_dir/6_2_eco.odb
