@@ -332,14 +332,17 @@ own-checks: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(BUILD)/final.odb || { echo "own check $$check FAILED"; status=1; }; \
 	done; exit $$status
 
-# Sign-off: the whole flow from the checkout, the project's own checks, and every check of the sign-off command. The
-# sign-off run goes ahead when an own check fails, and the target fails after it. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Sign-off: the whole flow from the checkout, then the project's own checks beside every check of the sign-off
+# command. The own checks' output is kept in $(BUILD)/own_checks.log and shown after the sign-off run; the target
+# fails if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/final.gds
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	echo "== signoff run signoff/irc.toml"; \
-	signoff run signoff/irc.toml --out $(BUILD)/signoff -j 8 $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	echo "== signoff run signoff/irc.toml, with the own checks beside it"; \
+	signoff run signoff/irc.toml -D build=$(BUILD) --out $(BUILD)/signoff -j 8 $(SIGNOFF_ARGS) || status=1; \
+	if wait $$own; then own_status=passed; else own_status=FAILED; status=1; fi; \
+	echo "== own checks ($(BUILD)/own_checks.log)"; cat $(BUILD)/own_checks.log; \
+	echo "own checks $$own_status"; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -607,7 +607,9 @@ net, get a ``BUFx4`` leaf buffer of their own: a late group on a net up to four 
 early group on its own leaf net, at the level that brings the group's mean nearest the clock's. The ECO then repairs
 signal slew, setup and hold on the extracted wires, with buffer removal, pin swaps and cloning left out, legalizes
 only the new and resized cells, takes the wires off every net whose pins or cells changed, and routes those nets
-again, first globally and then in a stage of its own in detail (``flow/eco_route.tcl``).
+again globally, with margins of 10 ps for setup and hold. A stage of its own (``flow/eco_route.tcl``) then routes
+every net again in detail from its global route: routed beside the old wires, the changed nets alone gave over two
+million violations in the router's first pass (run R10).
 
 Full scan uses 16 chains of ``SDFH`` flops, stitched by placement. Chains 0 to 14 hold the core domain and chain 15 the
 AHB domain, so no chain changes clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.

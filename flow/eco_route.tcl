@@ -1,8 +1,21 @@
-# Detailed routing of the nets that the timing ECO changed; the router keeps the other nets' wires
+# Detailed routing after the timing ECO. Every signal and clock net is routed again from its global route: routed
+# beside the old wires, the changed nets alone gave 2,195,464 violations in the router's first pass (run R10), where a
+# whole routing from the global routes ends clean.
 
 source flow/common.tcl
 source flow/settings/route.tcl
 open_stage $build_dir/6_2_eco.odb
+
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_route: wires of $destroyed nets taken off"
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \

@@ -3,10 +3,14 @@ include = "signoff/irc.limits.toml"
 design = "design.json"
 patience = 10
 
+# The build folder; make passes its own with -D build=FOLDER
+[vars]
+build = "build/irc"
+
 [files]
-synth = "build/irc/synth.v"
-odb = "build/irc/final.odb"
-gds = "build/irc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Sign-off modes
 [[mode]]

@@ -1,8 +1,9 @@
 # Timing ECO settings
 
-# Margins of the repair on the extracted routed design, in ps
-set eco_hold_margin 5.0
-set eco_setup_margin 0.0
+# Margins of the repair on the extracted routed design, in ps. Every net is routed again after the ECO, which moves
+# slack by a few ps either way.
+set eco_hold_margin 10.0
+set eco_setup_margin 10.0
 
 # Port registers further than this from their clock's mean arrival at the slow corner, in ps, move to a leaf net
 # whose driver lies within the radius, in um. The limit is 5% of the core clock's period, 50.85 ps.
