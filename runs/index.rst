@@ -120,3 +120,15 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers; sign-off drc passes on its sampled windows
      - 119,543 synthesized
      - 17,944
+
+   * - R10 (synthesis of 9f51aa0, ECO, routed again)
+     - 3562b96, flow 575cd68
+     - final database and GDS, ``make signoff`` in both modes
+     - -91.7 routed after the ECO (-116.3 on the first routing, +10.2 after the ECO's repair, -57.1 at global route)
+     - -3,633.8
+     - +730.8
+     - -3.9 ps at FF (one endpoint), +10.9 ps at SS; 11,369 + 69 + 601 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passes on its sampled windows
+     - 117,996 synthesized
+     - 18,193

@@ -7,84 +7,90 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run R9](runs/r09_routed.png)
+![Routed layout, run R10](runs/r10_routed.png)
 
 ## Status
 
-The design is **not signed off**. Run R9 took the frozen RTL through the whole flow to the GDS for the first time, and
-the whole sign-off run (`make signoff`, every check in `func` and `shift` at SS, TT and FF) ended with the misses
-listed in `signoff/pending`, and its figures are recorded in `runs/signoff.csv`: setup and hold on the routed tree, port-register skew and one clock pin's slew, signal
-slew, and the RTL check. Every other check passed on R9, among them equiv, structure, crossings, gatesim, mutants,
-coverage, placement, macros, grid, power, LVS (metal traced to the cells' pins, since the kit has no deck) and DRC on
-the windows that sign-off draws. R9 ran the flow of commit badab89 with the detailed-routing options of 6c71e52, on
-RTL 3562b96, in a copy of the repository. The block has one level, so there is no flat timing across levels to run.
+The design is **not signed off**. Run R10 took the frozen RTL, with the synthesis of commit 9f51aa0, through the whole
+chain to the GDS, now with a timing ECO on the routed and extracted design ([runs/r10_eco_signoff.rst](runs/r10_eco_signoff.rst)).
+At commit 575cd68, `make eco` ran the ECO and its routing, and `make signoff` ran fill, the final views, the project's
+own checks and every check of the sign-off command in `func` and `shift` at SS, TT and FF (figures in
+`runs/signoff.csv`). The stages from synthesis to detailed routing came from earlier make runs of the same scripts in
+the same build folder; the content stamps matched, so make rebuilt none of them. The chain has not yet run in one go
+from a clean checkout, which would take about seven hours here by R10's stage times.
 
-Two flow changes came after R9 and have not yet been routed: the synthesis of commit 9f51aa0, which keeps register
-names and unmerged flops so that the RTL check can pair every register (on its scan netlist that check proves 16,902
-of 16,936 next states and equiv proves all 16,249), and the branch-register lift behind the tree builder's repeaters.
-A run with them reached global routing (no overflow, setup -57.1 ps, hold -53.2 ps with estimated parasitics) and was
-not routed further.
+Sign-off's misses, each in `signoff/pending` with its figure: setup at SS in `func` (-91.7 ps, 113 endpoints), one hold
+endpoint at FF in both modes (-3.9 ps), and signal slew (173 pins over 320 ps at SS). The clocks check (port registers near the mean, clock-pin slew), which failed on R9, passes, since the ECO moved 41 port registers that lay 55 to 70 ps from the mean onto leaves nearer it. Every other check
+passed on R10, among them rtl (which R9's synthesis failed), equiv, structure, crossings, gatesim, mutants, coverage,
+placement, macros, grid, power, LVS (metal traced to the cells' pins, since the kit has no deck) and DRC on the windows
+that sign-off draws. The project's own checks all pass on R10 except the gated shift timing, which finds the same hold
+endpoint. The block has one level, so there is no flat timing across levels to run.
 
 **RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +47.7 ps, TNS 0, ideal clocks | run R9 |
-| Core clock at SS, after the tree and repair | 1017 ps | WNS +13.1 ps, TNS 0, estimated wires | run R9 |
-| Setup, routed and extracted | no violation | SS: WNS -95.8 ps, TNS -3,697 ps, 163 endpoints; FF: +216.1 ps; the same in `func` and `shift` | R9, sign-off slack |
-| Hold, routed and extracted | no violation | FF: -27.8 ps, 50 endpoints; TT: -16.3 ps; SS: -5.0 ps, 3 endpoints; the same in both modes | R9, sign-off slack |
-| AHB clock at SS, routed | 400 MHz | WNS +750.6 ps | R9 |
-| Global routing | no overflow | none, after 13 extra iterations | R9 |
-| Detailed routing | no marker | none; 1,245,695 um of wire, 1,538,498 vias | R9, sign-off routing |
+| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +58.9 ps, TNS 0, ideal clocks | run R10 |
+| Core clock at SS, after the tree and repair | 1017 ps | WNS +15.1 ps, TNS 0, estimated wires | run R10 |
+| Core clock at SS, global routing | 1017 ps | WNS -57.1 ps after repair (-196.8 ps before), hold -53.2 ps | run R10 |
+| Core clock at SS, ECO on the routed design | 1017 ps | WNS -116.3 ps before, +10.2 ps after, on the old wires and estimates for the changed nets | run R10 |
+| Setup, routed again and extracted | no violation | SS `func`: WNS -91.7 ps, TNS -3,634 ps, 113 endpoints; SS `shift` and FF: met (FF +200.6 ps) | R10, sign-off slack |
+| Hold, routed again and extracted | no violation | FF: -3.9 ps, 1 endpoint (a scan-in pin), both modes; TT and SS met (SS +10.9 ps) | R10, sign-off slack |
+| AHB clock at SS, routed | 400 MHz | met, WNS +730.8 ps | R10 |
+| Global routing | no overflow | none; 29.8% of the capacity used | R10 |
+| Detailed routing | no marker | none, both the first routing and the routing after the ECO; 1,264,989 um of wire, 1,577,036 vias | R10, sign-off routing |
 | `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
 | `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
 | `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
-| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | 3562b96, R9's sign-off run |
-| Control outputs after reset | never unknown | known after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | R9's sign-off run |
-| Clock tree, routed | port registers within 50.85 ps of the mean, clock-pin slew at most 60 ps at TT | 67 of 1,226 port registers over at SS (worst 105.7 ps), 5 at TT and FF; worst slew 87.4 ps at TT on one pin | R9, clock report and sign-off clocks |
+| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | 3562b96, R10's sign-off run |
+| Control outputs after reset | never unknown | known after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | R10's sign-off run |
+| Clock tree, routed | port registers within 50.85 ps of the mean, clock-pin slew at most 60 ps at TT | worst port register 40.6 ps from the mean (FF), 34.6 ps at SS; worst clock-pin slew 45.0 ps at TT | R10, clock report and sign-off clocks |
 | Outline | 3:2, 52% at first floorplan | die 289.278 x 194.400 um (56,236 um2), core 284.958 x 190.080 um (54,165 um2) | frozen, `flow/outline.tcl` |
-| Utilization | | standard cells 17,944 um2, 42.6% of the core less macros, 55.3% with macros | R9, routed |
-| SLVT share | at most 25% of cells | 0.10% (131 of 132,946) | R9, routed |
-| Slice-placed registers | within 1 um of the map | all 4,655 within 1 um, routed | R9 |
-| Scan | 16 chains, shift through every chain | a pattern shifted through all 16 chains of the routed netlist at 100 MHz (`make scan-shift`) | R9 |
-| Static IR drop | within 2% per rail | 0.86% (6.0 mV), fed over the M9 pins | R9, sign-off ir |
-| Power | | 95.6 mW at TT over the workload, 49.5 mW of it in the macros | R9, sign-off power |
-| DRC, LVS | clean | DRC clean on the 116 windows drawn; LVS traced clean | R9, sign-off drc and lvs |
-| Cells | planned 52,000 (estimate) | 119,543 synthesized, 118,896 placed | R9 |
+| Utilization | | standard cells 18,193 um2, 43.2% of the core less macros, 55.8% with macros (sign-off's cell area figure: 17,988 um2) | R10, routed, clock report |
+| SLVT share | at most 25% of cells | 0.44% (597 of 136,371) | R10, routed |
+| Slice-placed registers | within 1 um of the map | all 4,658 within 1 um, routed | R10 |
+| Scan | 16 chains, shift through every chain | a pattern shifted through all 16 chains (16,248 flops) of the routed netlist at 100 MHz (`make scan-shift`) | R10 |
+| Static IR drop | within 2% per rail | 0.86% (6.0 mV) on VDD, 0.85% (5.9 mV) on VSS, fed over the M9 pins | R10, sign-off ir |
+| Power | | 96.1 mW at TT over the workload | R10, sign-off power |
+| DRC, LVS | clean | DRC clean on the 116 of 580 windows that sign-off drew; LVS traced clean | R10, sign-off drc and lvs |
+| Cells | planned 52,000 (estimate) | 117,996 synthesized (16,248 flops), 117,584 placed | R10 |
 | Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | signoff `--only coverage` on 3562b96 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R9's sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R10's sign-off run |
 
-The clock report of run R9 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
+The clock report of run R10 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
 the same latencies with a 500 ps port window).
 
 | Corner | Clock | Registers | Insertion min | max | mean | Skew | Worst port register | Worst clock-pin slew |
 |---|---|---|---|---|---|---|---|---|
-| TT | core_clk | 16,090 | 256.0 | 392.5 | 300.7 | 136.6 | 91.9 | 87.4 |
-| SS | core_clk | 16,090 | 336.0 | 501.3 | 395.6 | 165.3 | 105.7 | 88.4 |
-| FF | core_clk | 16,090 | 212.4 | 330.8 | 248.4 | 118.5 | 82.4 | 89.5 |
-| TT | ahb_clk | 166 | 65.2 | 73.6 | 69.9 | 8.3 | 4.7 | 14.3 |
-| SS | ahb_clk | 166 | 92.8 | 100.9 | 97.3 | 8.1 | 4.5 | 19.1 |
-| FF | ahb_clk | 166 | 50.1 | 59.0 | 55.0 | 8.9 | 5.0 | 12.0 |
+| TT | core_clk | 16,082 | 251.8 | 381.0 | 297.4 | 129.1 | 35.8 | 45.0 |
+| SS | core_clk | 16,082 | 331.3 | 493.6 | 391.2 | 162.3 | 34.6 | 54.1 |
+| FF | core_clk | 16,082 | 208.4 | 317.6 | 245.7 | 109.2 | 40.6 | 41.4 |
+| TT | ahb_clk | 166 | 67.2 | 72.8 | 70.5 | 5.6 | 3.4 | 13.3 |
+| SS | ahb_clk | 166 | 95.4 | 100.9 | 98.6 | 5.5 | 3.2 | 18.2 |
+| FF | ahb_clk | 166 | 51.6 | 57.5 | 55.2 | 5.9 | 3.6 | 11.2 |
 
 Open items and weaknesses:
 
-- Setup and hold miss on the routed design, from clock skew: the worst setup path launches 86.5 ps after it captures,
-  and the hold misses lie between neighbouring registers of the first guard regfile's logic in the west pin channel.
-  The tree was built on estimated M5 wires, and the routed tree's skew is 165 ps at SS against 95 ps estimated after
-  repair. The ECO stage (`make eco`) repaired both on R9's extracted design (setup +0.2 ps, hold +5.0 ps), but its
-  routing ran out of memory beside the sign-off run, so it is not yet a step of the chain.
-- Port registers: 67 lie more than 50.85 ps from the mean at SS on the routed tree, the front end's input tag and skid
-  registers the worst. The project's clock report fails on the same registers.
-- 281 pins break the 320 ps slew limit at SS (sign-off electrical).
-- The RTL check fails on R9's netlist (1,161 RTL registers without a partner); the synthesis of 9f51aa0 answers it on
-  its scan netlist but has not been through layout.
-- The project's gated shift timing (`make shift-gated-sta`) fails on R9 with the same hold misses as sign-off on the
-  scan-in pins (worst -21.1 ps at FF), and on four ungated scan-in pins at the edges (worst -10.2 ps).
-- In R9's sign-off run the scan shift simulation stopped on the final database, because the fill cells had no model.
-  The script now leaves physical-only cells out, and run again on R9 it passed on all 16 chains.
-- Detailed routing of 120,000 cells took 80 minutes at 12 threads with a peak of 47 GB, the machine's memory, so no
-  other large job can run beside it.
-- Sign-off's DRC ran its deck on 116 of the die's 580 windows, as it draws them; the rest were not checked.
+- Setup at SS misses on the routed design by up to 91.7 ps. The worst paths run from the solve engine's address
+  registers through the solve register file's read logic, with long wires (one net of 42 fF whose next stage takes
+  214 ps), and launch up to 150 ps after they capture on other branches of a tree with 162 ps of skew at SS. The ECO
+  on the first routing took setup from -116.3 to +10.2 ps with the old wires of the untouched nets, but the routing
+  after it, which takes every wire up again, moved the long wires and the clock wires so far that setup fell back to
+  -91.7 ps. The ECO's own routing of only the changed nets beside the old wires gave over two million violations in
+  the router's first pass and was stopped, so no routed result comes straight from the ECO's timing.
+- One hold endpoint at FF: a scan-in pin in lane 0, -3.9 ps, in both modes; the project's gated shift timing finds the
+  same endpoint.
+- 173 pins break the 320 ps slew limit at SS (110 at TT, 107 at FF), worst 552 ps; the ECO repaired 109 nets on the
+  first routing's wires, and the routing after it brought others over.
+- The tree's skew is 162 ps at SS (129 ps at TT); the hold repair
+  after the tree inserted 11,369 buffers. The tree is built on estimated M5 wires, and the routed clock wires move its
+  arrivals.
+- The rtl check passes, but 35 of its 51,400 compare points (bits of the fold engine's partial sums and 32 more) rest on
+  20,000 random cycles, not a proof.
+- Detailed routing of 120,000 cells took 83 to 87 minutes at 12 threads with a peak of 47.7 GB, the machine's memory;
+  the ECO's routing beside the old wires reached 56 GB and swapped. A second swap file of 24 GB was added on the build
+  machine for this run. No other large job can run beside a routing.
+- Sign-off's DRC ran its deck on the windows that it draws; the rest of the die was not checked.
 - Mutant survivor: `solve_busy` stuck at 1 in the solve clock gate's enable. Every register behind the gate is reloaded
   before use, so no test can observe it, but no proof was completed either.
 - The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
@@ -94,10 +100,11 @@ Open items and weaknesses:
 - The four-state simulation's bad case (a missing reset on `ready_q`) shows only during reset and three cycles after,
   since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for every
   flavour, on the synthesized netlist only.
-- The clock report and the gated shift timing share their session setup (about 25 lines each), which `duplicates`
-  lists; they were left apart. `duplicates` also lists the clock tree stage's two passes over the register clock pins
-  (the gate centring and the port-register move, 8 lines), and the list of physical-only cells that both the final
-  report and the scan shift simulation build (8 lines).
+- `duplicates` lists: the clock report and the gated shift timing's shared session setup (about 25 lines each); the
+  clock tree stage's two passes over the register clock pins (the gate centring and the port-register move, 8 lines);
+  the list of physical-only cells that both the final report and the scan shift simulation build (8 lines); and the
+  ECO's leaf-buffer creation beside the tree stage's branch-register lift (8 lines). They were left apart, since
+  merging them would change the scripts of stages that R10 reused.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
 
@@ -115,7 +122,7 @@ It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`
 failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
 global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
 supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
-failing case. From a clean checkout with an empty `HOME` it took 33 minutes (commit ee15c90, beside the sign-off run).
+failing case. From a clean checkout with an empty `HOME` it took 35 minutes (commit 575cd68, beside the sign-off run).
 
 | Command | What it does |
 |---|---|
@@ -124,9 +131,9 @@ failing case. From a clean checkout with an empty `HOME` it took 33 minutes (com
 | `make place` | global placement, repair and detailed placement |
 | `make cts` | clock tree (with the adjustments of the specification, section Clock tree and scan) and repair at SS and FF |
 | `make route` | global routing with repair, and detailed routing |
-| `make eco` | timing repair on the extracted routed design, and routing of the touched nets (not yet in the chain) |
+| `make eco` | the timing ECO on the extracted routed design (port registers, slew, setup, hold), and routing of every net again |
 | `make final` | fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS |
-| `make signoff` | the whole flow, the project's own checks, and `signoff run signoff/irc.toml` with every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole flow, then the project's own checks beside `signoff run signoff/irc.toml -D build=BUILD` with every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the own checks on the final design, each with its failing case |
 | `make ci` | the flow through global placement and scan stitching, its checks and `signoff --early` |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist (`SCAN_ODB` names another) |
