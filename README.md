@@ -20,7 +20,9 @@ the same build folder; the content stamps matched, so make rebuilt none of them.
 from a clean checkout, which would take about seven hours here by R10's stage times.
 
 Sign-off's misses, each in `signoff/pending` with its figure: setup at SS in `func` (-91.7 ps, 113 endpoints), one hold
-endpoint at FF in both modes (-3.9 ps), and signal slew (173 pins over 320 ps at SS). The clocks check (port registers near the mean, clock-pin slew), which failed on R9, passes, since the ECO moved 41 port registers that lay 55 to 70 ps from the mean onto leaves nearer it. Every other check
+endpoint at FF in both modes (-3.9 ps), and signal slew (173 pins over 320 ps at SS). The clocks check (port registers near the mean, clock-pin slew), which failed on R9, passes, since the ECO moved 41
+port registers that lay 55 to 70 ps from the mean onto leaves nearer it; in the run itself clocks and rtl failed only
+on their R9 pending rows, which nothing failed under any more and which were then removed. Every other check
 passed on R10, among them rtl (which R9's synthesis failed), equiv, structure, crossings, gatesim, mutants, coverage,
 placement, macros, grid, power, LVS (metal traced to the cells' pins, since the kit has no deck) and DRC on the windows
 that sign-off draws. The project's own checks all pass on R10 except the gated shift timing, which finds the same hold
