@@ -20,7 +20,7 @@ FLOW_SDC := constraints/irc_common.tcl constraints/irc_flow.sdc
 MODE_SDC := constraints/irc_common.tcl constraints/irc_func.sdc constraints/irc_shift.sdc constraints/irc_flow.sdc
 
 .PHONY: test function model-check synth floorplan place cts route eco ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
-  slice-map route final xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad own-checks signoff clean FORCE
+  slice-map route final wire-rc-calibration xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad own-checks signoff clean FORCE
 
 # The test command of continuous integration
 test: function model-check xcheck xcheck-bad pivot-loop-bad ci check-floorplan-bad
@@ -169,6 +169,12 @@ $(BUILD)/final.gds: $(call inputs,flow/gds.py,$(BUILD)/final.def)
 	$${PYTHON_EXE:-python3} flow/gds.py $(BUILD)/final.def $@ | tee $(LOGS)/gds.log
 
 final: $(BUILD)/final.gds
+
+# Wire RC calibration of the timing ECO's estimates, on the routed and extracted design (flow/settings/eco.tcl)
+wire-rc-calibration: $(BUILD)/final.odb
+	@echo "== scripts/wire_rc_calibration.tcl and .py on $<"
+	CALIB_ODB=$< CALIB_SPEF=$(BUILD)/final_slow.spef CALIB_DIR=$(BUILD)/wire_rc $(OPENROAD) scripts/wire_rc_calibration.tcl
+	python3 scripts/wire_rc_calibration.py $(BUILD)/wire_rc/calib.tsv $(BUILD)/final_slow.spef
 
 # Checks on the globally placed design: endpoints, constraints, macros and supplies, then the floorplan and scan targets
 flow-checks: $(BUILD)/4_2_scan_chains.odb

@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
 source flow/settings/eco.tcl
+source flow/settings/place.tcl
 open_stage_corners $build_dir/6_2_detail_route.odb
 set block [ord::get_db_block]
 
@@ -19,7 +20,6 @@ write_spef $spef
 foreach corner [dict keys $signoff_corners] {
   read_spef -corner $corner $spef
 }
-file delete $spef
 set ::clock_tree_built 1
 read_flow_sdc
 report_stage_timing eco_before
@@ -254,9 +254,24 @@ dict for {key insts} $groups {
 }
 puts "eco: $hung groups of port registers given leaf buffers of their own"
 
+# Nets that the repair makes or changes have no extracted wires. Left without an estimate, the resizer timed them with
+# no wire at all (EST-0027, run R10), and routing then made its new buffers' long nets up to 214 ps slow. So every net
+# is now estimated from its Steiner tree with a wire RC calibrated on extracted nets, the extracted wires then take
+# the place of the estimates again, and only the nets that the repair changes are estimated anew. The estimate comes
+# after the port registers' moves, since the resizer stops on nets changed after it (EST-0104); the leaf nets that
+# those moves changed keep their extracted wires, as in run R10.
+set_wire_rc -signal -resistance $eco_wire_res -capacitance $eco_wire_cap
+set_wire_rc -clock -layer $place_wire_rc_layer_clock
+estimate_parasitics -placement
+foreach corner [dict keys $signoff_corners] {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+report_stage_timing eco_moved
+
 # Slew and capacitance, then setup and hold. Buffer removal, pin swaps and gate cloning are left out, as they would
 # move pins between nets without moving any cell.
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
   -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning

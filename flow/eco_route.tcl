@@ -1,6 +1,8 @@
-# Detailed routing after the timing ECO. Every signal and clock net is routed again from its global route: routed
-# beside the old wires, the changed nets alone gave 2,195,464 violations in the router's first pass (run R10), where a
-# whole routing from the global routes ends clean.
+# Detailed routing after the timing ECO. Every signal and clock net is routed again from its global route. Routing the
+# changed nets alone beside the old wires failed twice in run R10: with the global routes of every net left in the
+# database, the router routed every net again over its old wires (2,195,464 violations in its first pass); with the
+# kept nets' global routes cleared, it routed only the changed nets but needed 45 GB at a fifth of its first pass,
+# against 27 GB for a whole routing, and ran out of memory. A whole routing from the global routes ends clean.
 
 source flow/common.tcl
 source flow/settings/route.tcl

@@ -16,3 +16,12 @@ set eco_port_leaf_cap 4
 set eco_port_buffer BUFx4_ASAP7_75t_L
 set eco_port_levels 4
 set eco_port_gain 5.0
+
+# Wire RC of the nets that the ECO changes, per um, in the platform's units (kohm and fF). On the 400 longest signal
+# nets of run R10, extraction gave 1.43 times the capacitance and 0.68 times the resistance of a Steiner estimate on
+# M3 (medians; scripts/wire_rc_calibration.tcl and .py); these are M3's figures so scaled.
+set eco_wire_res 0.0247
+set eco_wire_cap 0.220
+# Slew margin of the ECO's repair_design, in percent of the limit. The capacitance of single nets lay within 0.71 to
+# 1.29 times the median ratio above (10th to 90th percentile); the margin covers part of that spread.
+set eco_slew_margin 10
