@@ -43,7 +43,6 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
-global_route -start_incremental
 
 # Port registers. Sign-off holds every register on a port path near its clock's mean arrival, and the routed tree
 # clocks some of them far from it (run R9: 67 of 1,226 beyond the limit at SS, up to 105.7 ps). Each register beyond
@@ -290,7 +289,7 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or whose cells changed or moved, and route those nets again
+# Count the nets whose pins changed or whose cells changed or moved
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -307,20 +306,37 @@ foreach net [$block getNets] {
   }
   if {$changed} { dict set touched $name $net }
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $added cells added, [dict size $touched] nets touched, $destroyed wires taken off"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: $added cells added, [dict size $touched] nets touched"
 global_connect
 
 # Timing with the extracted wires of the untouched nets and estimates for the rest, for the log only
 report_stage_timing eco_after
 report_worst_slack -min -digits 1
+
+# Route every net globally again. Routed last into the old routes' congestion, as an incremental global route does,
+# the new nets took what capacity was left: on run R11 the nets of its three worst paths ran 1.6 to 2.3 times their
+# half-perimeter (the 99th percentile of all nets over 50 um is 2.1) with up to 125 vias on a two-pin net, and setup
+# fell from +10.2 ps at the ECO to -250.1 ps routed. Here the nets with the least slack go first through the
+# congestion iterations, and those that miss by the margin below get the low-resistance upper layers, which run R10's
+# global routing left at 4% (M7) to 34% (M6) used. The router sees a miss only as negative slack, so the setup
+# uncertainty is raised by the margin for this step. The detailed routing that follows takes every wire up anyway.
+set wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "eco: wires of $wires nets taken off"
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_clock_uncertainty -setup [expr {$eco_route_setup_uncertainty + $eco_route_slack_margin}] [get_clocks core_clk]
+global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage $eco_critical_nets_percentage \
+  -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+global_connect
 write_checkpoint $build_dir/6_2_eco.odb

@@ -25,3 +25,12 @@ set eco_wire_cap 0.220
 # Slew margin of the ECO's repair_design, in percent of the limit. The capacitance of single nets lay within 0.71 to
 # 1.29 times the median ratio above (10th to 90th percentile); the margin covers part of that spread.
 set eco_slew_margin 10
+
+# Global routing after the ECO: the share of nets, by least slack, that go first through the congestion iterations
+# (the cones of the 229 failing endpoints of run R11 hold a few thousand of its 138,000 nets), and the setup margin,
+# in ps, within which a net counts as missing and is routed on low-resistance layers. Between the ECO's estimate and
+# the routed extraction, setup moved by 102 ps in run R10 and by 260 ps in run R11. The core clock's setup
+# uncertainty of the flow's constraints is restated here, since the margin is added to it for that step alone.
+set eco_critical_nets_percentage 5
+set eco_route_slack_margin 100.0
+set eco_route_setup_uncertainty 30.0
