@@ -132,3 +132,25 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers; sign-off drc passes on its sampled windows
      - 117,996 synthesized
      - 18,193
+   * - R11 (R10's first routing, ECO with estimated wires on its changed nets)
+     - 3562b96, flow ed053c0
+     - final database and GDS, the flow's final report; no sign-off run
+     - -250.1 routed after the ECO (+10.2 after the ECO's repair)
+     - -15,746.4
+     - 
+     - -1.9 ps at FF (one endpoint), +13.0 ps at SS
+     - 0
+     - 0 router markers
+     - as R10, 720 cells added by the ECO
+     - 
+   * - R12 (as R11, every net routed globally again, least slack first)
+     - 3562b96, flow 3424655
+     - final database and GDS, sign-off's slack, electrical, clocks and routing checks
+     - -13.2 routed after the ECO (6 endpoints)
+     - -43.5
+     - 
+     - -14.5 ps at SS (4 endpoints), -5.2 ps at FF (5 endpoints)
+     - 0
+     - 0 router markers
+     - as R11
+     - 

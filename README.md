@@ -11,22 +11,37 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 
 ## Status
 
-The design is **not signed off**. Run R10 took the frozen RTL, with the synthesis of commit 9f51aa0, through the whole
-chain to the GDS, now with a timing ECO on the routed and extracted design ([runs/r10_eco_signoff.rst](runs/r10_eco_signoff.rst)).
-At commit 575cd68, `make eco` ran the ECO and its routing, and `make signoff` ran fill, the final views, the project's
-own checks and every check of the sign-off command in `func` and `shift` at SS, TT and FF (figures in
-`runs/signoff.csv`). The stages from synthesis to detailed routing came from earlier make runs of the same scripts in
-the same build folder; the content stamps matched, so make rebuilt none of them. The chain has not yet run in one go
-from a clean checkout, which would take about seven hours here by R10's stage times.
+The design is **not signed off**. The last full sign-off run is R10's; the current flow is R12's.
 
-Sign-off's misses, each in `signoff/pending` with its figure: setup at SS in `func` (-91.7 ps, 113 endpoints), one hold
-endpoint at FF in both modes (-3.9 ps), and signal slew (173 pins over 320 ps at SS). The clocks check (port registers near the mean, clock-pin slew), which failed on R9, passes, since the ECO moved 41
-port registers that lay 55 to 70 ps from the mean onto leaves nearer it; in the run itself clocks and rtl failed only
-on their R9 pending rows, which nothing failed under any more and which were then removed. Every other check
-passed on R10, among them rtl (which R9's synthesis failed), equiv, structure, crossings, gatesim, mutants, coverage,
-placement, macros, grid, power, LVS (metal traced to the cells' pins, since the kit has no deck) and DRC on the windows
-that sign-off draws. The project's own checks all pass on R10 except the gated shift timing, which finds the same hold
-endpoint. The block has one level, so there is no flat timing across levels to run.
+Run R10 took the frozen RTL, with the synthesis of commit 9f51aa0, through the whole chain to the GDS with a timing
+ECO on the routed and extracted design ([runs/r10_eco_signoff.rst](runs/r10_eco_signoff.rst)). At commit 575cd68,
+`make eco` ran the ECO and its routing, and `make signoff` ran fill, the final views, the project's own checks and
+every check of the sign-off command in `func` and `shift` at SS, TT and FF (figures in `runs/signoff.csv`). Its
+misses: setup at SS in `func` (-91.7 ps, 113 endpoints), one hold endpoint at FF in both modes (-3.9 ps), and signal
+slew (173 pins over 320 ps at SS). Every other check passed on R10, among them rtl, clocks, equiv, structure,
+crossings, gatesim, mutants, coverage, placement, macros, grid, power, LVS (metal traced to the cells' pins, since the
+kit has no deck) and DRC on the windows that sign-off draws. The project's own checks all passed on R10 except the
+gated shift timing, which found the same hold endpoint.
+
+Runs R11 and R12 kept R10's stages up to the first detailed routing and changed the ECO
+([runs/r11_eco_estimates.rst](runs/r11_eco_estimates.rst), [runs/r12_eco_global_route.rst](runs/r12_eco_global_route.rst)).
+R10's ECO had timed the nets that it made or changed with no wire at all (EST-0027); R11 gave them Steiner estimates
+with a wire RC calibrated on R10's extracted nets, and routed setup fell to -250.1 ps, since those nets, routed
+globally last into the old routes' congestion, ran up to 2.3 times their span. R12 (commit 3424655) routes every net
+globally again after the repair, the nets of least slack first and resistance-aware within 100 ps of a miss: routed
+and extracted, setup at SS is -13.2 ps over 6 endpoints (TNS -43.5 ps), hold -14.5 ps at SS over 4 endpoints and
+-5.2 ps at FF over 5, with 98 slew misses in the flow's final report (worst 532.6 ps). Sign-off's slack and electrical checks on R12
+(`signoff run --only`, own output folder) gave the same figures, with hold -9.6 ps at TT and 47 and 45 slew misses at TT
+and FF, in both modes; `signoff/pending` now states R12's figures. Its clocks and routing checks passed (port registers near the mean,
+clock-pin slew; no open, short or unrouted net). The own checks and sign-off's other checks have not run on R12.
+
+The chain has not yet run in one go from a clean checkout. A clean clone of commit 621bbeb rebuilt synthesis through
+global routing into an empty build folder by `make route` (about two hours): the synthesized netlist and the
+checkpoints through detailed placement equal R10's byte for byte, and the stage logs through the clock tree match;
+from the tree's repair on the run differs (the detailed placer mirrored 52,323 cells against R10's 52,320), and its
+global routing read -48.4 ps of setup and -27.8 ps of hold after repair (R10: -57.1 and -53.2). Its detailed routing
+was stopped to leave the machine's memory to R12's. By these stage times the whole chain with `make signoff` takes
+about seven hours here. The block has one level, so there is no flat timing across levels to run.
 
 **RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -35,12 +50,14 @@ endpoint. The block has one level, so there is no flat timing across levels to r
 | Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +58.9 ps, TNS 0, ideal clocks | run R10 |
 | Core clock at SS, after the tree and repair | 1017 ps | WNS +15.1 ps, TNS 0, estimated wires | run R10 |
 | Core clock at SS, global routing | 1017 ps | WNS -57.1 ps after repair (-196.8 ps before), hold -53.2 ps | run R10 |
-| Core clock at SS, ECO on the routed design | 1017 ps | WNS -116.3 ps before, +10.2 ps after, on the old wires and estimates for the changed nets | run R10 |
+| Core clock at SS, ECO on the routed design | 1017 ps | WNS -116.3 ps before, +10.2 ps after, on the old wires, with no wire on the changed nets (EST-0027) in R10 and calibrated estimates in R11 and R12 | runs R10 to R12 |
 | Setup, routed again and extracted | no violation | SS `func`: WNS -91.7 ps, TNS -3,634 ps, 113 endpoints; SS `shift` and FF: met (FF +200.6 ps) | R10, sign-off slack |
 | Hold, routed again and extracted | no violation | FF: -3.9 ps, 1 endpoint (a scan-in pin), both modes; TT and SS met (SS +10.9 ps) | R10, sign-off slack |
+| Setup and hold after the ECO of R12, routed and extracted | no violation | SS setup -13.2 ps, TNS -43.5 ps, 6 endpoints; hold -14.5 ps at SS (4 endpoints), -5.2 ps at FF (5 endpoints); FF setup +221.5 ps | R12, flow's final report (flow SDC) |
+| Signal slew after the ECO of R12 | at most 320 ps | 98 pins over at SS, worst 532.6 ps | R12, flow's final report |
 | AHB clock at SS, routed | 400 MHz | met, WNS +730.8 ps | R10 |
-| Global routing | no overflow | none; 29.8% of the capacity used | R10 |
-| Detailed routing | no marker | none, both the first routing and the routing after the ECO; 1,264,989 um of wire, 1,577,036 vias | R10, sign-off routing |
+| Global routing | no overflow | none; 29.8% of the capacity used (R10), 30.0% after R12's ECO | R10, R12 |
+| Detailed routing | no marker | none, both the first routing and the routing after the ECO; 1,264,989 um of wire, 1,577,036 vias (R12: 1,250,971 um, 1,585,289 vias) | R10, sign-off routing; R12, router |
 | `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
 | `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
 | `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
@@ -73,25 +90,29 @@ the same latencies with a 500 ps port window).
 
 Open items and weaknesses:
 
-- Setup at SS misses on the routed design by up to 91.7 ps. The worst paths run from the solve engine's address
-  registers through the solve register file's read logic, with long wires (one net of 42 fF whose next stage takes
-  214 ps), and launch up to 150 ps after they capture on other branches of a tree with 162 ps of skew at SS. The ECO
-  on the first routing took setup from -116.3 to +10.2 ps with the old wires of the untouched nets, but the routing
-  after it, which takes every wire up again, moved the long wires and the clock wires so far that setup fell back to
-  -91.7 ps. The ECO's own routing of only the changed nets beside the old wires gave over two million violations in
-  the router's first pass and was stopped, so no routed result comes straight from the ECO's timing.
-- One hold endpoint at FF: a scan-in pin in lane 0, -3.9 ps, in both modes; the project's gated shift timing finds the
-  same endpoint.
-- 173 pins break the 320 ps slew limit at SS (110 at TT, 107 at FF), worst 552 ps; the ECO repaired 109 nets on the
-  first routing's wires, and the routing after it brought others over.
+- Setup at SS still misses after R12's ECO: -13.2 ps over 6 endpoints, all from a lane's `shift_4[1]_reg` to the top
+  bits of its accumulators in lanes 0 to 2. On R10 it missed by 91.7 ps (113 endpoints) on the solve register file's
+  read paths, whose nets the ECO had made or changed and which the routing after the ECO detoured; R12 meets those.
+  No ECO has yet run on R12's routing: each ECO ends with every net routed again, which moves slack by tens of ps
+  (the ECO's own estimate was +10.2 ps in R10 to R12).
+- Hold after R12's ECO: -14.5 ps at SS and -5.2 ps at FF on the pass-through's port registers
+  (`u_passthru.out_stage[0]_reg`, `in_stage[0]_reg`), one lane accumulator and two write-address pins of a covariance
+  store macro (-0.1 ps at FF). On R10 one scan-in pin missed by 3.9 ps at FF, which the gated shift timing also found.
+- 98 pins over the 320 ps slew limit at SS after R12 (worst 532.6 ps), 173 on R10 at sign-off (110 at TT, 107 at FF).
+- Routing only the ECO's changed nets beside the old wires fails here: with every net's global route left in the
+  database the router routed every net again over its old wires (over two million markers in its first pass, R10);
+  with the kept nets' global routes cleared it routed only the changed nets but took 45 GB at a fifth of its first
+  pass, against 27 GB for a whole routing, and swapped (R11). So the ECO's routing takes every wire up.
+- The chain is not bit-reproducible from the clock tree's repair on: a clean rebuild's detailed placer after the
+  tree's repair mirrored 3 cells more than R10's, and its global routing differs by a few ps (see Status).
 - The tree's skew is 162 ps at SS (129 ps at TT); the hold repair
   after the tree inserted 11,369 buffers. The tree is built on estimated M5 wires, and the routed clock wires move its
   arrivals.
 - The rtl check passes, but 35 of its 51,400 compare points (bits of the fold engine's partial sums and 32 more) rest on
   20,000 random cycles, not a proof.
-- Detailed routing of 120,000 cells took 83 to 87 minutes at 12 threads with a peak of 47.7 GB, the machine's memory;
-  the ECO's routing beside the old wires reached 56 GB and swapped. A second swap file of 24 GB was added on the build
-  machine for this run. No other large job can run beside a routing.
+- Detailed routing of 120,000 cells took 82 to 87 minutes at 12 threads with a peak of 47.8 GB, the machine's memory;
+  the ECO's routing beside the old wires reached 56 GB and swapped. Two swap files (16 and 24 GB) were added on the
+  build machine for these runs. No other large job can run beside a routing.
 - Sign-off's DRC ran its deck on the windows that it draws; the rest of the die was not checked.
 - Mutant survivor: `solve_busy` stuck at 1 in the solve clock gate's enable. Every register behind the gate is reloaded
   before use, so no test can observe it, but no proof was completed either.
@@ -104,8 +125,10 @@ Open items and weaknesses:
   flavour, on the synthesized netlist only.
 - `duplicates` lists: the clock report and the gated shift timing's shared session setup (about 25 lines each); the
   clock tree stage's two passes over the register clock pins (the gate centring and the port-register move, 8 lines);
-  the list of physical-only cells that both the final report and the scan shift simulation build (8 lines); and the
-  ECO's leaf-buffer creation beside the tree stage's branch-register lift (8 lines). They were left apart, since
+  the list of physical-only cells that both the final report and the scan shift simulation build (8 lines); the
+  ECO's leaf-buffer creation beside the tree stage's branch-register lift (8 lines); and the loop that takes every
+  signal and clock wire off, in the ECO (since R12) and again in the ECO's routing stage, where it now finds none
+  (9 lines). They were left apart, since
   merging them would change the scripts of stages that R10 reused.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
@@ -124,7 +147,7 @@ It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`
 failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
 global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
 supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
-failing case. From a clean checkout with an empty `HOME` it took 35 minutes (commit 575cd68, beside the sign-off run).
+failing case. From a clean checkout with an empty `HOME` it took 33 minutes (commit 3424655, beside the routing of run R12).
 
 | Command | What it does |
 |---|---|
@@ -133,8 +156,9 @@ failing case. From a clean checkout with an empty `HOME` it took 35 minutes (com
 | `make place` | global placement, repair and detailed placement |
 | `make cts` | clock tree (with the adjustments of the specification, section Clock tree and scan) and repair at SS and FF |
 | `make route` | global routing with repair, and detailed routing |
-| `make eco` | the timing ECO on the extracted routed design (port registers, slew, setup, hold), and routing of every net again |
+| `make eco` | the timing ECO on the extracted routed design (port registers, slew, setup, hold), global routing of every net again (least slack first), and detailed routing of every net |
 | `make final` | fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS |
+| `make wire-rc-calibration` | extracted against estimated wire capacitance and resistance of the 400 widest signal nets of the final design, the figures behind the ECO's wire RC |
 | `make signoff` | the whole flow, then the project's own checks beside `signoff run signoff/irc.toml -D build=BUILD` with every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the own checks on the final design, each with its failing case |
 | `make ci` | the flow through global placement and scan stitching, its checks and `signoff --early` |
