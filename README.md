@@ -7,7 +7,7 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run R10](runs/r10_routed.png)
+![Routed layout, run R12](runs/r12_routed.png)
 
 ## Status
 
