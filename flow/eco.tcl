@@ -275,18 +275,32 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
   -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 
-# Legalize the new and resized cells, with every other cell held in place
+# Legalize the new and resized cells, with every other cell held in place. A slice-placed register is FIRM, which the
+# detailed placer never moves: when the repair widens one (SDFHx1 to SDFHx2), it overlaps its neighbour, and the
+# placement check failed on the clean rebuild's first ECO (run R13). Such a register is PLACED for this step, so that
+# the placer moves it to the nearest free sites, and FIRM again after it; the slice check on the routed design
+# measures how far it went.
 set held {}
+set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set status [$inst getPlacementStatus]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    if {[dict exists $cells_before $name] && $status eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
+    }
+    continue
+  }
+  if {$status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+puts "eco: [llength $freed] resized slice-placed registers free to move"
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst $freed { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
 # Count the nets whose pins changed or whose cells changed or moved
