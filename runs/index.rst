@@ -154,3 +154,14 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers
      - as R11
      - 
+   * - R13 (clean checkout, every stage rebuilt into an empty folder, ECO as R12)
+     - 3562b96, flow 21687ac
+     - final database and GDS, ``make signoff`` in both modes
+     - -15.4 routed after the ECO (4 endpoints; -142.4 on the first routing, +7.9 after the ECO's repair, -48.4 at global route)
+     - -24.5
+     - +731.8
+     - -8.2 ps at SS (1 endpoint), -1.6 ps at FF (3 endpoints); 11,369 + 35 + 82 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passes on its sampled windows
+     - 117,996 synthesized, 868 cells added by the ECO
+     - 18,196
