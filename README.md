@@ -7,110 +7,119 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run R12](runs/r12_routed.png)
+![Routed layout, run R13](runs/r13_routed.png)
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run is R10's; the current flow is R12's.
+The design is **not signed off**. Sign-off's verdict on run R13 is SIGNOFF OPEN: setup, hold and signal slew miss, and
+every other check passed or had nothing to judge.
 
-Run R10 took the frozen RTL, with the synthesis of commit 9f51aa0, through the whole chain to the GDS with a timing
-ECO on the routed and extracted design ([runs/r10_eco_signoff.rst](runs/r10_eco_signoff.rst)). At commit 575cd68,
-`make eco` ran the ECO and its routing, and `make signoff` ran fill, the final views, the project's own checks and
-every check of the sign-off command in `func` and `shift` at SS, TT and FF (figures in `runs/signoff.csv`). Its
-misses: setup at SS in `func` (-91.7 ps, 113 endpoints), one hold endpoint at FF in both modes (-3.9 ps), and signal
-slew (173 pins over 320 ps at SS). Every other check passed on R10, among them rtl, clocks, equiv, structure,
-crossings, gatesim, mutants, coverage, placement, macros, grid, power, LVS (metal traced to the cells' pins, since the
-kit has no deck) and DRC on the windows that sign-off draws. The project's own checks all passed on R10 except the
-gated shift timing, which found the same hold endpoint.
+Run R13 built the frozen RTL through the whole chain from a clean clone of the repository into an empty build folder,
+with the Makefile alone, and then ran every check of the sign-off command in `func` and `shift` at SS, TT and FF, with
+the project's own checks beside it ([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst); sign-off's figures in
+`runs/signoff.csv`). It took three calls of `make` in that clone, across commits whose stage scripts were the same up
+to global routing: `make route` at 621bbeb (synthesis through global routing, two hours), `make route` at d607749
+(detailed routing, 74 minutes; every earlier stage's content stamps matched), and `make signoff` at 21687ac (the ECO,
+22 minutes; its routing, 92 minutes; fill, final views and GDS, 8 minutes; the own checks and the sign-off run, 79
+minutes). The first `make signoff`, at d607749, stopped in the ECO's placement check, since the repair had widened a
+slice-placed flop that the detailed placer may not move; 21687ac frees such flops for that step. The chain has not
+yet run as one call of `make signoff`; by these stage times one call takes about seven hours here. The block has one
+level, so there is no flat timing across levels to run.
 
-Runs R11 and R12 kept R10's stages up to the first detailed routing and changed the ECO
-([runs/r11_eco_estimates.rst](runs/r11_eco_estimates.rst), [runs/r12_eco_global_route.rst](runs/r12_eco_global_route.rst)).
-R10's ECO had timed the nets that it made or changed with no wire at all (EST-0027); R11 gave them Steiner estimates
-with a wire RC calibrated on R10's extracted nets, and routed setup fell to -250.1 ps, since those nets, routed
-globally last into the old routes' congestion, ran up to 2.3 times their span. R12 (commit 3424655) routes every net
-globally again after the repair, the nets of least slack first and resistance-aware within 100 ps of a miss: routed
-and extracted, setup at SS is -13.2 ps over 6 endpoints (TNS -43.5 ps), hold -14.5 ps at SS over 4 endpoints and
--5.2 ps at FF over 5, with 98 slew misses in the flow's final report (worst 532.6 ps). Sign-off's slack and electrical checks on R12
-(`signoff run --only`, own output folder) gave the same figures, with hold -9.6 ps at TT and 47 and 45 slew misses at TT
-and FF, in both modes; `signoff/pending` now states R12's figures. Its clocks and routing checks passed (port registers near the mean,
-clock-pin slew; no open, short or unrouted net). The own checks and sign-off's other checks have not run on R12.
+R13's misses, routed again after the ECO and extracted (sign-off's slack and electrical checks):
+- setup at SS in `func`: -15.4 ps over 4 of 33,335 endpoints (TNS -24.5 ps), from a lane's `shift_4[1]_reg` to its
+  accumulators' top bits; met at TT and FF and in `shift`;
+- hold: -8.2 ps at SS, -5.1 ps at TT and -1.6 ps at FF (3 endpoints), in both modes, on the pass-through's
+  `out_stage[0]_reg` scan-in; the own gated-shift timing check finds the same endpoint and fails;
+- signal slew: 148 pins over 320 ps at SS, 70 at TT and 57 at FF (worst 459.6 ps).
 
-The chain has not yet run in one go from a clean checkout. A clean clone of commit 621bbeb rebuilt synthesis through
-global routing into an empty build folder by `make route` (about two hours): the synthesized netlist and the
-checkpoints through detailed placement equal R10's byte for byte, and the stage logs through the clock tree match;
-from the tree's repair on the run differs (the detailed placer mirrored 52,323 cells against R10's 52,320), and its
-global routing read -48.4 ps of setup and -27.8 ps of hold after repair (R10: -57.1 and -53.2). Its detailed routing
-was stopped to leave the machine's memory to R12's. By these stage times the whole chain with `make signoff` takes
-about seven hours here. The block has one level, so there is no flat timing across levels to run.
+Every other own check passed on R13: the scan shift through all 16 chains, the four-state reset simulation of the RTL
+and of the netlist, the pivot loop, the SLVT share, the slice check and the clock report; each was seen to fail on its
+bad case in the same run.
+
+R13 is the same flow as R12 from the ECO on (but for the change of 21687ac), while its routing before the ECO differs
+from R10's (see the weakness on reproducibility below), and the ECO's figures moved with it: R12 read setup -13.2 ps
+over 6 endpoints, hold -14.5 ps at SS and 98 slew misses. R10 (commit 575cd68) was the previous full sign-off run;
+R11 and R12 changed the ECO on R10's first routing ([runs/r11_eco_estimates.rst](runs/r11_eco_estimates.rst),
+[runs/r12_eco_global_route.rst](runs/r12_eco_global_route.rst)).
 
 **RTL freeze: commit 3562b96.** Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +58.9 ps, TNS 0, ideal clocks | run R10 |
-| Core clock at SS, after the tree and repair | 1017 ps | WNS +15.1 ps, TNS 0, estimated wires | run R10 |
-| Core clock at SS, global routing | 1017 ps | WNS -57.1 ps after repair (-196.8 ps before), hold -53.2 ps | run R10 |
-| Core clock at SS, ECO on the routed design | 1017 ps | WNS -116.3 ps before, +10.2 ps after, on the old wires, with no wire on the changed nets (EST-0027) in R10 and calibrated estimates in R11 and R12 | runs R10 to R12 |
-| Setup, routed again and extracted | no violation | SS `func`: WNS -91.7 ps, TNS -3,634 ps, 113 endpoints; SS `shift` and FF: met (FF +200.6 ps) | R10, sign-off slack |
-| Hold, routed again and extracted | no violation | FF: -3.9 ps, 1 endpoint (a scan-in pin), both modes; TT and SS met (SS +10.9 ps) | R10, sign-off slack |
-| Setup and hold after the ECO of R12, routed and extracted | no violation | SS setup -13.2 ps, TNS -43.5 ps, 6 endpoints; hold -14.5 ps at SS (4 endpoints), -5.2 ps at FF (5 endpoints); FF setup +221.5 ps | R12, flow's final report (flow SDC) |
-| Signal slew after the ECO of R12 | at most 320 ps | 98 pins over at SS, worst 532.6 ps | R12, flow's final report |
-| AHB clock at SS, routed | 400 MHz | met, WNS +730.8 ps | R10 |
-| Global routing | no overflow | none; 29.8% of the capacity used (R10), 30.0% after R12's ECO | R10, R12 |
-| Detailed routing | no marker | none, both the first routing and the routing after the ECO; 1,264,989 um of wire, 1,577,036 vias (R12: 1,250,971 um, 1,585,289 vias) | R10, sign-off routing; R12, router |
-| `re_cycles` | at most 11 | 10.995 | bench on 3562b96, workload run |
-| `solve_cycles` | at most 80,000 | 57,146 | bench on 3562b96, workload run |
-| `passthru_latency` | exactly 2 | 2 | bench on 3562b96, workload run |
-| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | 3562b96, R10's sign-off run |
-| Control outputs after reset | never unknown | known after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | R10's sign-off run |
-| Clock tree, routed | port registers within 50.85 ps of the mean, clock-pin slew at most 60 ps at TT | worst port register 40.6 ps from the mean (FF), 34.6 ps at SS; worst clock-pin slew 45.0 ps at TT | R10, clock report and sign-off clocks |
+| Core clock at SS, placed | 983.04 MHz (1017 ps) | WNS +58.9 ps, TNS 0, ideal clocks | R13 (R10's checkpoint, byte for byte) |
+| Core clock at SS, after the tree and repair | 1017 ps | WNS +15.1 ps, TNS 0, estimated wires | R13 |
+| Core clock at SS, global routing | 1017 ps | WNS -48.4 ps after repair (-249.1 ps before), hold -27.8 ps | R13 |
+| Core clock at SS, ECO on the routed design | 1017 ps | WNS -142.4 ps before, +7.9 ps after, on the extracted wires with calibrated estimates on the changed nets | R13 |
+| Setup, routed again and extracted | no violation | SS `func`: WNS -15.4 ps, TNS -24.5 ps, 4 of 33,335 endpoints; TT, FF and `shift`: met (FF `func` +224.4 ps) | R13, sign-off slack |
+| Hold, routed again and extracted | no violation | -8.2 ps at SS (1 endpoint), -5.1 ps at TT (1), -1.6 ps at FF (3, -3.1 ps in all), both modes, one scan-in pin at the worst | R13, sign-off slack |
+| Signal slew | at most 320 ps | 148 pins over at SS, 70 at TT, 57 at FF, both modes; worst 459.6 ps | R13, sign-off electrical |
+| AHB clock at SS, routed | 400 MHz | met, WNS +731.8 ps | R13, sign-off slack |
+| Global routing | no overflow | none; 29.7% of the capacity used, 30.1% after the ECO | R13 |
+| Detailed routing | no marker | none, both the first routing and the routing after the ECO; 1,253,776 um of wire, 1,585,988 vias; no open, short or rule violation | R13, router and sign-off routing |
+| `re_cycles` | at most 11 | 10.995 | R13, sign-off bench (workload run) |
+| `solve_cycles` | at most 80,000 | 57,146 | R13, sign-off bench (workload run) |
+| `passthru_latency` | exactly 2 | 2 | R13, sign-off bench (workload run) |
+| Pivot loop | at most 18 cycles | 1,096 loops of 137 RBs, 13 to 16 cycles (`make pivot-loop`) | R13's own checks |
+| Control outputs after reset | never unknown | known after the 4th clock edge of reset, RTL and synthesized netlist (`make xcheck`, `xcheck-gate`) | R13's own checks |
+| Clock tree, routed | port registers within 50.85 ps of the mean, clock-pin slew at most 60 ps at TT | worst port register 39.3 ps from the mean (SS); worst clock-pin slew 41.4 ps at TT | R13, clock report and sign-off clocks |
 | Outline | 3:2, 52% at first floorplan | die 289.278 x 194.400 um (56,236 um2), core 284.958 x 190.080 um (54,165 um2) | frozen, `flow/outline.tcl` |
-| Utilization | | standard cells 18,193 um2, 43.2% of the core less macros, 55.8% with macros (sign-off's cell area figure: 17,988 um2) | R10, routed, clock report |
-| SLVT share | at most 25% of cells | 0.44% (597 of 136,371) | R10, routed |
-| Slice-placed registers | within 1 um of the map | all 4,658 within 1 um, routed | R10 |
-| Scan | 16 chains, shift through every chain | a pattern shifted through all 16 chains (16,248 flops) of the routed netlist at 100 MHz (`make scan-shift`) | R10 |
-| Static IR drop | within 2% per rail | 0.86% (6.0 mV) on VDD, 0.85% (5.9 mV) on VSS, fed over the M9 pins | R10, sign-off ir |
-| Power | | 96.1 mW at TT over the workload | R10, sign-off power |
-| DRC, LVS | clean | DRC clean on the 116 of 580 windows that sign-off drew; LVS traced clean | R10, sign-off drc and lvs |
-| Cells | planned 52,000 (estimate) | 117,996 synthesized (16,248 flops), 117,584 placed | R10 |
-| Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | signoff `--only coverage` on 3562b96 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R10's sign-off run |
+| Utilization | | standard cells 18,196 um2, 43.2% of the core less macros, 55.8% with macros (sign-off's cell area figure: 17,990 um2) | R13, routed, clock report |
+| SLVT share | at most 25% of cells | 0.34% (467 of 136,010) | R13, routed |
+| Slice-placed registers | within 1 um of the map | all 4,658 within 1 um, routed | R13 |
+| Scan | 16 chains, shift through every chain | a pattern shifted through all 16 chains (16,248 flops) of the routed netlist at 100 MHz (`make scan-shift`) | R13 |
+| Static IR drop | within 2% per rail | 0.86% (6.0 mV) on VDD, 0.85% (5.9 mV) on VSS, fed over the M9 pins | R13, sign-off ir |
+| Power | | 96.1 mW at TT over the workload | R13, sign-off power |
+| DRC, LVS | clean | DRC clean on the 116 of 580 windows that sign-off drew; LVS traced clean (0 opens of 137,628 nets, 0 shorts) | R13, sign-off drc and lvs |
+| Cells | planned 52,000 (estimate) | 117,996 synthesized (16,248 flops; sign-off's size check counts 117,988), 136,010 routed with the tree, repair and ECO cells | R13, sign-off size and placement |
+| Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | R13, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R13, sign-off mutants |
 
-The clock report of run R10 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
+The clock report of run R13 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
 the same latencies with a 500 ps port window).
 
 | Corner | Clock | Registers | Insertion min | max | mean | Skew | Worst port register | Worst clock-pin slew |
 |---|---|---|---|---|---|---|---|---|
-| TT | core_clk | 16,082 | 251.8 | 381.0 | 297.4 | 129.1 | 35.8 | 45.0 |
-| SS | core_clk | 16,082 | 331.3 | 493.6 | 391.2 | 162.3 | 34.6 | 54.1 |
-| FF | core_clk | 16,082 | 208.4 | 317.6 | 245.7 | 109.2 | 40.6 | 41.4 |
-| TT | ahb_clk | 166 | 67.2 | 72.8 | 70.5 | 5.6 | 3.4 | 13.3 |
-| SS | ahb_clk | 166 | 95.4 | 100.9 | 98.6 | 5.5 | 3.2 | 18.2 |
-| FF | ahb_clk | 166 | 51.6 | 57.5 | 55.2 | 5.9 | 3.6 | 11.2 |
+| TT | core_clk | 16,082 | 239.0 | 338.4 | 285.9 | 99.4 | 32.2 | 41.4 |
+| SS | core_clk | 16,082 | 318.4 | 447.9 | 380.8 | 129.5 | 39.3 | 51.5 |
+| FF | core_clk | 16,082 | 195.4 | 277.2 | 233.3 | 81.9 | 27.7 | 37.5 |
+| TT | ahb_clk | 166 | 69.2 | 72.9 | 71.7 | 3.7 | 2.4 | 13.6 |
+| SS | ahb_clk | 166 | 98.4 | 101.9 | 100.7 | 3.5 | 2.3 | 18.4 |
+| FF | ahb_clk | 166 | 53.1 | 57.0 | 55.7 | 3.9 | 2.6 | 11.5 |
 
 Open items and weaknesses:
 
-- Setup at SS still misses after R12's ECO: -13.2 ps over 6 endpoints, all from a lane's `shift_4[1]_reg` to the top
-  bits of its accumulators in lanes 0 to 2. On R10 it missed by 91.7 ps (113 endpoints) on the solve register file's
-  read paths, whose nets the ECO had made or changed and which the routing after the ECO detoured; R12 meets those.
-  No ECO has yet run on R12's routing: each ECO ends with every net routed again, which moves slack by tens of ps
-  (the ECO's own estimate was +10.2 ps in R10 to R12).
-- Hold after R12's ECO: -14.5 ps at SS and -5.2 ps at FF on the pass-through's port registers
-  (`u_passthru.out_stage[0]_reg`, `in_stage[0]_reg`), one lane accumulator and two write-address pins of a covariance
-  store macro (-0.1 ps at FF). On R10 one scan-in pin missed by 3.9 ps at FF, which the gated shift timing also found.
-- 98 pins over the 320 ps slew limit at SS after R12 (worst 532.6 ps), 173 on R10 at sign-off (110 at TT, 107 at FF).
+- Setup at SS misses after the ECO: -15.4 ps over 4 endpoints on R13, three from a lane's `shift_4[1]_reg` to its
+  accumulators' top bits (on R13 a 72-load net through one buffer, then 16 stages) and one from a product register to
+  `term_re[40]`; R12 missed on the same path shape (-13.2 ps, 6 endpoints). Each ECO ends with every net routed
+  again, which moved slack by about 23 ps between the ECO's estimate and the extraction (+7.9 to -15.4 ps on R13,
+  +10.2 to -13.2 ps on R12). No ECO has run on a routing after an ECO.
+- Hold after the ECO: -8.2 ps at SS, -5.1 ps at TT and -1.6 ps at FF on R13, both modes, at the pass-through's
+  `out_stage[0]_reg` scan-in (from the guard accumulator's `count[7][7]_reg`); the own gated-shift timing check fails on
+  the same endpoint, so `make signoff` ends with an error.
+- Signal slew: 148 pins over 320 ps at SS on R13 (70 at TT, 57 at FF). They lie on 54 nets, 32 of them driven by
+  buffers that the placement's repair inserted; their spans are 51 to 133 um (median 111 um) and they extract at a
+  median 0.34 fF per um of span, against the 0.154 fF/um of M3 on which the placement's repair estimated them. The
+  ECO's repair (10% margin) judges them on the first routing's wires, and the whole re-route after it moves them.
+  Repairing from placement on with the calibrated wire RC is the next step; it has not been run.
+- The chain ran in three calls of `make` (see Status), not yet in one call of `make signoff`.
+- The ECO's first call on R13 stopped on an overlap: the repair had widened a slice-placed (FIRM) flop, which the
+  detailed placer does not move. Since 21687ac such flops are PLACED for the ECO's legalization and FIRM again after
+  it; two moved on R13, and the slice check found every slice register within 1 um of its map position.
 - Routing only the ECO's changed nets beside the old wires fails here: with every net's global route left in the
   database the router routed every net again over its old wires (over two million markers in its first pass, R10);
   with the kept nets' global routes cleared it routed only the changed nets but took 45 GB at a fifth of its first
   pass, against 27 GB for a whole routing, and swapped (R11). So the ECO's routing takes every wire up.
-- The chain is not bit-reproducible from the clock tree's repair on: a clean rebuild's detailed placer after the
-  tree's repair mirrored 3 cells more than R10's, and its global routing differs by a few ps (see Status).
-- The tree's skew is 162 ps at SS (129 ps at TT); the hold repair
-  after the tree inserted 11,369 buffers. The tree is built on estimated M5 wires, and the routed clock wires move its
-  arrivals.
-- The rtl check passes, but 35 of its 51,400 compare points (bits of the fold engine's partial sums and 32 more) rest on
-  20,000 random cycles, not a proof.
-- Detailed routing of 120,000 cells took 82 to 87 minutes at 12 threads with a peak of 47.8 GB, the machine's memory;
+- The chain is not bit-reproducible from the clock tree's repair on: on the same input checkpoint (equal byte for byte
+  to R10's), R13's detailed placer after the tree's repair mirrored 52,323 cells against R10's 52,320, and the runs
+  part from there (global routing after repair -48.4 ps on R13 against -57.1 ps on R10). OpenROAD's history has a
+  change titled "dpl: make optimize_mirroring deterministic"; whether the installed build (26Q2) holds it was not
+  checked.
+- The tree's skew is 129.5 ps at SS (99.4 ps at TT) on R13; the hold repair after the tree inserted 11,369 buffers.
+  The tree is built on estimated M5 wires, and the routed clock wires move its arrivals.
+- The rtl check passes, but 34 of its 51,400 compare points on R13 (bits of the fold engine's partial sums and 31
+  more) rest on 20,000 random cycles, not a proof.
+- Detailed routing of 120,000 cells took 74 to 92 minutes at 12 threads with a peak of 47.8 GB, the machine's memory;
   the ECO's routing beside the old wires reached 56 GB and swapped. Two swap files (16 and 24 GB) were added on the
   build machine for these runs. No other large job can run beside a routing.
 - Sign-off's DRC ran its deck on the windows that it draws; the rest of the die was not checked.
@@ -147,7 +156,7 @@ It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`
 failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
 global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
 supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
-failing case. From a clean checkout with an empty `HOME` it took 33 minutes (commit 3424655, beside the routing of run R12).
+failing case. From a clean checkout with an empty `HOME` it took 31 minutes (commit d607749, beside the ECO of run R13).
 
 | Command | What it does |
 |---|---|
