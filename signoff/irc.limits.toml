@@ -108,3 +108,8 @@ max = 80000
 figure = "bench_passthru_latency"
 min = 2
 max = 2
+
+# Frozen outline: 3:2 at 52% starting utilization, die 289.278 x 194.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 56236
