@@ -40,14 +40,20 @@ proc open_stage {odb} {
   set_cell_restrictions
 }
 
+# Repair slew, capacitance and fanout with the margins and wire length of the placement settings
+proc repair_design_margins {} {
+  global place_slew_margin place_cap_margin place_max_wire_length
+  repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin -max_wire_length $place_max_wire_length
+}
+
 proc read_flow_sdc {} {
   read_sdc constraints/irc_flow.sdc
 }
 
 proc set_wire_parasitics {} {
-  global place_wire_rc_layer_signal place_wire_rc_layer_clock
+  global place_wire_res place_wire_cap place_wire_rc_layer_clock
   source $::platform_dir/setRC.tcl
-  set_wire_rc -signal -layer $place_wire_rc_layer_signal
+  set_wire_rc -signal -resistance $place_wire_res -capacitance $place_wire_cap
   set_wire_rc -clock -layer $place_wire_rc_layer_clock
 }
 

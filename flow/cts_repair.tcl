@@ -12,7 +12,7 @@ estimate_parasitics -placement
 report_stage_timing cts_before_repair
 
 # Repair setup at the slow corner, then hold at both
-repair_design
+repair_design_margins
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $cts_hold_margin
 

@@ -1,6 +1,6 @@
 # Timing ECO on the routed design: port registers onto leaves near the mean clock arrival, signal slew, setup and
 # hold, all judged on the extracted wires. The stage ends with the changed nets' wires taken off and their global
-# routes made again; the next stage routes them in detail.
+# routes made again; the next stage routes them in detail and keeps every other wire.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -23,7 +23,15 @@ foreach corner [dict keys $signoff_corners] {
 set ::clock_tree_built 1
 read_flow_sdc
 report_stage_timing eco_before
+
 report_worst_slack -min -digits 1
+
+# Global routing follows the edits from here, from the routed design's guides
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $eco_route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # Note each net's pins, and each cell's footprint and place. A change of threshold flavour keeps the footprint and
 # the pins, so it is noted as no change.
@@ -328,29 +336,18 @@ global_connect
 report_stage_timing eco_after
 report_worst_slack -min -digits 1
 
-# Route every net globally again. Routed last into the old routes' congestion, as an incremental global route does,
-# the new nets took what capacity was left: on run R11 the nets of its three worst paths ran 1.6 to 2.3 times their
-# half-perimeter (the 99th percentile of all nets over 50 um is 2.1) with up to 125 vias on a two-pin net, and setup
-# fell from +10.2 ps at the ECO to -250.1 ps routed. Here the nets with the least slack go first through the
-# congestion iterations, and those that miss by the margin below get the low-resistance upper layers, which run R10's
-# global routing left at 4% (M7) to 34% (M6) used. The router sees a miss only as negative slack, so the setup
-# uncertainty is raised by the margin for this step. The detailed routing that follows takes every wire up anyway.
+# Take the wires of the changed nets off and route those nets globally again, beside the kept wires of every other
+# net. The next stage routes them in detail and keeps the rest, so that the design that is signed is the one that
+# the repair above timed, but for the changed nets.
 set wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr wires
   }
 }
-puts "eco: wires of $wires nets taken off"
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_clock_uncertainty -setup [expr {$eco_route_setup_uncertainty + $eco_route_slack_margin}] [get_clocks core_clk]
-global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage $eco_critical_nets_percentage \
-  -resistance_aware -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+puts "eco: wires of $wires changed nets taken off"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 write_checkpoint $build_dir/6_2_eco.odb

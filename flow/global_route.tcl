@@ -21,7 +21,7 @@ global_route -congestion_iterations $route_congestion_iterations \
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 global_route -start_incremental
-repair_design
+repair_design_margins
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # Repair slew, capacitance and fanout in LVT, then let setup repair reach for SLVT where a path needs it
 set slvt [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_design
+repair_design_margins
 
 # Rebuffer every driver for timing, with the synthesis buffers taken out, as the timing-driven placer does at its
 # checkpoints. This takes some 20 minutes in one thread, so it runs here, after the part of the flow that CI runs. The
@@ -39,7 +39,7 @@ set_dont_touch $test_nets
 rsz::fully_rebuffer NULL
 unset_dont_touch $test_nets
 estimate_parasitics -placement
-repair_design
+repair_design_margins
 unset_dont_use $slvt
 repair_timing -setup -setup_margin $place_setup_margin
 

@@ -1,9 +1,9 @@
 # Timing ECO settings
 
-# Margins of the repair on the extracted routed design, in ps. Every net is routed again after the ECO, which moves
-# slack by a few ps either way.
-set eco_hold_margin 10.0
-set eco_setup_margin 10.0
+# Margins of the repair on the extracted routed design, in ps, as large as the drift after it: routed again, run
+# R13 moved setup by 23 ps and hold by 18 ps from the ECO's figures.
+set eco_hold_margin 18.0
+set eco_setup_margin 25.0
 
 # Port registers further than this from their clock's mean arrival at the slow corner, in ps, move to a leaf net
 # whose driver lies within the radius, in um. The limit is 5% of the core clock's period, 50.85 ps.
@@ -24,13 +24,16 @@ set eco_wire_res 0.0247
 set eco_wire_cap 0.220
 # Slew margin of the ECO's repair_design, in percent of the limit. The capacitance of single nets lay within 0.71 to
 # 1.29 times the median ratio above (10th to 90th percentile); the margin covers part of that spread.
-set eco_slew_margin 10
+set eco_slew_margin 20
 
-# Global routing after the ECO: the share of nets, by least slack, that go first through the congestion iterations
-# (the cones of the 229 failing endpoints of run R11 hold a few thousand of its 138,000 nets), and the setup margin,
-# in ps, within which a net counts as missing and is routed on low-resistance layers. Between the ECO's estimate and
-# the routed extraction, setup moved by 102 ps in run R10 and by 260 ps in run R11. The core clock's setup
-# uncertainty of the flow's constraints is restated here, since the margin is added to it for that step alone.
-set eco_critical_nets_percentage 5
-set eco_route_slack_margin 100.0
-set eco_route_setup_uncertainty 30.0
+# Global routing capacity kept back, by layer, while the ECO's changed nets are routed beside the old wires. The
+# flow's reserve is for the detailed router's access to every pin of the block; held against a few thousand new
+# nets routed last, it sent run R11's critical nets on detours of 1.6 to 2.3 times their half-perimeter.
+set eco_route_layer_adjustments {
+  M2 0.0
+  M3 0.0
+  M4 0.0
+  M5 0.0
+  M6 0.0
+  M7 0.0
+}

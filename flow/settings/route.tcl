@@ -18,8 +18,8 @@ set route_layer_adjustments {
 }
 set route_congestion_iterations 50
 
-# Repair at global routing
-set route_setup_margin 5.0
+# Repair at global routing. Run R13's setup moved by 53 ps between this repair and the global routing after it.
+set route_setup_margin 50.0
 set route_hold_margin 10.0
 
 # Detailed routing
