@@ -64,7 +64,8 @@ inputs = $(patsubst %,$(STAMPS)/%.sha,$(1) flow/config.tcl flow/common.tcl \
 define openroad
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
-	@$(OPENROAD) $(1) > $(LOGS)/$(notdir $(basename $(1))).log 2>&1; status=$$?; \
+	@/usr/bin/time -f "$(notdir $(basename $(1))): %e s wall, %M kB peak" -o $(LOGS)/$(notdir $(basename $(1))).time \
+	  $(OPENROAD) $(1) > $(LOGS)/$(notdir $(basename $(1))).log 2>&1; status=$$?; \
 	  grep -E '^([a-z_]+:|checkpoint|[a-z_]+ (core|ahb)_clk)|ERROR|^Error' $(LOGS)/$(notdir $(basename $(1))).log; \
 	  if [ $$status -ne 0 ]; then echo "$(1) failed, see $(LOGS)/$(notdir $(basename $(1))).log"; fi; exit $$status
 endef
@@ -73,7 +74,7 @@ endef
 $(BUILD)/synth.v: $(call inputs,flow/synth.tcl,$(RTL) design.json flow/clock_gate_map.v flow/unit_table.py)
 	@mkdir -p $(LOGS)
 	@echo "== flow/synth.tcl"
-	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	/usr/bin/time -f "synth: %e s wall, %M kB peak" -o $(LOGS)/synth.time $(YOSYS) -q -l $(LOGS)/synth.log -c flow/synth.tcl
 	python3 flow/unit_table.py $(BUILD)/reports/synth_hierarchy.json $(BUILD)/reports/synth_units.txt \
 	  $$(sed -n "s/^set synth_report_depth //p" flow/settings/synth.tcl)
 
@@ -345,7 +346,8 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	echo "== signoff run signoff/irc.toml, with the own checks beside it"; \
-	signoff run signoff/irc.toml -D build=$(BUILD) --out $(BUILD)/signoff -j 8 $(SIGNOFF_ARGS) || status=1; \
+	/usr/bin/time -f "signoff: %e s wall, %M kB peak" -o $(LOGS)/signoff.time \
+	  signoff run signoff/irc.toml -D build=$(BUILD) --out $(BUILD)/signoff -j 8 $(SIGNOFF_ARGS) || status=1; \
 	if wait $$own; then own_status=passed; else own_status=FAILED; status=1; fi; \
 	echo "== own checks ($(BUILD)/own_checks.log)"; cat $(BUILD)/own_checks.log; \
 	echo "own checks $$own_status"; exit $$status
