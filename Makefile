@@ -352,3 +352,11 @@ signoff: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# Layout picture of the final design: cells by unit, macros and pin groups
+.PHONY: picture
+picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.def scripts/layout_map_png.py
+	@echo "== scripts/layout_map_png.py on $<"
+	$${PYTHON_EXE:-python3} scripts/layout_map_png.py $< $@
