@@ -7,7 +7,12 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run R13](runs/r13_routed.png)
+![Layout of run R13 by unit](runs/r13_layout.png)
+
+*Run R13's final DEF, drawn by `scripts/layout_map_png.py` (`make picture`). Standard cells are coloured by unit,
+macros are outlined and named with their size, and the pins are marked on the die edge by port group, with their
+counts. No routing is drawn. Registers carry their unit in their names. Every other cell takes the unit of the
+registers that it reaches over the fewest nets, so cells between units are assigned approximately.*
 
 ## Status
 
@@ -178,6 +183,7 @@ failing case. From a clean checkout with an empty `HOME` it took 31 minutes (com
 | `make check-slices` | slice registers within 1 um of the map on a database (`SLICE_ODB`) |
 | `make clock-report` | insertion delay, skew, port registers and clock-pin slew by mode and corner (`CLOCK_ODB`) |
 | `make shift-gated-sta` | shift paths behind the clock gates and the scan enable pins, with `test_se` free (`GATED_ODB`) |
+| `make picture` | draws `build/irc/final.png` from the final DEF: cells by unit, macros, pins by port group and a legend (`scripts/layout_map_png.py`) |
 | `$PYTHON_EXE scripts/layout_png.py GDS PNG` | draws a GDS's routing layers to a PNG with the platform's layer colours |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases` from the reference model |
 | `python3 model/selftest.py` | the model's floating-point and review-case checks |
