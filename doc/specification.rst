@@ -440,8 +440,9 @@ Only control state resets: phase and sequencer state, counters, valid bits, hand
 status. The stream outputs' control bits (``smp_ready``, ``lyr_valid`` and ``lyr_last``) reset too, so that no
 control output is unknown after reset. Datapath registers have no reset, because they are written before they are
 read. The pass-through registers
-have neither reset nor clock gate, because they are the precoder's pipeline. Every clock gate is held open while its
-domain's synchronized reset is asserted, so the registers behind it see the reset.
+have neither reset nor clock gate, because they are the precoder's pipeline. Every clock gate in front of registers
+that reset is held open while the core's synchronized reset is asserted, so the registers behind it see the reset
+(section Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +465,55 @@ domain's synchronized reset is asserted, so the registers behind it see the rese
 
 Both minimum lengths cover the two synchronizer stages of the other domain, which must see the reset to cancel a
 handshake in flight.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each phase's engine has a clock gate of its own, which passes a rising edge of ``clk`` only in that phase or next to
+it, so the engine's registers hold their values while another phase runs. The table gives, for each gate, the edges
+that it passes. The phase before an edge is the core phase (STATUS bits 2:0) in the cycle that the edge ends, and the
+phase after it is the core phase in the cycle that the edge starts. Apart from the two cases below, in reset and in
+scan shift, a gate passes no other edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Passes the edge when
+   * - Guard accumulator
+     - guard-period accumulator with the lane regfiles' read-modify-write
+     - the phase before the edge is guard period or fold
+   * - Fold engine
+     - fold engine
+     - the phase before or after the edge is fold
+   * - Solve engine
+     - scratch register file, pivot unit and solve sequencer
+     - the phase before or after the edge is solve
+   * - Data engine
+     - data engine and output stage
+     - the phase before the edge, or in the cycle before that one, is data, or a data beat that the block took in
+       the data phase has not yet had its layer beat accepted on the layer stream
+
+The solve engine's gated clock therefore has its first rising edge at the edge that enters the solve phase and its
+last at the edge that returns the core to idle, and no rising edge while no solve runs. The fold engine's clock
+follows the fold in the same way. The guard accumulator's clock starts at the edge after the one that enters the
+guard period, and its last edge is the one that ends the guard period or, where a fold follows, the fold. The data
+engine's clock runs from the edge after the one that enters the data phase to the edge after the one that leaves it,
+and beyond that for as long as layer beats wait for ``lyr_ready``.
+
+The gates are also held open in two cases, whatever the phase:
+
+* While the core's synchronized reset is asserted, every phase gate and lane gate is open. The reset takes effect two
+  edges after ``rst_n`` is sampled low, so these gates pass every edge that comes two edges after one at which
+  ``rst_n`` is low, unless ``test_mode`` is 1.
+* While ``test_se`` is 1, every clock gate is open. Mode ``shift`` holds it at 1, so every register is clocked while
+  the chains shift. ``test_mode`` alone opens no gate, so a capture cycle sees the functional gating.
+
+Each lane's gate passes an edge while the lane takes or holds an operation. The ten gates on wide data registers (the
+input skid and head registers, the broadcast register, the two weight words, each lane's own-layer result in the data
+engine, the layer-3 sum and the layer output register) pass only the edges at which those registers load. These
+registers have no reset, so their gates stay closed in reset.
 
 Performance
 -----------
