@@ -352,3 +352,29 @@ signoff: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# Phase clock gates on every bench run, by hierarchical reference, which the sign-off bench may not use
+.PHONY: clock-gates clock-gates-bad
+test: clock-gates clock-gates-bad
+OWN_CHECKS += clock-gates clock-gates-bad
+
+clock-gates:
+	@echo "== scripts/clock_gates.py on every bench run"
+	python3 scripts/clock_gates.py --work $(BUILD)/clock_gates
+
+# The gate check must reject the solve engine's gate held open, the mutant that sign-off's bench cannot observe
+clock-gates-bad:
+	@echo "== scripts/clock_gates.py with the solve engine's gate enable stuck at 1"
+	@mkdir -p $(BUILD)/clock_gates_bad
+	sed "s/(solve_start | solve_busy | solve_done | ~rst_n)/(solve_start | 1'b1 | solve_done | ~rst_n)/" \
+	  rtl/irc_compute.sv > $(BUILD)/clock_gates_bad/irc_compute.sv
+	@if cmp -s rtl/irc_compute.sv $(BUILD)/clock_gates_bad/irc_compute.sv; then echo "no solve gate enable to change"; exit 1; fi
+	@if python3 scripts/clock_gates.py --work $(BUILD)/clock_gates_bad --runs workload \
+	  --replace rtl/irc_compute.sv=$(BUILD)/clock_gates_bad/irc_compute.sv | tee $(BUILD)/clock_gates_bad/clock_gates.log; then \
+	  echo "clock_gates passed a solve gate that never closes"; exit 1; \
+	fi
+	@if ! grep -q '^clock_gates: FAIL test=workload: FAIL cycle [0-9]*: solve engine clock rose outside the solve' \
+	  $(BUILD)/clock_gates_bad/clock_gates.log; then \
+	  echo "clock_gates failed, but not on the solve gate"; exit 1; \
+	fi
+	@echo "clock_gates rejected the solve gate that never closes, as it must"

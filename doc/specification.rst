@@ -695,6 +695,10 @@ checks the stream protocols, the pass-through latency in every cycle and the res
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule
+   * - ``make clock-gates``
+     - every bench run again, with the edges of the four phase gates judged against section Clock gating by
+       hierarchical reference, which the sign-off bench may not use; its failing case holds the solve engine's gate
+       open
    * - ``make scan-shift``
      - a pattern shifted through every chain of the placed netlist at 100 MHz
    * - shift timing on the routed design (planned)

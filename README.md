@@ -124,7 +124,9 @@ Open items and weaknesses:
   build machine for these runs. No other large job can run beside a routing.
 - Sign-off's DRC ran its deck on the windows that it draws; the rest of the die was not checked.
 - Mutant survivor: `solve_busy` stuck at 1 in the solve clock gate's enable. Every register behind the gate is reloaded
-  before use, so no test can observe it, but no proof was completed either.
+  before use, so no test at the ports can observe it, and sign-off's proof did not finish. The sign-off bench may not
+  reach inside the design, and its mutant runs simulate a flattened netlist, so the mutant stays a survivor there.
+  `make clock-gates` checks every phase gate on every bench run by hierarchical reference, and fails on this mutant.
 - The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
   pipeline; the lane operand arrives in cycle 11, the last cycle the pivot unit takes it. The start-to-start period of
   pivot 0 to pivot 1 is 24 cycles (18 from pivots 1 to 4, 16 after), so the factorization takes about 139 cycles a
@@ -153,10 +155,11 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`, the model's self-test and its
-failing case, the four-state reset simulation and the pivot loop check with their failing cases, the flow through
-global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, macros,
-supplies, the floorplan and scan targets), `signoff run --early` on the placed database, and the floorplan check's
-failing case. From a clean checkout with an empty `HOME` it took 31 minutes (commit d607749, beside the ECO of run R13).
+failing case, the four-state reset simulation, the pivot loop check and the clock gate check with their failing
+cases, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints
+that match nothing, macros, supplies, the floorplan and scan targets), `signoff run --early` on the placed database,
+and the floorplan check's failing case. From a clean checkout with an empty `HOME` it took 31 minutes (commit
+d607749, beside the ECO of run R13), before the clock gate check, which adds about 1.5 minutes.
 
 | Command | What it does |
 |---|---|
@@ -174,6 +177,7 @@ failing case. From a clean checkout with an empty `HOME` it took 31 minutes (com
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist (`SCAN_ODB` names another) |
 | `make xcheck`, `xcheck-gate` | four-state reset simulation of the RTL and of the synthesized netlist |
 | `make pivot-loop` | every pivot loop of the workload's full solve, at most 18 cycles |
+| `make clock-gates` | the edges that each phase clock gate passes, on every bench run (specification, section Clock gating) |
 | `make slvt-share` | SLVT share of the standard cells of a database (`SLVT_ODB`) |
 | `make check-slices` | slice registers within 1 um of the map on a database (`SLICE_ODB`) |
 | `make clock-report` | insertion delay, skew, port registers and clock-pin slew by mode and corner (`CLOCK_ODB`) |
