@@ -469,11 +469,11 @@ handshake in flight.
 Clock gating
 ~~~~~~~~~~~~
 
-Each phase's engine has a clock gate of its own, which passes a rising edge of ``clk`` only in that phase or next to
-it, so the engine's registers hold their values while another phase runs. The table gives, for each gate, the edges
-that it passes. The phase before an edge is the core phase (STATUS bits 2:0) in the cycle that the edge ends, and the
-phase after it is the core phase in the cycle that the edge starts. Apart from the two cases below, in reset and in
-scan shift, a gate passes no other edge.
+The guard accumulator, the fold engine, the solve engine and the data engine each have a clock gate of their own,
+which passes a rising edge of ``clk`` only in the engine's phase or next to it, so the engine's registers hold their
+values while another phase runs. The table gives, for each gate, the edges that it passes. The phase before an edge is
+the core phase (STATUS bits 2:0) in the cycle that the edge ends, and the phase after it is the core phase in the
+cycle that the edge starts. Apart from the two cases below, in reset and in scan shift, a gate passes no other edge.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +511,9 @@ The gates are also held open in two cases, whatever the phase:
   the chains shift. ``test_mode`` alone opens no gate, so a capture cycle sees the functional gating.
 
 Each lane's gate passes an edge while the lane takes or holds an operation. The ten gates on wide data registers (the
-input skid and head registers, the broadcast register, the two weight words, each lane's own-layer result in the data
-engine, the layer-3 sum and the layer output register) pass only the edges at which those registers load. These
-registers have no reset, so their gates stay closed in reset.
+input skid and head registers, the broadcast register, the two words of the weight register, each lane's own-layer
+result in the data engine, the layer-3 sum and the layer output register) pass only the edges at which those registers
+load. These registers have no reset, so their gates stay closed in reset.
 
 Performance
 -----------
