@@ -1,6 +1,6 @@
 # Timing ECO on the routed design: port registers onto leaves near the mean clock arrival, signal slew, setup and
-# hold, all judged on the extracted wires. The stage ends with the changed nets' wires taken off and their global
-# routes made again; the next stage routes them in detail and keeps every other wire.
+# hold, all judged on the extracted wires. The stage ends with the changed nets' global routes made again beside the
+# others; the next stage routes every net in detail inside its global route.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -336,9 +336,9 @@ global_connect
 report_stage_timing eco_after
 report_worst_slack -min -digits 1
 
-# Take the wires of the changed nets off and route those nets globally again, beside the kept wires of every other
-# net. The next stage routes them in detail and keeps the rest, so that the design that is signed is the one that
-# the repair above timed, but for the changed nets.
+# Take the wires of the changed nets off and route those nets globally again, beside the global routes of every
+# other net, which stay as the first global routing made them. A whole new global routing after the ECO moved setup
+# by 23 ps and hold by 18 ps from the figures above (run R13).
 set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]

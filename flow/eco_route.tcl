@@ -4,21 +4,20 @@ source flow/common.tcl
 source flow/settings/route.tcl
 open_stage $build_dir/6_2_eco.odb
 
-# Keep every wire that the ECO left. The router routes each net that has a global route, so only the changed nets,
-# which lost their wires in the ECO, keep theirs; with every net's global route left in, run R10's router routed all
-# nets again over their old wires (2,195,464 markers in its first pass).
-set kept 0
-set changed 0
+# Take every wire up and route every net again inside its global route: the ECO's new routes for the changed nets,
+# and the first global routing's for the rest. Routing the changed nets alone beside the kept wires, with the kept
+# nets' global routes cleared, grew to 41.4 GB at 8 threads within five minutes of the first pass, between 10% and
+# 20% of the die and with no marker (tested on run R13's routing), and would not fit the machine.
+set destroyed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } else {
-    incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco_route: $kept nets keep their wires, $changed nets to route"
+puts "eco_route: wires of $destroyed nets taken off"
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \
