@@ -7,7 +7,21 @@ open_stage $build_dir/4_3_repair.odb
 read_flow_sdc
 set_wire_parasitics
 
+# Free the slice registers that the repair widened. A slice register is FIRM, which the detailed placer never moves,
+# and in run R14 a widened one (SDFHx1 to SDFHx2) overlapped a tap cell (DPL-0033). They are PLACED for the
+# legalization and FIRM again after it; the slice check below measures how far they went.
+set slice_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set freed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getWidth] > $slice_width} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
+}
+puts "place: [llength $freed] widened slice registers free to move"
+
 detailed_placement
+foreach inst $freed { $inst setPlacementStatus FIRM }
 optimize_mirroring
 check_placement -verbose
 
