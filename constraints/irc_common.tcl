@@ -32,11 +32,15 @@ if {$irc_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-set_load 5 [get_ports {smp_* ahb_* dl_in[*] rst_n test_* scan_in[*]}]
-set_load 10 [get_ports lyr_*]
+# Port drivers and loads. The timing model views are written without them, because write_timing_model counts a
+# port's driver into every arc from that port (the clock ports' into every arc) and a port's load into every arc to
+# it, and the top level times its own.
+if {![info exists irc_port_environment] || $irc_port_environment} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+  set_load 5 [get_ports {smp_* ahb_* dl_in[*] rst_n test_* scan_in[*]}]
+  set_load 10 [get_ports lyr_*]
+}
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
