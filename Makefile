@@ -352,3 +352,200 @@ signoff: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off views of the final routed database, in $(BUILD)/handoff. HANDOFF_SRC names another build folder whose final
+# files are taken as they are, without a rule to remake them.
+HANDOFF_SRC ?= $(BUILD)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_OPENROAD = /usr/bin/time -f "$(notdir $@) $*: %e s, peak %M kB" -a -o $(HANDOFF_WORK)/resources.txt openroad -threads 4 -exit -no_init
+HANDOFF_SPEF_SOURCE = $(HANDOFF_SRC)/final_$(if $(filter ff,$(1)),fast,slow).spef
+HANDOFF_VIEWS := $(HANDOFF)/gds/irc.gds $(HANDOFF)/lef/irc.lef $(HANDOFF)/netlist/irc.v $(HANDOFF)/netlist/irc_physical.v \
+  $(HANDOFF)/netlist/irc_scan_chains.tsv $(foreach corner,ss ff,$(HANDOFF)/lib/irc_$(corner).lib) \
+  $(foreach corner,ss tt ff,$(HANDOFF)/spef/irc_$(corner).spef $(HANDOFF)/sdc/irc_func_$(corner).sdc $(HANDOFF)/sdc/irc_shift_$(corner).sdc) \
+  $(HANDOFF)/slices/slices.tcl $(HANDOFF)/slices/slice_map.tsv $(HANDOFF)/README.txt $(HANDOFF)/mean_arrival.tsv
+
+.SECONDEXPANSION:
+
+.PHONY: handoff views handoff-checks handoff-lef handoff-lef-bad handoff-liberty handoff-liberty-bad handoff-scan-shift \
+  handoff-scan-shift-bad
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/gds/irc.gds: $(HANDOFF_SRC)/final.gds
+	@mkdir -p $(@D)
+	cp --reflink=auto $< $@
+
+$(HANDOFF)/netlist/irc.v: $(HANDOFF_SRC)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, netlist with physical cells, and the chain file checked against the database
+$(HANDOFF)/lef/irc.lef: $(HANDOFF_SRC)/final.odb flow/handoff_views.tcl flow/scan_chains.tsv
+	@mkdir -p $(@D) $(HANDOFF)/netlist $(HANDOFF_WORK)
+	@echo "== flow/handoff_views.tcl on $<"
+	HANDOFF_ODB=$< HANDOFF_DIR=$(HANDOFF_WORK)/views HANDOFF_CHAINS=flow/scan_chains.tsv $(HANDOFF_OPENROAD) \
+	  flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep '^handoff_views:' $(HANDOFF_WORK)/views.log
+	mv $(HANDOFF_WORK)/views/irc_physical.v $(HANDOFF_WORK)/views/irc_scan_chains.tsv $(HANDOFF)/netlist/
+	mv $(HANDOFF_WORK)/views/irc.lef $@
+
+$(HANDOFF)/netlist/irc_physical.v $(HANDOFF)/netlist/irc_scan_chains.tsv: $(HANDOFF)/lef/irc.lef
+
+# Parasitics by corner. The kit has one extraction rules set, so the final stage extracts once and the typical corner
+# takes the same parasitics as the slow one.
+$(HANDOFF)/spef/irc_%.spef: $$(call HANDOFF_SPEF_SOURCE,$$*)
+	@mkdir -p $(@D)
+	cp --reflink=auto $< $@
+
+# Timing models, each in a session with its one corner
+$(HANDOFF)/lib/irc_%.lib: $(HANDOFF_SRC)/final.odb $(HANDOFF)/spef/irc_%.spef flow/handoff_timing.tcl constraints/irc_model.sdc \
+  constraints/irc_common.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "== flow/handoff_timing.tcl, model at $*"
+	HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF)/spef/irc_$*.spef HANDOFF_CORNER=$* HANDOFF_MODE=model HANDOFF_DIR=$(@D) \
+	  $(HANDOFF_OPENROAD) flow/handoff_timing.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	@grep '^handoff_timing:' $(HANDOFF_WORK)/model_$*.log
+
+# Constraints by mode and corner, with the port budgets resolved against the mean clock arrival
+$(HANDOFF)/sdc/irc_%.sdc: $(HANDOFF_SRC)/final.odb $(HANDOFF)/spef/irc_$$(lastword $$(subst _, ,$$*)).spef flow/handoff_timing.tcl \
+  constraints/irc_$$(firstword $$(subst _, ,$$*)).sdc constraints/irc_common.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "== flow/handoff_timing.tcl, $(firstword $(subst _, ,$*)) at $(lastword $(subst _, ,$*))"
+	HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	  HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_DIR=$(@D) \
+	  $(HANDOFF_OPENROAD) flow/handoff_timing.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep '^handoff_timing:' $(HANDOFF_WORK)/sdc_$*.log
+
+$(HANDOFF)/mean_arrival.tsv: $(foreach corner,ss tt ff,$(HANDOFF)/sdc/irc_func_$(corner).sdc $(HANDOFF)/sdc/irc_shift_$(corner).sdc) \
+  $(foreach corner,ss ff,$(HANDOFF)/lib/irc_$(corner).lib)
+	(printf '# mode\tcorner\tclock\tmean_arrival_ps\n'; cat $(HANDOFF)/sdc/mean_arrival_*.tsv $(HANDOFF)/lib/mean_arrival_*.tsv) > $@
+
+# Slice script and map as they stand, with the folder's notes. The map's own rule would build the flow up to the pins,
+# so the copy is made whenever the content differs.
+$(HANDOFF)/slices/slices.tcl $(HANDOFF)/slices/slice_map.tsv: FORCE
+	@mkdir -p $(@D)
+	@cmp -s flow/$(@F) $@ || { echo "cp flow/$(@F) $@"; cp flow/$(@F) $@; }
+
+$(HANDOFF)/README.txt: flow/handoff_readme.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Committed copies of the abstract and the timing models, which sign-off compares with the ones just built
+views: $(HANDOFF)/lef/irc.lef $(HANDOFF)/lib/irc_ss.lib $(HANDOFF)/lib/irc_ff.lib
+	@mkdir -p views
+	cp $^ views/
+
+# Checks of the hand-off views, each with its failing case
+handoff-checks:
+	@status=0; for check in handoff-lef handoff-lef-bad handoff-liberty handoff-liberty-bad handoff-scan-shift \
+	  handoff-scan-shift-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "hand-off check $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+# Abstract against the database, and the GDS's top cell against the abstract's size
+handoff-lef: $(HANDOFF)/lef/irc.lef $(HANDOFF)/gds/irc.gds
+	@echo "== scripts/check_lef.tcl and scripts/check_gds_size.py on $(HANDOFF)"
+	LEFCHECK_ODB=$(HANDOFF_SRC)/final.odb LEFCHECK_LEF=$(HANDOFF)/lef/irc.lef openroad -threads 4 -exit -no_init scripts/check_lef.tcl \
+	  | grep '^check_lef:'
+	$${PYTHON_EXE:-python3} scripts/check_gds_size.py $(HANDOFF)/lef/irc.lef $(HANDOFF)/gds/irc.gds
+
+# The abstract check must reject one pin moved by 0.48 um and an outline 0.216 um taller, and the GDS check the height
+handoff-lef-bad: $(HANDOFF)/lef/irc.lef $(HANDOFF)/gds/irc.gds
+	@echo "== scripts/check_lef.tcl and scripts/check_gds_size.py on an abstract with dl_out[5] moved and the outline taller"
+	@mkdir -p $(HANDOFF_WORK)/lef_bad
+	awk '/^  PIN dl_out\[5\]$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 0.48; $$5 += 0.48; pin = 0 } \
+	  /^  SIZE / { $$4 += 0.216 } { print }' $(HANDOFF)/lef/irc.lef > $(HANDOFF_WORK)/lef_bad/irc.lef
+	@if LEFCHECK_ODB=$(HANDOFF_SRC)/final.odb LEFCHECK_LEF=$(HANDOFF_WORK)/lef_bad/irc.lef openroad -threads 4 -exit -no_init \
+	  scripts/check_lef.tcl > $(HANDOFF_WORK)/lef_bad/check_lef.log 2>&1; then \
+	  echo "check_lef passed a moved pin and a taller outline"; exit 1; fi
+	@grep '^check_lef: FAIL' $(HANDOFF_WORK)/lef_bad/check_lef.log
+	@grep -q '^check_lef: FAIL pin dl_out\[5\]' $(HANDOFF_WORK)/lef_bad/check_lef.log && \
+	  grep -q '^check_lef: FAIL size' $(HANDOFF_WORK)/lef_bad/check_lef.log || \
+	  { echo "check_lef failed, but not on the moved pin and the outline"; exit 1; }
+	@if $${PYTHON_EXE:-python3} scripts/check_gds_size.py $(HANDOFF_WORK)/lef_bad/irc.lef $(HANDOFF)/gds/irc.gds \
+	  | tee $(HANDOFF_WORK)/lef_bad/check_gds_size.log; then echo "check_gds_size passed a taller outline"; exit 1; fi
+	@grep -q '^check_gds_size: FAIL top cell' $(HANDOFF_WORK)/lef_bad/check_gds_size.log || \
+	  { echo "check_gds_size failed, but not on the size"; exit 1; }
+	@echo "check_lef and check_gds_size rejected the bad abstract, as they must"
+
+# Timing models against a full timing of the routed block at SS and FF. Both read the constraints that the model was
+# written under with the ports' loads, and without derates, since write_timing_model sets every derate aside while it
+# works. The inputs stay undriven, as the model counts no driver.
+HANDOFF_CHECK_CORNERS := ss ff
+handoff-liberty: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_WORK)/liberty/block_$(corner).tsv)
+	@status=0; for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  $(MAKE) --no-print-directory $(HANDOFF_WORK)/liberty/model_$$corner.tsv LIBCHECK_LIB=$(HANDOFF)/lib/irc_$$corner.lib \
+	    > /dev/null || { status=1; continue; }; \
+	  python3 scripts/check_liberty.py --corner $$corner --derated $(HANDOFF_WORK)/liberty/block_$$corner.tsv.derated \
+	    --compare $(HANDOFF_WORK)/liberty/block_$$corner.tsv $(HANDOFF_WORK)/liberty/model_$$corner.tsv \
+	    $(HANDOFF)/lib/irc_$$corner.lib --all > $(HANDOFF_WORK)/liberty/check_$$corner.log; \
+	  python3 scripts/check_liberty.py --corner $$corner --derated $(HANDOFF_WORK)/liberty/block_$$corner.tsv.derated \
+	    --compare $(HANDOFF_WORK)/liberty/block_$$corner.tsv $(HANDOFF_WORK)/liberty/model_$$corner.tsv \
+	    $(HANDOFF)/lib/irc_$$corner.lib || status=1; \
+	done; exit $$status
+
+.PRECIOUS: $(HANDOFF_WORK)/liberty/check_%.sdc
+$(HANDOFF_WORK)/liberty/check_%.sdc: $(HANDOFF)/lib/irc_%.lib $(HANDOFF)/sdc/irc_func_%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_timing_derate' $(HANDOFF)/lib/irc_model_$*.sdc > $@
+	grep '^set_load' $(HANDOFF)/sdc/irc_func_$*.sdc >> $@
+
+$(HANDOFF_WORK)/liberty/block_%.tsv: $(HANDOFF_WORK)/liberty/check_%.sdc $(HANDOFF)/spef/irc_%.spef scripts/liberty_port_slack.tcl
+	@echo "== scripts/liberty_port_slack.tcl, routed block at $*"
+	grep '^set_timing_derate' $(HANDOFF)/lib/irc_model_$*.sdc > $(@D)/derates_$*.sdc
+	LIBCHECK_CORNER=$* LIBCHECK_SDC=$< LIBCHECK_OUT=$@ LIBCHECK_ODB=$(HANDOFF_SRC)/final.odb LIBCHECK_SPEF=$(HANDOFF)/spef/irc_$*.spef \
+	  LIBCHECK_DERATES=$(@D)/derates_$*.sdc $(HANDOFF_OPENROAD) scripts/liberty_port_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@grep '^liberty_port_slack:' $@.log
+
+# The model's side: a top with the model as its one instance, in sta
+LIBCHECK_LIB ?= $(HANDOFF)/lib/irc_ss.lib
+$(HANDOFF_WORK)/liberty/model_%.tsv: $(LIBCHECK_LIB) $(HANDOFF_WORK)/liberty/check_$$(lastword $$(subst _, ,$$*)).sdc FORCE
+	@echo "== scripts/liberty_port_slack.tcl, $(LIBCHECK_LIB) at $(lastword $(subst _, ,$*))"
+	python3 scripts/check_liberty.py --wrapper $< $(@D)/$*_top.v
+	LIBCHECK_CORNER=$(lastword $(subst _, ,$*)) LIBCHECK_SDC=$(word 2,$^) LIBCHECK_OUT=$@ LIBCHECK_MODEL=$< \
+	  LIBCHECK_WRAPPER=$(@D)/$*_top.v $(STA) scripts/liberty_port_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@grep '^liberty_port_slack:' $@.log
+
+# The model check must reject a model whose setup time of smp_valid is 5 ps short
+handoff-liberty-bad: $(HANDOFF_WORK)/liberty/block_ss.tsv
+	@echo "== scripts/check_liberty.py on a model with the setup time of smp_valid 5 ps short"
+	@mkdir -p $(HANDOFF_WORK)/liberty_bad
+	awk '/pin\("smp_valid"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /values\(/ { match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	  sub(/"[-0-9.]+"/, "\"" value - 5 "\""); if (++changed == 2) { setup = 0; pin = 0 } } { print }' $(HANDOFF)/lib/irc_ss.lib \
+	  > $(HANDOFF_WORK)/liberty_bad/irc_ss.lib
+	@if cmp -s $(HANDOFF)/lib/irc_ss.lib $(HANDOFF_WORK)/liberty_bad/irc_ss.lib; then echo "no setup time of smp_valid to change"; exit 1; fi
+	$(MAKE) --no-print-directory $(HANDOFF_WORK)/liberty/model_bad_ss.tsv LIBCHECK_LIB=$(HANDOFF_WORK)/liberty_bad/irc_ss.lib
+	@if python3 scripts/check_liberty.py --corner ss --compare $(HANDOFF_WORK)/liberty/block_ss.tsv $(HANDOFF_WORK)/liberty/model_bad_ss.tsv \
+	  $(HANDOFF_WORK)/liberty_bad/irc_ss.lib > $(HANDOFF_WORK)/liberty_bad/check.log; then \
+	  echo "check_liberty passed a model with a short setup time"; exit 1; fi
+	@grep '^check_liberty: FAIL ss smp_valid setup' $(HANDOFF_WORK)/liberty_bad/check.log || \
+	  { echo "check_liberty failed, but not on the setup time of smp_valid"; exit 1; }
+	@echo "check_liberty rejected the short setup time, as it must"
+
+# Scan shift through every chain of the handed-off netlist, by its own chain file
+handoff-scan-shift: $(HANDOFF)/netlist/irc.v $(HANDOFF)/netlist/irc_scan_chains.tsv
+	@echo "== scripts/scan_shift.tcl on $<"
+	SCAN_NETLIST=$< SCAN_CHAINS=$(HANDOFF)/netlist/irc_scan_chains.tsv SCAN_WORK=$(HANDOFF_WORK)/scan_shift \
+	  $(HANDOFF_OPENROAD) scripts/scan_shift.tcl 2>&1 | grep -E '^scan_shift:|Error'
+
+# The shift simulation must reject the netlist with the scan input of chain 3's flop 100 tied low, on that chain alone
+handoff-scan-shift-bad: $(HANDOFF)/netlist/irc.v $(HANDOFF)/netlist/irc_scan_chains.tsv
+	@echo "== scripts/scan_shift.tcl on $< with the scan input of chain 3's flop 100 tied low"
+	@mkdir -p $(HANDOFF_WORK)/scan_shift_bad
+	python3 scripts/tie_scan_input.py $< $(HANDOFF)/netlist/irc_scan_chains.tsv 3 100 $(HANDOFF_WORK)/scan_shift_bad/irc.v
+	@if SCAN_NETLIST=$(HANDOFF_WORK)/scan_shift_bad/irc.v SCAN_CHAINS=$(HANDOFF)/netlist/irc_scan_chains.tsv \
+	  SCAN_WORK=$(HANDOFF_WORK)/scan_shift_bad $(OPENROAD) scripts/scan_shift.tcl 2>&1 | grep -E '^scan_shift:|Error' \
+	  | tee $(HANDOFF_WORK)/scan_shift_bad/scan_shift.log; then \
+	  echo "scan_shift passed a netlist with a tied scan input"; exit 1; \
+	fi
+	@if [ "$$(grep -c '^scan_shift: FAIL chain' $(HANDOFF_WORK)/scan_shift_bad/scan_shift.log)" != 1 ] || \
+	  ! grep -q '^scan_shift: FAIL chain 3:' $(HANDOFF_WORK)/scan_shift_bad/scan_shift.log; then \
+	  echo "scan_shift failed, but not on chain 3 alone"; exit 1; \
+	fi
+	@echo "scan_shift rejected the netlist with a tied scan input, as it must"
+
+# Sign-off builds the hand-off views, and the own checks take their checks
+signoff: handoff
+OWN_CHECKS += handoff-checks

@@ -2,15 +2,23 @@
 
 source flow/config.tcl
 
-foreach name {SCAN_ODB SCAN_CHAINS} {
-  if {![info exists ::env($name)]} { error "set $name" }
+if {![info exists ::env(SCAN_CHAINS)] || !([info exists ::env(SCAN_ODB)] || [info exists ::env(SCAN_NETLIST)])} {
+  error "set SCAN_CHAINS, and SCAN_NETLIST or SCAN_ODB"
 }
 set work [expr {[info exists ::env(SCAN_WORK)] ? $::env(SCAN_WORK) : "$build_dir/scan_shift"}]
 file mkdir $work
 set cell_models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Write the netlist of the database, without taps and fill
-read_db $::env(SCAN_ODB)
+# Take a netlist as it is given, which wins over a database, or write the netlist of a database without taps and fill
+if {[info exists ::env(SCAN_NETLIST)]} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  read_verilog $::env(SCAN_NETLIST)
+  link_design $design_top
+  file copy -force $::env(SCAN_NETLIST) $work/netlist.v
+} else {
+  read_db $::env(SCAN_ODB)
+}
 set block [ord::get_db_block]
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -19,8 +27,12 @@ foreach lib [[ord::get_db] getLibs] {
     if {[lsearch $signals 1] < 0} { lappend physical_only [$master getName] }
   }
 }
-write_verilog -remove_cells $physical_only $work/netlist.v
-puts "scan_shift: netlist of $::env(SCAN_ODB) written"
+if {[info exists ::env(SCAN_NETLIST)]} {
+  puts "scan_shift: netlist $::env(SCAN_NETLIST) read"
+} else {
+  write_verilog -remove_cells $physical_only $work/netlist.v
+  puts "scan_shift: netlist of $::env(SCAN_ODB) written"
+}
 
 # Map every LVT and SLVT cell onto the kit's RVT model. Flop outputs switch 1 ps after the clock edge, so that a zero-delay
 # clock network cannot let a flop see its neighbour's new value in the same edge.

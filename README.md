@@ -167,6 +167,9 @@ failing case. From a clean checkout with an empty `HOME` it took 31 minutes (com
 | `make route` | global routing with repair, and detailed routing |
 | `make eco` | the timing ECO on the extracted routed design (port registers, slew, setup, hold), global routing of every net again (least slack first), and detailed routing of every net |
 | `make final` | fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS |
+| `make handoff` | the hand-off views of the final database in `build/irc/handoff` (GDS, LEF, timing models at SS and FF, netlists, scan chains, SPEF, SDC by mode and corner, slice script and map); `HANDOFF_SRC=FOLDER` takes the final files of another build; see [doc/integration.rst](doc/integration.rst) |
+| `make views` | copies the built LEF and timing models to `views/`, which sign-off compares with the ones it builds |
+| `make handoff-checks` | the abstract against the database and the GDS, the timing models against a full timing of the routed block at SS and FF, and the scan shift of the handed-off netlist, each with its failing case |
 | `make wire-rc-calibration` | extracted against estimated wire capacitance and resistance of the 400 widest signal nets of the final design, the figures behind the ECO's wire RC |
 | `make signoff` | the whole flow, then the project's own checks beside `signoff run signoff/irc.toml -D build=BUILD` with every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the own checks on the final design, each with its failing case |
