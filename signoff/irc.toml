@@ -167,3 +167,16 @@ scheme = "qualified"
 from = ["u_status_crossing.hold[*]_reg"]
 reason = "the status is loaded only while the handshake is idle, so it is stable while the request is raised, and the AHB side captures it when the synchronized request arrives"
 
+
+# Hand-off views, committed from a routed run; make handoff builds them afresh
+[[rebuilt]]
+committed = "views/irc.lef"
+built = "$build/handoff/lef/irc.lef"
+
+[[rebuilt]]
+committed = "views/irc_ss.lib"
+built = "$build/handoff/lib/irc_ss.lib"
+
+[[rebuilt]]
+committed = "views/irc_ff.lib"
+built = "$build/handoff/lib/irc_ff.lib"
