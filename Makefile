@@ -419,7 +419,7 @@ $(HANDOFF)/sdc/irc_%.sdc: $(HANDOFF_SRC)/final.odb $(HANDOFF)/spef/irc_$$(lastwo
 
 $(HANDOFF)/mean_arrival.tsv: $(foreach corner,ss tt ff,$(HANDOFF)/sdc/irc_func_$(corner).sdc $(HANDOFF)/sdc/irc_shift_$(corner).sdc) \
   $(foreach corner,ss ff,$(HANDOFF)/lib/irc_$(corner).lib)
-	(printf '# mode\tcorner\tclock\tmean_arrival_ps\n'; cat $(HANDOFF)/sdc/mean_arrival_*.tsv $(HANDOFF)/lib/mean_arrival_*.tsv) > $@
+	(printf '# mode\tcorner\tclock\tmean_arrival_ps\treference_pin\treference_from_mean_ps\n'; cat $(HANDOFF)/sdc/mean_arrival_*.tsv $(HANDOFF)/lib/mean_arrival_*.tsv) > $@
 
 # Slice script and map as they stand, with the folder's notes. The map's own rule would build the flow up to the pins,
 # so the copy is made whenever the content differs.

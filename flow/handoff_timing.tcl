@@ -63,9 +63,11 @@ puts $sdc "# Constraints of irc in mode $mode at $corner, written by flow/handof
 puts $sdc [format "# Port budgets count from the routed tree's mean clock arrival: core_clk %.1f ps, ahb_clk %.1f ps" \
   [dict get $means core_clk] [dict get $means ahb_clk]]
 set resolved 0
+set references {}
 while {[gets $source line] >= 0} {
-  if {[regexp {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-      $line -> command value clock middle rest]} {
+  if {[regexp {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+      $line -> command value clock middle reference rest]} {
+    dict set references $clock $reference
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     set value [format %.3f [expr {$value + $sign * [dict get $means $clock]}]]
     set line "$command $value -clock \[get_clocks {$clock}\] $middle$rest"
@@ -80,6 +82,25 @@ close $sdc
 file delete $raw
 progress "wrote $out/irc_${mode}_$corner.sdc with $resolved port delays resolved"
 
+# Distance of each reference pin from the mean, midway between its early and late arrival as the mean counts it. The
+# model's writer leaves the arrivals stale, so the timing is updated first.
+proc rising_arrival {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} { lappend times [sta::time_sta_ui [[$paths next] arrival]] }
+    $paths finish
+  }
+  if {![llength $times]} { error "handoff_timing: no clock arrival at the reference pin $name" }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+report_worst_slack -max > $out/worst_slack_${mode}_$corner.txt
+file delete $out/worst_slack_${mode}_$corner.txt
 set handle [open $out/mean_arrival_${mode}_$corner.tsv w]
-dict for {clock mean} $means { puts $handle [format "%s\t%s\t%s\t%.3f" $mode $corner $clock $mean] }
+dict for {clock mean} $means {
+  set offset [expr {[rising_arrival [dict get $references $clock]] - $mean}]
+  puts $handle [format "%s\t%s\t%s\t%.3f\t%s\t%.3f" $mode $corner $clock $mean [dict get $references $clock] $offset]
+  puts [format "handoff_timing: %s reference pin %s, %.3f ps from the mean" $clock [dict get $references $clock] $offset]
+}
 close $handle
