@@ -1,44 +1,137 @@
 Fuengirola-IRC integration notes
 ================================
 
-Fuengirola-IRC is delivered as one hardened block, ``irc``, for a flat placement at the SoC's top level. The SoC
+Fuengirola-IRC is delivered as one hardened block, ``irc``, which you place as a macro at the SoC's top level. The SoC
 carries four instances. Each serves half of a 100 MHz carrier (137 RBs), so the neighbouring instance of a pair is
-programmed with NUM_RB = 136. This note gives what you need to place, connect, time and test an instance. The function
-and the register map are in the specification and the interface description.
+programmed with NUM_RB = 136. This note gives what you need to place, power, connect, time and test an instance. The
+function and the register map are in the specification and the interface description.
+
+Every figure below comes from run R13, the clean rebuild, whose sign-off verdict is SIGNOFF OPEN: setup misses by
+15.4 ps at SS over 4 internal endpoints, hold by 8.2 ps at SS on one scan-in pin, and 148 pins miss the signal slew
+limit. The views are therefore built from a design that is not signed off, and they will be built again from the run
+that closes.
 
 Views
 -----
+
+``make handoff`` writes every view into ``build/irc/handoff`` from the final routed database (``BUILD=FOLDER`` takes
+another build folder, and ``HANDOFF_SRC=FOLDER`` takes the final files of another build as they are). ``make signoff``
+builds them too. The abstract and the two timing models are also committed in ``views/`` (``make views`` copies them
+there), and the sign-off run compares them with the ones it has just built, so they must be copied again from the run
+that is signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in ``build/irc/handoff``
      - Made by
      - State
+   * - Layout
+     - ``gds/irc.gds``
+     - the final stage's stream-out (``flow/gds.py``), copied
+     - R13
+   * - Abstract
+     - ``lef/irc.lef``, committed as ``views/irc.lef``
+     - OpenROAD ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff_views.tcl``, with the obstructions
+       cut back to M1 to M7 whole and the block's M8 straps as drawn
+     - R13, checked against the database (``make handoff-lef``)
+   * - Timing models at SS and FF
+     - ``lib/irc_ss.lib``, ``lib/irc_ff.lib``, committed in ``views/``
+     - OpenROAD ``write_timing_model`` in ``flow/handoff_timing.tcl``, one session for each corner with that
+       corner's libraries and parasitics alone, under ``constraints/irc_model.sdc``
+     - R13, checked against a full timing of the routed block (``make handoff-liberty``), with the misses listed
+       below
+   * - Scan-inserted netlist
+     - ``netlist/irc.v`` (without taps, fill and decaps), ``netlist/irc_physical.v`` (with them and every supply
+       connection)
+     - the final stage's ``write_verilog``, and ``flow/handoff_views.tcl``
+     - R13, shifted through every chain (``make handoff-scan-shift``)
+   * - Scan chains
+     - ``netlist/irc_scan_chains.tsv``
+     - ``flow/scan_chains.tsv``, the flow's chain file, each flop checked in the routed database
+     - R13
+   * - Parasitics
+     - ``spef/irc_ss.spef``, ``irc_tt.spef``, ``irc_ff.spef``
+     - the final stage's OpenRCX extraction
+     - R13. The kit has one extraction rules set, so the three files hold the same parasitics
+   * - Constraints
+     - ``sdc/irc_func_ss.sdc`` and so on, for ``func`` and ``shift`` at SS, TT and FF
+     - the mode's SDC as OpenSTA holds it (``write_sdc`` in ``flow/handoff_timing.tcl``), with the port budgets
+       resolved
+     - R13
+   * - Slice script and map
+     - ``slices/slices.tcl``, ``slices/slice_map.tsv``, with ``README.txt``
+     - ``flow/slices.tcl`` and ``flow/slice_map.tsv`` as they stand
+     - the map of the current synthesis
    * - Verilog RTL and the behavioural macro models
-     - ``rtl/``, ``tb/macros/``
+     - ``rtl/``, ``tb/macros/`` in the repository
+     - written by hand
      - complete
-   * - Synthesized netlist
-     - ``make synth`` (``build/irc/synth.v``)
-     - complete, before scan stitching
-   * - Scan-inserted netlist, LEF, GDS, Liberty at SS and FF, SPEF, SDC
-     - the flow's later stages
-     - not produced yet: the layout is placed but not routed
 
-The block's Liberty views will be written from the routed design in one session for each corner, because a session
-with several corners loaded gives the fast view the slow clock-to-output and hides hold misses at the top.
+Placement and pins
+------------------
 
-Placement and power
--------------------
+The die is 289.278 um by 194.400 um, long side east to west. The signal pins are 0.024 um by 0.192 um, on M5 at the
+north and south edges and on M4 at the west and east edges (R13's abstract, as ``make handoff-lef`` reads it).
 
-The die is 289.278 um by 194.400 um, long side east to west. The ``smp_*`` pins are on the north edge, facing the
-channel estimator. The ``lyr_*``, ``ahb_*``, clock, reset and test pins are on the south edge, the ``dl_in`` pins on the
-west edge and the ``dl_out`` pins on the east edge, both from 90.16 um to 188.24 um above the die's south edge, so
-the downlink precoder's bus passes straight through from west to east. The block's supplies are on M9 straps of 1.6 um at a 21.6 um pitch, and
-the top-level grid must connect to them on M9. M8 and M9 above the block belong to the top-level grid. Signal routing
-inside the block uses M1 to M7.
+.. list-table::
+   :header-rows: 1
 
-The static IR drop is budgeted at 2% of the supply inside the block. Drops at the top level add to it.
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Position
+   * - north
+     - M5
+     - 261
+     - ``smp_data``, ``smp_tag``, ``smp_last``, ``smp_valid``, ``smp_ready``
+     - x from 6.624 um to 282.696 um
+   * - south
+     - M5
+     - 131
+     - ``lyr_data``, ``lyr_last``, ``lyr_valid``, ``lyr_ready``
+     - x from 79.152 um to 131.112 um
+   * - south
+     - M5
+     - 37
+     - ``clk``, ``hclk``, ``rst_n``, ``test_se``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x from 131.520 um to 153.240 um
+   * - south
+     - M5
+     - 94
+     - ``ahb_*``
+     - x from 154.032 um to 205.512 um
+   * - west
+     - M4
+     - 272
+     - ``dl_in``
+     - y from 90.336 um to 188.088 um
+   * - east
+     - M4
+     - 272
+     - ``dl_out``
+     - y from 90.336 um to 188.088 um, bit i at the height of ``dl_in[i]``
+
+The abstract obstructs M1 to M7 over the whole block, so no top-level signal may cross the block below M8. M8 carries
+the block's own supply straps (9 for VDD and 9 for VSS, 1.6 um wide, east to west), which the abstract lists as
+obstructions as drawn. M8 and M9 above the block are kept for the top-level grid.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch, from 2.151 um to 192.249 um above the
+south edge. There are 13 VDD straps, the first 8.16 um from the west edge, and 14 VSS straps, the first 5.36 um from
+it (R13's abstract). Place the
+instance so that the top-level M9 straps fall on these pins, or join them over the block, because the block is fed
+only on M9.
+
+The static IR drop inside the block was 0.86% (6.0 mV) on VDD and 0.85% (5.9 mV) on VSS on R13 (sign-off's ir
+check, fed over the M9 pins, at 96.1 mW at TT over the workload), against the block's share of 2% per rail. The drop
+of the top-level grid down to the M9 pins adds to it, and must stay within the top level's own share. The IR figure
+rests on the estimated macro powers (6 mW for each 256x256, 4 mW for each 256x128 and 2 mW for each 128x64), so it is
+an estimate.
 
 Clocks and resets
 -----------------
@@ -51,32 +144,40 @@ Clocks and resets
      - Notes
    * - ``clk``
      - the 983.04 MHz core clock, 32 times the 30.72 MHz radio reference
-     - a balanced tree inside the block; port registers sit at all four edges
+     - the SDC's period is 1017 ps. Insertion delay to the registers 284.8 ps to 429.0 ps at SS and 180.6 ps to
+       270.3 ps at FF (R13 models, from the pin), 5.1 fF at the pin
    * - ``hclk``
      - the 400 MHz AHB fabric clock, asynchronous to ``clk``
-     - all crossings are inside the block
+     - insertion delay 61.4 ps to 72.0 ps at SS and 38.1 ps to 45.3 ps at FF (R13 models), 7.0 fF at the pin. All
+       crossings are inside the block
    * - ``rst_n``
      - the core reset, asynchronous, active low, at least 16 ``clk`` cycles
      - bounded by a 1.0 ns maximum delay from the pin to the synchronizer
    * - ``ahb_hresetn``
-     - the fabric's reset, synchronous to ``hclk``, at least 8 ``hclk`` cycles
+     - the fabric's reset, asserted and released on ``hclk`` edges, at least 8 ``hclk`` cycles
      - timed as an AHB input
 
-In scan shift both clock ports carry the 100 MHz tester clock, ``test_se`` and ``test_mode`` are 1, and the 16 chains
-run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``. Every flop of a
-chain inverts the data (``SDFHx1`` has only an inverted output).
+Both reset lengths cover the two synchronizer stages of the other domain. The pass-through is untouched by either
+reset.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``.
+The budgets count from the mean clock arrival at the block's registers. An input may arrive its budget after the
+clock edge reaches the registers at their mean latency, and an output must be captured outside no later than its
+budget before the next such edge. The sign-off SDC states this with a reference pin, the register nearest the mean,
+through a helper of the sign-off command. The hand-off SDC files stand alone: each port delay is a number, the budget
+plus the mean arrival for an input and the budget less the mean arrival for an output. The mean was measured on the
+routed tree at each corner and mode with the ports' ``BUFx2_ASAP7_75t_R`` driver in place. The sign-off form counts
+from the register nearest the mean, which lay within 0.021 ps of it at every corner and mode on R13
+(``mean_arrival.tsv`` lists each reference register and its distance).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block (input and output delay)
+     - Budget outside the block, ``func``
      - Load
    * - ``smp_*``
      - ``core_clk``
@@ -95,13 +196,193 @@ The budgets count from the mean clock arrival at the block's registers. Inputs a
      - 1250 ps
      - 5 fF
    * - ``scan_*``
-     - both, in shift
-     - 4000 ps
+     - ``core_clk`` (chains 0 to 14), ``ahb_clk`` (chain 15)
+     - 500 ps, and 4000 ps in ``shift``
      - 5 fF
 
-Memories
---------
+.. list-table:: Mean clock arrival at the registers, R13 (ps)
+   :header-rows: 1
 
-The block contains three ``fakeram7_256x256``, two ``fakeram_256x128`` and three ``fakeregfile_128x64``. Their views are
-typical only, so every timing and power figure that rests on them is an estimate, and their derate is doubled to 10%.
-Their contents survive both resets, and the block never reads a word that it has not written since its reset.
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - ``core_clk``
+     - 380.8
+     - 285.9
+     - 233.3
+   * - ``func``
+     - ``ahb_clk``
+     - 100.7
+     - 71.7
+     - 55.7
+   * - ``shift``
+     - ``core_clk``
+     - 406.2
+     - 305.8
+     - 249.6
+   * - ``shift``
+     - ``ahb_clk``
+     - 100.7
+     - 71.7
+     - 55.7
+
+In ``shift`` the mean of ``core_clk`` is higher because OpenSTA passes no edge through a clock gate whose test enable
+is held at 1, so only the registers outside the gated branches count.
+
+Timing models
+-------------
+
+Each model is written in an OpenROAD session with one corner's libraries and parasitics, because with several corners
+loaded ``write_timing_model`` gives every view the slow corner's clock-to-output. The constraints
+(``constraints/irc_model.sdc``) are the flow's, with the functional periods and ``test_se`` and ``test_mode`` free, so
+that the model holds the arcs of both modes. They leave every port without driver and load, because ``write_timing_model``
+counts a port's driver into every arc from it (a clock port's driver into every arc of the model) and a port's load
+into every arc to it. Your top-level timing adds your own drivers and loads at the pins. Clock-to-output delays are
+tables over the load, and the setup and hold times are single values.
+
+``make handoff-liberty`` times a top with the model as its one instance against a full timing of the routed block with
+its parasitics, at the same corner and the same resolved budgets, port by port, without derates on either side. The
+results on R13:
+
+.. list-table:: Model slack less the routed block's slack, worst port of each group, R13 (ps, SS / FF)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, inputs
+     - Hold, inputs
+     - Setup, outputs
+     - Hold, outputs
+   * - ``smp_*``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +0.34 / +0.33
+     - +23.65 / +11.63
+   * - ``lyr_*``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +2.58 / +2.20
+     - +26.57 / +12.67
+   * - ``dl_*``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +0.28 / +0.25
+     - +20.19 / +10.78
+   * - ``ahb_*``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +0.92 / +0.82
+     - +252.66 / +131.10
+   * - ``scan_*``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +0.32 / +0.30
+     - +22.79 / +12.47
+   * - ``test_se``, ``test_mode``
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - no outputs
+     - no outputs
+
+Setup and hold at every input agree within 0.01 ps, and setup at every output within 2.6 ps, inside the check's
+tolerance of 1 ps or 1% of the arc. The clock tree paths of ``clk`` and ``hclk`` equal the block's shortest and longest insertion delay to
+its registers within 0.01 ps. Hold at the outputs does not agree, and ``make handoff-liberty`` fails on it (446 output
+ports at each corner). A positive difference means that the model is optimistic by that much.
+
+Note these limits when you time the block by its models:
+
+- The models hold no on-chip variation. ``write_timing_model`` sets every derate aside while it writes, so the block's
+  5% derate (10% on the macros) is missing from every arc. The check reports what the derates take from the block's
+  own port slack: at SS up to 44.0 ps of setup (``test_mode``) and 34.9 ps of hold (``scan_out``), and on the
+  functional ports up to 37.9 ps of setup (``smp_tag``) and 31.6 ps of hold (``dl_in``); at FF up to 25.8 ps and
+  22.1 ps. Keep that margin at the block's pins in your own budgets.
+- A clock-to-output arc holds the longest delay only, and OpenSTA uses it for hold as well. The block's own early
+  analysis takes the shortest path and the Liberty's smaller pin capacitances, so its outputs switch sooner: by up to
+  26.6 ps at SS (12.7 ps at FF) where one register drives the port, and by up to 252.7 ps at SS (131.1 ps at FF) on
+  ``ahb_hrdata``, whose read multiplexer has short and long paths. Hold at a register outside the block is
+  optimistic by that much, so add the output-hold differences of the table above as hold margin on those ports.
+- ``rst_n`` is bounded by a maximum delay that ignores clock latency. The model holds its arc against ``clk`` with the
+  latency inside, so the bound cannot be carried over. Keep your own bound on the wire to the pin.
+- Every macro view is typical only, so every arc through a macro is an estimate.
+
+Pass-through and abutment
+-------------------------
+
+``dl_out`` equals ``dl_in`` two rising edges of ``clk`` earlier, in every cycle, in both resets and in any phase. The
+bus has no valid or ready signal, and its flops have no reset and no clock gate. Bit i of ``dl_out`` lies at the height
+of bit i of ``dl_in``, so two instances placed side by side, east edge against west edge, connect the bus by
+abutment, and the downlink precoder's bus then passes both with four cycles of latency.
+
+With both ``clk`` pins reached at the same time, no wire between the pins and the clock uncertainties of the block's
+SDC, the models of R13 give an abutted pair 591.1 ps of setup slack at SS and 105.4 ps of hold slack at FF on the
+worst bit. That hold figure uses the model's
+longest clock-to-output, so it is optimistic by up to 10.8 ps at FF (see the timing models above), and the skew
+between the two instances' ``clk`` pins comes off what remains, about 94 ps, together with the on-chip variation of
+your clock tree. The figures carry no on-chip variation of the block and rest on the typical-only macro views, so
+they are estimates.
+
+DFT
+---
+
+Full scan uses 16 chains of ``SDFHx1`` and ``SDFHx2`` flops, stitched by placement. ``netlist/irc_scan_chains.tsv``
+lists every chain with its shift clock, length, inversion and ports, then every flop in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock
+     - Length
+     - Scan in, scan out
+     - Output
+   * - 0 to 6, 8 to 13
+     - ``clk``
+     - 1072
+     - ``scan_in[n]``, ``scan_out[n]``
+     - as shifted in
+   * - 7, 14
+     - ``clk``
+     - 1073
+     - ``scan_in[n]``, ``scan_out[n]``
+     - inverted
+   * - 15
+     - ``hclk``
+     - 166
+     - ``scan_in[15]``, ``scan_out[15]``
+     - as shifted in
+
+In ``shift`` drive both clock ports with the 100 MHz tester clock, and hold ``test_se`` and ``test_mode`` at 1.
+``test_se`` selects the scan input of every flop and opens every clock gate, and ``test_mode`` keeps the core reset
+released and the macros' chip enables low. In functional operation hold both at 0. The flops have only an inverted
+output, so every flop inverts. A chain of even length gives out what was shifted in, and chains 7 and 14, of odd
+length, give it inverted. No chain changes clock, so there is no lockup latch. The scan data budget is 4000 ps in
+``shift``. A pattern shifted through all 16 chains of ``netlist/irc.v`` at 100 MHz passed on R13
+(``make handoff-scan-shift``).
+
+Slice script
+------------
+
+The lanes' operand, product and accumulator registers, the 256-bit broadcast register and the pass-through registers
+are placed in bit-ordered slices by ``flow/slices.tcl`` from the map ``flow/slice_map.tsv`` (register bit, x and y in
+um from the block's origin). In the delivered layout every slice register lies within 1 um of its map position (4,658
+registers, R13), so a top level that places ``irc`` as a macro applies nothing. A flow that places the block's netlist
+itself runs the script after its pin placement and before global placement. The script sources the repository's
+``flow/common.tcl`` and ``flow/settings/slices.tcl`` (map, register patterns, placement status ``FIRM``), reads
+``$build_dir/3_4_pins.odb`` and writes ``$build_dir/3_5_slices.odb``. Inside a larger die, add the instance's origin
+to every position, mirror the positions as the instance is mirrored, and put the instance path in front of every
+register name.
+
+Memories and estimates
+----------------------
+
+The block contains three ``fakeram7_256x256``, two ``fakeram_256x128`` and three ``fakeregfile_128x64``. Their views
+are typical only, so their derate is doubled to 10% in the block's own sign-off. Their contents survive both resets,
+and the block never reads a word that it has not written since its reset. These figures rest on the typical-only macro
+views or on the abstract, and are estimates:
+
+- every timing arc of the models that passes through a macro, at SS and at FF;
+- the static IR drop and the power, which take the macro powers as given;
+- any top-level timing or routing done against the abstract and the models instead of the layout and the netlist
+  with its parasitics.

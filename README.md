@@ -74,6 +74,7 @@ R11 and R12 changed the ECO on R10's first routing ([runs/r11_eco_estimates.rst]
 | Cells | planned 52,000 (estimate) | 117,996 synthesized (16,248 flops; sign-off's size check counts 117,988), 136,010 routed with the tree, repair and ECO cells | R13, sign-off size and placement |
 | Coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | R13, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (the solve clock gate's enable) | R13, sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF, SDC, slice script | built from R13 by `make handoff`; abstract equal to the database and the GDS; models equal to a full timing of the block within 2.6 ps in setup and at inputs, but optimistic on output hold (up to 252.7 ps at SS on `ahb_hrdata`, 20 to 27 ps on other outputs), listed in `signoff/pending`; netlist shifts through all 16 chains | R13, `make handoff-checks` |
 
 The clock report of run R13 on the routed and extracted design (`make clock-report`; ps, `func` mode; `shift` gives
 the same latencies with a 500 ps port window).
@@ -139,6 +140,11 @@ Open items and weaknesses:
   signal and clock wire off, in the ECO (since R12) and again in the ECO's routing stage, where it now finds none
   (9 lines). They were left apart, since
   merging them would change the scripts of stages that R10 reused.
+- The hand-off timing models (R13) hold the longest clock-to-output delay only, which OpenSTA also takes for hold, so
+  hold at the top behind an output is optimistic by up to 252.7 ps at SS on `ahb_hrdata` and 20 to 27 ps on the other
+  outputs; `make handoff-liberty` fails on it. They also hold no on-chip variation, since `write_timing_model` sets
+  derates aside (the block's derates take up to 44.0 ps of port slack at SS). The integration notes give both as
+  margins for the top level.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the model's
   self-test), while the layer outputs stay within 1e-5 in the metric of A.
 
