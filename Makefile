@@ -517,7 +517,7 @@ handoff-liberty-bad: $(HANDOFF_WORK)/liberty/block_ss.tsv
 	  > $(HANDOFF_WORK)/liberty_bad/irc_ss.lib
 	@if cmp -s $(HANDOFF)/lib/irc_ss.lib $(HANDOFF_WORK)/liberty_bad/irc_ss.lib; then echo "no setup time of smp_valid to change"; exit 1; fi
 	$(MAKE) --no-print-directory $(HANDOFF_WORK)/liberty/model_bad_ss.tsv LIBCHECK_LIB=$(HANDOFF_WORK)/liberty_bad/irc_ss.lib
-	@if python3 scripts/check_liberty.py --corner ss --compare $(HANDOFF_WORK)/liberty/block_ss.tsv $(HANDOFF_WORK)/liberty/model_bad_ss.tsv \
+	@if python3 scripts/check_liberty.py --corner ss --all --compare $(HANDOFF_WORK)/liberty/block_ss.tsv $(HANDOFF_WORK)/liberty/model_bad_ss.tsv \
 	  $(HANDOFF_WORK)/liberty_bad/irc_ss.lib > $(HANDOFF_WORK)/liberty_bad/check.log; then \
 	  echo "check_liberty passed a model with a short setup time"; exit 1; fi
 	@grep '^check_liberty: FAIL ss smp_valid setup' $(HANDOFF_WORK)/liberty_bad/check.log || \
