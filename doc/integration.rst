@@ -166,7 +166,7 @@ Port budgets
 The budgets count from the mean clock arrival at the block's registers. An input may arrive its budget after the
 clock edge reaches the registers at their mean latency, and an output must be captured outside no later than its
 budget before the next such edge. The sign-off SDC states this with a reference pin, the register nearest the mean,
-through a helper of the sign-off command. The hand-off SDC files stand alone: each port delay is a number, the budget
+through a script of the sign-off command. The hand-off SDC files stand alone. Each port delay is a number, the budget
 plus the mean arrival for an input and the budget less the mean arrival for an output. The mean was measured on the
 routed tree at each corner and mode with the ports' ``BUFx2_ASAP7_75t_R`` driver in place. The sign-off form counts
 from the register nearest the mean, which lay within 0.021 ps of it at every corner and mode on R13
