@@ -2,7 +2,6 @@
 """Phase clock gates over the testbench runs"""
 
 import argparse
-import hashlib
 import json
 import os
 import subprocess
@@ -10,6 +9,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from verilator_build import build_if_changed
 
 RUN_SECONDS = 300
 
@@ -39,23 +40,7 @@ def build(work, replacements):
                "--top-module", "clock_gate_tb", "--Mdir", str(work / "obj"), "-o", "clock_gate_sim",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", *sources]
 
-    # Build again only when a source or the command has changed
-    digest = hashlib.sha256(" ".join(command).encode())
-    for name in sources:
-        digest.update(name.encode() + Path(name).read_bytes())
-    stamp = work / "obj" / "sources.sha"
-    start = time.time()
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        say("testbench unchanged, not built again")
-    else:
-        stamp.unlink(missing_ok=True)
-        with open(work / "build.log", "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not binary.is_file():
-            print("\n".join((work / "build.log").read_text().splitlines()[-15:]))
-            raise RuntimeError(f"Verilator build failed, see {work / 'build.log'}")
-        stamp.write_text(digest.hexdigest())
-        say(f"testbench built in {time.time() - start:.0f} s")
+    build_if_changed(command, sources, binary, work, say)
     return binary, design
 
 

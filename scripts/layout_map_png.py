@@ -2,7 +2,6 @@
 # Layout map by unit
 
 import argparse
-import glob
 import os
 import re
 import struct
@@ -11,6 +10,8 @@ import zlib
 
 import klayout.db as db
 import numpy as np
+
+from placement_png import lef_sizes
 
 UNITS = [
     ("u_core.u_compute.u_lanes.g_lane[0]", "lane 0", (230, 25, 75)),
@@ -65,20 +66,6 @@ PIN_GROUPS = [
 ]
 
 FONT = db.TextGenerator.default_generator()
-
-
-def lef_sizes():
-    sizes = {}
-    for path in glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")):
-        master = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                elif master and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):

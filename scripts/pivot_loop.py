@@ -2,7 +2,6 @@
 """Pivot loop latency of a full solve"""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -10,6 +9,8 @@ import subprocess
 import sys
 import time
 from pathlib import Path
+
+from verilator_build import build_if_changed
 
 PIVOTS = 8
 
@@ -54,23 +55,7 @@ def simulate(work, case):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "pivot_tb", "--Mdir", str(work / "obj"),
                "-o", "pivot_sim", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", *sources]
 
-    # Build again only when a source or the command has changed
-    digest = hashlib.sha256(" ".join(command).encode())
-    for name in sources:
-        digest.update(name.encode() + Path(name).read_bytes())
-    stamp = work / "obj" / "sources.sha"
-    start = time.time()
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        say("testbench unchanged, not built again")
-    else:
-        stamp.unlink(missing_ok=True)
-        with open(work / "build.log", "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not binary.is_file():
-            print("\n".join((work / "build.log").read_text().splitlines()[-15:]))
-            raise RuntimeError(f"Verilator build failed, see {work / 'build.log'}")
-        stamp.write_text(digest.hexdigest())
-        say(f"testbench built in {time.time() - start:.0f} s")
+    build_if_changed(command, sources, binary, work, say)
 
     # Run the bench's workload on the case, and keep the trace apart
     start = time.time()

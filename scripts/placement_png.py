@@ -129,4 +129,5 @@ def main():
     print("placement_png: wrote", png_path)
 
 
-main()
+if __name__ == "__main__":
+    main()
