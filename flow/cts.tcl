@@ -256,13 +256,170 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# Latency of a clock pin, midway between early and late
+proc pin_latency {pin} {
+  set early [lindex [get_property $pin arrival_min_rise] 0]
+  set late [lindex [get_property $pin arrival_max_rise] 0]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e5 || abs($late) > 1e5} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc inst_pin {inst name} {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Register latencies: instance name to clock, latency and leaf net, and the mean of each clock
+proc register_latencies {} {
+  sta::worst_slack_cmd max
+  set found {}
+  set sums {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set latency [pin_latency $pin]
+    if {$latency eq ""} continue
+    set clock [get_name [lindex $clocks 0]]
+    dict set found [[$iterm getInst] getName] [list $clock $latency [[$iterm getNet] getName]]
+    dict lappend sums $clock $latency
+  }
+  set means [dict map {clock values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  return [list $found $means]
+}
+
+# Remove the clock buffers above a net that drive nothing
+proc remove_idle_buffers {net} {
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# Climb clock buffers one level a round while that brings their offsets nearer the target. The offset command gives
+# each buffer's offset by name and is timed afresh after each round, since buffers that climb load the nets above.
+proc climb_rounds {buffers offset_command target window levels} {
+  set idle {}
+  set offsets [{*}$offset_command]
+  for {set round 0} {$round < $levels} {incr round} {
+    set trials {}
+    foreach buffer $buffers {
+      set offset [dict get $offsets [$buffer getName]]
+      if {$offset <= $target + $window} continue
+      set input [$buffer findITerm A]
+      set old [$input getNet]
+      set driver [net_driver $old]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$upper getBTerms]]} continue
+      $input disconnect
+      $input connect $upper
+      lappend trials [list $buffer $old $offset]
+    }
+    if {![llength $trials]} break
+    estimate_parasitics -placement
+    set offsets [{*}$offset_command]
+    set kept 0
+    foreach trial $trials {
+      lassign $trial buffer old offset
+      set new [dict get $offsets [$buffer getName]]
+      if {abs($new - $target) < abs($offset - $target)} {
+        lappend idle $old
+        incr kept
+        puts [format "cts: %s from %+.1f to %+.1f ps" [$buffer getName] $offset $new]
+        continue
+      }
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $old
+    }
+    puts "cts: round [expr {$round + 1}], $kept of [llength $trials] buffers climbed a level"
+    estimate_parasitics -placement
+    set offsets [{*}$offset_command]
+  }
+  foreach net [lsort -unique $idle] {
+    remove_idle_buffers $net
+  }
+}
+
+# Registers on port paths: instance name to the instance and whether it captures from an input and launches to an
+# output. The chains' end registers count too, since the scan ports are timed in every mode.
+proc port_registers {} {
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk rst_n test_se test_mode}} continue
+    lappend ports $port
+  }
+  set found {}
+
+  # Registers that launch to an output: walk back through the logic from each output port
+  set nets {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend nets [$bterm getNet] }
+  }
+  set seen {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] [list $inst 0 1]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+
+  # Registers that capture from an input
+  foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set iterm [sta::sta_to_db_pin [$end pin]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    set name [[$iterm getInst] getName]
+    set launches [expr {[dict exists $found $name] ? [lindex [dict get $found $name] 2] : 0}]
+    dict set found $name [list [$iterm getInst] 1 $launches]
+  }
+  return $found
+}
+set registers [port_registers]
+
 # Centre each clock gate's registers on their clock's mean arrival. The builder balances a gate's branch with delay
 # buffers ahead of the gate, and overshot by up to 36 ps on the sample skid registers (run R8), so the gate's clock
-# input climbs the buffers ahead of it while that brings its registers' mean nearer the clock's.
+# input climbs the buffers ahead of it while that brings its registers' mean nearer the target. A gate whose
+# registers only capture from inputs aims at the lead below.
+# Whether most of a group of registers only capture from inputs. A chain's end register, which launches to a scan
+# output, may sit among them.
+proc mostly {flags} {
+  return [expr {[llength $flags] && [tcl::mathop::+ {*}$flags] >= $::cts_port_capture_share * [llength $flags]}]
+}
+
 proc gate_offsets {} {
+  global registers
   sta::worst_slack_cmd max
   set arrivals {}
   set by_gate {}
+  set ::capture_gates {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
@@ -276,7 +433,11 @@ proc gate_offsets {} {
     dict lappend arrivals $clock $latency
     set source [net_source [$iterm getNet]]
     if {$source ne "NULL" && [string match *dbITerm $source]} {
-      dict lappend by_gate [[$source getInst] getName] [list $clock $latency]
+      set gate [[$source getInst] getName]
+      dict lappend by_gate $gate [list $clock $latency]
+      set name [[$iterm getInst] getName]
+      set only_capture [expr {[dict exists $registers $name] && ![lindex [dict get $registers $name] 2]}]
+      dict lappend ::capture_gates $gate $only_capture
     }
   }
   set offsets {}
@@ -297,8 +458,9 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![dict exists $offsets [$inst getName]]} continue
   set offset [dict get $offsets [$inst getName]]
   set start $offset
+  set target [expr {[mostly [dict get $::capture_gates [$inst getName]]] ? -$cts_port_capture_lead : 0.0}]
   set clock_pin [$inst findITerm CLK]
-  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $cts_gate_centre_window} {incr level} {
+  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $target + $cts_gate_centre_window} {incr level} {
     set net [$clock_pin getNet]
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -309,7 +471,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
     set trial [dict get [gate_offsets] [$inst getName]]
-    if {abs($trial) >= abs($offset)} {
+    if {abs($trial - $target) >= abs($offset - $target)} {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
@@ -338,110 +500,215 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock gates climbed $climbed buffer levels"
 
-# Move port registers that the tree clocks far from the mean arrival onto a nearby leaf net of their own branch
-# whose registers lie near it. Sign-off holds every register on a port path close to the mean, and the chains' end
-# registers count too, since the scan ports are timed in every mode.
-proc pin_latency {pin} {
-  set early [lindex [get_property $pin arrival_min_rise] 0]
-  set late [lindex [get_property $pin arrival_max_rise] 0]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e5 || abs($late) > 1e5} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc port_registers {} {
-  set ports {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {clk hclk rst_n test_se test_mode}} continue
-    lappend ports $port
-  }
+# Centre the ungated registers on the mean arrival too. The builder balances their tree against the gated branches
+# with a chain of delay buffers ahead of its root, and put them 20 ps late in run R13, so the root climbs that chain
+# while their mean comes nearer the clock's.
+proc registers_below {net} {
   set found {}
-
-  # Registers that launch to an output: walk back through the logic from each output port
-  set nets {}
-  foreach port $ports {
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend nets [$bterm getNet] }
-  }
-  set seen {}
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isOutputSignal]} continue
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[[$inst getMaster] isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      set master [$inst getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found [$inst getName]
       }
     }
-  }
-
-  # Registers that capture from an input
-  set pins {}
-  foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend pins [$end pin]
-  }
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
-    dict set found [[$iterm getInst] getName] [$iterm getInst]
   }
   return $found
 }
 
+proc group_offset {names} {
+  lassign [register_latencies] latencies means
+  set sum 0.0
+  set count 0
+  foreach name $names {
+    if {![dict exists $latencies $name]} continue
+    lassign [dict get $latencies $name] clock latency
+    set sum [expr {$sum + $latency}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count - [dict get $means $clock] : 0.0}]
+}
+
+foreach bterm [$block getBTerms] {
+  set root_net [$block findNet "[$bterm getName]_regs"]
+  if {$root_net eq "NULL"} continue
+  set root [[net_driver $root_net] getInst]
+  set members [registers_below $root_net]
+  set offset [group_offset $members]
+  set start $offset
+  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $cts_gate_centre_window} {incr level} {
+    set input [$root findITerm A]
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set trial [group_offset $members]
+    if {abs($trial) >= abs($offset)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $trial
+    remove_idle_buffers $net
+  }
+  puts [format "cts: %d ungated registers below %s from %+.1f to %+.1f ps off the mean" [llength $members] \
+    [$root getName] $start $offset]
+}
+
+# Mean offset of each leaf buffer's registers
+proc leaf_offsets {buffers} {
+  lassign [register_latencies] latencies means
+  set found {}
+  foreach buffer $buffers {
+    set sum 0.0
+    set count 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $latencies $name]} continue
+      lassign [dict get $latencies $name] clock latency
+      set sum [expr {$sum + $latency}]
+      incr count
+    }
+    dict set found [$buffer getName] [expr {$count ? $sum / $count - [dict get $means $clock] : 0.0}]
+  }
+  return $found
+}
+
+# Bring late leaves nearer the mean. The builder's last branch buffers drive up to a dozen leaf buffers over wires of
+# up to 95 um (run R13), and the far leaves are clocked up to 50 ps after the mean, so each leaf that late climbs one
+# level if that brings it nearer.
+lassign [register_latencies] latencies means
+set late_leaves {}
+dict for {name offset} [leaf_offsets [lmap leaf [leaf_nets] { [lindex $leaf 1] getInst }]] {
+  if {$offset > $cts_leaf_late_window} { lappend late_leaves [$block findInst $name] }
+}
+puts "cts: [llength $late_leaves] leaf nets later than $cts_leaf_late_window ps"
+climb_rounds $late_leaves [list leaf_offsets $late_leaves] 0.0 $cts_leaf_late_window 1
+
+# Clock the registers that only capture from inputs ahead of the mean arrival. Their ports' minimum delay of 0 counts
+# from the mean, so such a register misses hold by as much as it is late. Gated ones lead with their clock gate
+# above, and each ungated leaf net that clocks mostly such registers climbs its branch.
+lassign [register_latencies] latencies means
+set capture_leaves {}
+foreach leaf [leaf_nets] {
+  lassign $leaf net driver
+  if {![string match *dbBTerm [net_source $net]]} continue
+  set flags {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] || ![dict exists $latencies $name]} continue
+    lappend flags [expr {[dict exists $registers $name] && ![lindex [dict get $registers $name] 2]}]
+  }
+  if {[mostly $flags]} { lappend capture_leaves [$driver getInst] }
+}
+puts "cts: [llength $capture_leaves] ungated leaf nets of input registers"
+climb_rounds $capture_leaves [list leaf_offsets $capture_leaves] -$cts_port_capture_lead $cts_port_capture_window \
+  $cts_port_capture_levels
+
+# Clock each macro ahead of the registers that launch into it, by about its hold need. Its buffer climbs the branch.
+proc macro_offsets {entries} {
+  set found {}
+  foreach entry $entries {
+    lassign $entry buffer macro clock_pin launch_pins
+    set sum 0.0
+    set count 0
+    foreach pin $launch_pins {
+      set latency [pin_latency $pin]
+      if {$latency eq ""} continue
+      set sum [expr {$sum + $latency}]
+      incr count
+    }
+    dict set found [$buffer getName] [expr {[pin_latency [inst_pin $macro $clock_pin]] - $sum / max($count, 1)}]
+  }
+  return $found
+}
+
+set macro_entries {}
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_macro_* [$buffer getName]]} continue
+  set macro ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+      set clock_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$macro eq ""} continue
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs [inst_pin $macro [[$iterm getMTerm] getName]]
+    }
+  }
+  set starts [lmap end [find_timing_paths -to $inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    get_property $end startpoint
+  }]
+  set launch_pins {}
+  foreach start $starts {
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm ne "NULL" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      lappend launch_pins [inst_pin [$iterm getInst] CLK]
+    }
+  }
+  if {[llength $launch_pins]} { lappend macro_entries [list $buffer $macro $clock_pin $launch_pins] }
+}
+set macro_buffers [lmap entry $macro_entries { lindex $entry 0 }]
+climb_rounds $macro_buffers [list macro_offsets $macro_entries] -$cts_macro_lead $cts_macro_window $cts_macro_climb_levels
+
+# Move port registers that the tree clocks far from the mean onto a nearby leaf net of their own branch whose
+# registers lie near their target. Registers that only capture from inputs aim at the lead, and may lie as far
+# ahead of it as the band; the others aim at the mean.
 set leaves [leaf_nets]
-sta::worst_slack_cmd max
-set latencies {}
+lassign [register_latencies] latencies means
 set leaf_latency {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-  set clocks [get_property $pin clocks]
-  if {![llength $clocks]} continue
-  set clock [get_name [lindex $clocks 0]]
-  set latency [pin_latency $pin]
-  if {$latency eq ""} continue
-  dict lappend latencies $clock $latency
-  dict lappend leaf_latency [[$iterm getNet] getName] $latency
-  dict set pin_clock [[$iterm getInst] getName] $clock
+dict for {name entry} $latencies {
+  dict lappend leaf_latency [lindex $entry 2] [lindex $entry 1]
 }
-set means {}
-dict for {clock values} $latencies {
-  dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-set window $cts_port_window
 set radius [ord::microns_to_dbu $cts_port_radius]
 set moved 0
-dict for {name inst} [port_registers] {
+dict for {name entry} $registers {
+  lassign $entry inst captures launches
   set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || ![dict exists $pin_clock $name]} continue
-  set mean [dict get $means [dict get $pin_clock $name]]
-  set latency [pin_latency [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]]
-  if {$latency eq "" || abs($latency - $mean) <= $window} continue
+  if {$iterm eq "NULL" || ![dict exists $latencies $name]} continue
+  lassign [dict get $latencies $name] clock latency
+  set mean [dict get $means $clock]
+  if {$captures && !$launches} {
+    set target [expr {$mean - $cts_port_capture_lead}]
+    set low [expr {$target - $cts_port_capture_band}]
+  } else {
+    set target $mean
+    set low [expr {$mean - $cts_port_window}]
+  }
+  if {$latency >= $low && $latency <= $mean + $cts_port_window} continue
   set source [net_source [$iterm getNet]]
   lassign [$inst getLocation] x y
   set best ""
-  set best_offset [expr {abs($latency - $mean)}]
+  set best_offset [expr {abs($latency - $target)}]
   foreach leaf $leaves {
     lassign $leaf net driver
     if {[net_source $net] ne $source || ![dict exists $leaf_latency [$net getName]]} continue
     lassign [[$driver getInst] getLocation] bx by
     if {abs($bx - $x) + abs($by - $y) > $radius} continue
     set values [dict get $leaf_latency [$net getName]]
-    set offset [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $mean)}]
+    set offset [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $target)}]
     if {$offset < $best_offset} {
       set best $net
       set best_offset $offset
     }
   }
   if {$best eq ""} {
-    puts [format "cts: port register %s at %+.1f ps from the mean, no nearer leaf" $name [expr {$latency - $mean}]]
+    puts [format "cts: port register %s at %+.1f ps from the mean, no leaf nearer %+.1f" $name \
+      [expr {$latency - $mean}] [expr {$target - $mean}]]
     continue
   }
   $iterm disconnect
@@ -449,8 +716,28 @@ dict for {name inst} [port_registers] {
   incr moved
   puts [format "cts: port register %s at %+.1f ps from the mean moved to %s" $name [expr {$latency - $mean}] [$best getName]]
 }
-puts "cts: $moved port registers moved to leaves nearer the mean arrival"
+puts "cts: $moved port registers moved to leaves nearer their target"
 estimate_parasitics -placement
+
+# Report the port registers and macros as built
+lassign [register_latencies] latencies means
+set worst 0.0
+set capture_offsets {}
+dict for {name entry} $registers {
+  lassign $entry inst captures launches
+  if {![dict exists $latencies $name]} continue
+  lassign [dict get $latencies $name] clock latency
+  set offset [expr {$latency - [dict get $means $clock]}]
+  if {abs($offset) > abs($worst)} { set worst $offset }
+  if {$captures && !$launches} { lappend capture_offsets $offset }
+}
+set capture_offsets [lsort -real $capture_offsets]
+puts [format "cts: %d input registers from %+.1f to %+.1f ps off the mean (median %+.1f), worst port register %+.1f ps" \
+  [llength $capture_offsets] [lindex $capture_offsets 0] [lindex $capture_offsets end] \
+  [lindex $capture_offsets [expr {[llength $capture_offsets] / 2}]] $worst]
+dict for {name offset} [macro_offsets $macro_entries] {
+  puts [format "cts: %s clocks its macro %+.1f ps from its launching registers" $name $offset]
+}
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $report_dir/cts.latency.txt
 report_stage_timing cts
