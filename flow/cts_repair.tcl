@@ -5,6 +5,7 @@ source flow/corners.tcl
 source flow/settings/place.tcl
 source flow/settings/cts_repair.tcl
 open_stage_corners $build_dir/5_1_cts.odb
+unset_dont_use [get_lib_cells $cts_hold_buffers]
 set ::clock_tree_built 1
 read_flow_sdc
 set_wire_parasitics
