@@ -358,68 +358,14 @@ proc climb_rounds {buffers offset_command target window levels} {
   }
 }
 
-# Registers on port paths: instance name to the instance and whether it captures from an input and launches to an
-# output. The chains' end registers count too, since the scan ports are timed in every mode.
-proc port_registers {} {
-  set ports {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {clk hclk rst_n test_se test_mode}} continue
-    lappend ports $port
-  }
-  set found {}
-
-  # Registers that launch to an output: walk back through the logic from each output port
-  set nets {}
-  foreach port $ports {
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend nets [$bterm getNet] }
-  }
-  set seen {}
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[[$inst getMaster] isSequential]} {
-        dict set found [$inst getName] [list $inst 0 1]
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
-      }
-    }
-  }
-
-  # Registers that capture from an input
-  foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set iterm [sta::sta_to_db_pin [$end pin]]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
-    set name [[$iterm getInst] getName]
-    set launches [expr {[dict exists $found $name] ? [lindex [dict get $found $name] 2] : 0}]
-    dict set found $name [list [$iterm getInst] 1 $launches]
-  }
-  return $found
-}
-set registers [port_registers]
 
 # Centre each clock gate's registers on their clock's mean arrival. The builder balances a gate's branch with delay
 # buffers ahead of the gate, and overshot by up to 36 ps on the sample skid registers (run R8), so the gate's clock
-# input climbs the buffers ahead of it while that brings its registers' mean nearer the target. A gate whose
-# registers only capture from inputs aims at the lead below.
-# Whether most of a group of registers only capture from inputs. A chain's end register, which launches to a scan
-# output, may sit among them.
-proc mostly {flags} {
-  return [expr {[llength $flags] && [tcl::mathop::+ {*}$flags] >= $::cts_port_capture_share * [llength $flags]}]
-}
-
+# input climbs the buffers ahead of it while that brings its registers' mean nearer the clock's.
 proc gate_offsets {} {
-  global registers
   sta::worst_slack_cmd max
   set arrivals {}
   set by_gate {}
-  set ::capture_gates {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
@@ -433,11 +379,7 @@ proc gate_offsets {} {
     dict lappend arrivals $clock $latency
     set source [net_source [$iterm getNet]]
     if {$source ne "NULL" && [string match *dbITerm $source]} {
-      set gate [[$source getInst] getName]
-      dict lappend by_gate $gate [list $clock $latency]
-      set name [[$iterm getInst] getName]
-      set only_capture [expr {[dict exists $registers $name] && ![lindex [dict get $registers $name] 2]}]
-      dict lappend ::capture_gates $gate $only_capture
+      dict lappend by_gate [[$source getInst] getName] [list $clock $latency]
     }
   }
   set offsets {}
@@ -458,9 +400,8 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![dict exists $offsets [$inst getName]]} continue
   set offset [dict get $offsets [$inst getName]]
   set start $offset
-  set target [expr {[mostly [dict get $::capture_gates [$inst getName]]] ? -$cts_port_capture_lead : 0.0}]
   set clock_pin [$inst findITerm CLK]
-  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $target + $cts_gate_centre_window} {incr level} {
+  for {set level 0} {$level < $cts_gate_climb_levels && $offset > $cts_gate_centre_window} {incr level} {
     set net [$clock_pin getNet]
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -471,7 +412,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
     set trial [dict get [gate_offsets] [$inst getName]]
-    if {abs($trial - $target) >= abs($offset - $target)} {
+    if {abs($trial) >= abs($offset)} {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
@@ -595,26 +536,6 @@ dict for {name offset} [leaf_offsets [lmap leaf [leaf_nets] { [lindex $leaf 1] g
 puts "cts: [llength $late_leaves] leaf nets later than $cts_leaf_late_window ps"
 climb_rounds $late_leaves [list leaf_offsets $late_leaves] 0.0 $cts_leaf_late_window 1
 
-# Clock the registers that only capture from inputs ahead of the mean arrival. Their ports' minimum delay of 0 counts
-# from the mean, so such a register misses hold by as much as it is late. Gated ones lead with their clock gate
-# above, and each ungated leaf net that clocks mostly such registers climbs its branch.
-lassign [register_latencies] latencies means
-set capture_leaves {}
-foreach leaf [leaf_nets] {
-  lassign $leaf net driver
-  if {![string match *dbBTerm [net_source $net]]} continue
-  set flags {}
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[$iterm isOutputSignal] || ![dict exists $latencies $name]} continue
-    lappend flags [expr {[dict exists $registers $name] && ![lindex [dict get $registers $name] 2]}]
-  }
-  if {[mostly $flags]} { lappend capture_leaves [$driver getInst] }
-}
-puts "cts: [llength $capture_leaves] ungated leaf nets of input registers"
-climb_rounds $capture_leaves [list leaf_offsets $capture_leaves] -$cts_port_capture_lead $cts_port_capture_window \
-  $cts_port_capture_levels
-
 # Clock each macro ahead of the registers that launch into it, by about its hold need. Its buffer climbs the branch.
 proc macro_offsets {entries} {
   set found {}
@@ -665,9 +586,56 @@ foreach buffer [$block getInsts] {
 set macro_buffers [lmap entry $macro_entries { lindex $entry 0 }]
 climb_rounds $macro_buffers [list macro_offsets $macro_entries] -$cts_macro_lead $cts_macro_window $cts_macro_climb_levels
 
-# Move port registers that the tree clocks far from the mean onto a nearby leaf net of their own branch whose
-# registers lie near their target. Registers that only capture from inputs aim at the lead, and may lie as far
-# ahead of it as the band; the others aim at the mean.
+# Registers on port paths: those that capture from an input or launch to an output. The chains' end registers count
+# too, since the scan ports are timed in every mode.
+proc port_registers {} {
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk rst_n test_se test_mode}} continue
+    lappend ports $port
+  }
+  set found {}
+
+  # Registers that launch to an output: walk back through the logic from each output port
+  set nets {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend nets [$bterm getNet] }
+  }
+  set seen {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+
+  # Registers that capture from an input
+  set pins {}
+  foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [$end pin]
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    dict set found [[$iterm getInst] getName] [$iterm getInst]
+  }
+  return $found
+}
+set registers [port_registers]
+
+# Move port registers that the tree clocks far from the mean arrival onto a nearby leaf net of their own branch
+# whose registers lie near it. Sign-off holds every register on a port path close to the mean.
 set leaves [leaf_nets]
 lassign [register_latencies] latencies means
 set leaf_latency {}
@@ -676,20 +644,12 @@ dict for {name entry} $latencies {
 }
 set radius [ord::microns_to_dbu $cts_port_radius]
 set moved 0
-dict for {name entry} $registers {
-  lassign $entry inst captures launches
+dict for {name inst} $registers {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || ![dict exists $latencies $name]} continue
   lassign [dict get $latencies $name] clock latency
-  set mean [dict get $means $clock]
-  if {$captures && !$launches} {
-    set target [expr {$mean - $cts_port_capture_lead}]
-    set low [expr {$target - $cts_port_capture_band}]
-  } else {
-    set target $mean
-    set low [expr {$mean - $cts_port_window}]
-  }
-  if {$latency >= $low && $latency <= $mean + $cts_port_window} continue
+  set target [dict get $means $clock]
+  if {abs($latency - $target) <= $cts_port_window} continue
   set source [net_source [$iterm getNet]]
   lassign [$inst getLocation] x y
   set best ""
@@ -707,34 +667,27 @@ dict for {name entry} $registers {
     }
   }
   if {$best eq ""} {
-    puts [format "cts: port register %s at %+.1f ps from the mean, no leaf nearer %+.1f" $name \
-      [expr {$latency - $mean}] [expr {$target - $mean}]]
+    puts [format "cts: port register %s at %+.1f ps from the mean, no nearer leaf" $name [expr {$latency - $target}]]
     continue
   }
   $iterm disconnect
   $iterm connect $best
   incr moved
-  puts [format "cts: port register %s at %+.1f ps from the mean moved to %s" $name [expr {$latency - $mean}] [$best getName]]
+  puts [format "cts: port register %s at %+.1f ps from the mean moved to %s" $name [expr {$latency - $target}] [$best getName]]
 }
-puts "cts: $moved port registers moved to leaves nearer their target"
+puts "cts: $moved port registers moved to leaves nearer the mean arrival"
 estimate_parasitics -placement
 
 # Report the port registers and macros as built
 lassign [register_latencies] latencies means
 set worst 0.0
-set capture_offsets {}
-dict for {name entry} $registers {
-  lassign $entry inst captures launches
+dict for {name inst} $registers {
   if {![dict exists $latencies $name]} continue
   lassign [dict get $latencies $name] clock latency
   set offset [expr {$latency - [dict get $means $clock]}]
   if {abs($offset) > abs($worst)} { set worst $offset }
-  if {$captures && !$launches} { lappend capture_offsets $offset }
 }
-set capture_offsets [lsort -real $capture_offsets]
-puts [format "cts: %d input registers from %+.1f to %+.1f ps off the mean (median %+.1f), worst port register %+.1f ps" \
-  [llength $capture_offsets] [lindex $capture_offsets 0] [lindex $capture_offsets end] \
-  [lindex $capture_offsets [expr {[llength $capture_offsets] / 2}]] $worst]
+puts [format "cts: worst port register %+.1f ps from the mean" $worst]
 dict for {name offset} [macro_offsets $macro_entries] {
   puts [format "cts: %s clocks its macro %+.1f ps from its launching registers" $name $offset]
 }

@@ -26,23 +26,14 @@ set cts_port_radius 40.0
 set cts_gate_centre_window 8.0
 set cts_gate_climb_levels 3
 
-# Registers that only capture from inputs are clocked this far ahead of the mean arrival, in ps. Their ports' minimum
-# delay of 0 counts from the mean; 27 ps leaves 24 ps to the port-register limit of 50.85 ps for the leaf's own spread.
-set cts_port_capture_lead 27.0
-# A clock gate or leaf net leads if this share of its registers only capture from inputs
-set cts_port_capture_share 0.9
-# A leaf of such registers within this of the lead stays, in ps; one further off climbs up to so many levels
-set cts_port_capture_window 8.0
-set cts_port_capture_levels 3
-# Such registers further ahead of the lead than this move to a leaf nearer it, in ps: 27 + 20 stays inside 50.85
-set cts_port_capture_band 20.0
-
 # Macros are clocked this far ahead of the registers that launch into them at SS, in ps. The fakeram models need
-# 50 ps of hold at every corner, and FF latencies are 0.62 of SS; R13's macro inputs, clocked with their launching
-# registers, missed hold by a median 17 ps, which 45 ps at SS (28 ps at FF) covers with the margin.
+# 50 ps of hold at every corner. Clocked with those registers, R13's macro inputs missed hold by a median 19 ps at FF,
+# where latencies are 0.62 of SS, so 45 ps at SS (28 ps at FF) clears them with the repair's 10 ps margin.
 set cts_macro_lead 45.0
+# A macro within this of its lead stays, in ps; one further behind climbs up to so many levels
 set cts_macro_window 10.0
 set cts_macro_climb_levels 4
 
-# Leaf nets later than this after the mean arrival, in ps, climb one level
+# Leaf nets later than this after the mean arrival, in ps, climb one level. R13's latest leaves were 45 to 52 ps late
+# at SS, at the far ends of wires of 50 to 95 um from their branch buffer.
 set cts_leaf_late_window 25.0
