@@ -528,7 +528,6 @@ proc leaf_offsets {buffers} {
 # Bring late leaves nearer the mean. The builder's last branch buffers drive up to a dozen leaf buffers over wires of
 # up to 95 um (run R13), and the far leaves are clocked up to 50 ps after the mean, so each leaf that late climbs one
 # level if that brings it nearer.
-lassign [register_latencies] latencies means
 set late_leaves {}
 dict for {name offset} [leaf_offsets [lmap leaf [leaf_nets] { [lindex $leaf 1] getInst }]] {
   if {$offset > $cts_leaf_late_window} { lappend late_leaves [$block findInst $name] }
