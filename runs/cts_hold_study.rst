@@ -9,8 +9,8 @@ Nothing was routed.
 
 The reference is run H1, the flow at commit 03dce43 on that input. It is not R13 itself: the placement settings of
 03dce43 bound unbuffered wires at 85 um, so the repair after the tree now buffers 2,583 long nets of R13's placement,
-and R13's own count of hold buffers is not comparable. Runs H2 to H4 changed ``flow/cts.tcl`` and its settings, and H4
-also the hold cells of ``flow/cts_repair.tcl``.
+and R13's own count of hold buffers is not comparable. Runs H2 to H4 changed ``flow/cts.tcl`` and its settings. H2's
+second repair and H4 also freed the hold cells in ``flow/cts_repair.tcl``.
 
 Skew and insertion below come from ``scripts/clock_report.tcl`` on each ``5_2_cts_repair.odb`` (mode ``func``, SS and
 FF, parasitics estimated from placement). The hold endpoints after the tree were sorted by a short OpenROAD script
@@ -40,7 +40,7 @@ Changes
 ``flow/cts.tcl`` now, after the clock gates are centred as before:
 
 - moves the input of the ungated tree's root up the builder's delay buffers while the ungated registers' mean comes
-  nearer the clock's mean (H4: from +25.1 to -2.2 ps, two buffers);
+  nearer the clock's mean (H4: from +25.1 to -2.2 ps);
 - lets every leaf net later than 25 ps climb one level, kept only where the timed result is nearer the mean;
 - hangs each macro's clock buffer further up its branch until the macro is clocked about 45 ps ahead of the mean of
   the registers that launch into it, one level a round, each round timed and kept only if it comes nearer.
