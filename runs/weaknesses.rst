@@ -1,0 +1,89 @@
+Open items and known weaknesses
+===============================
+
+The README lists the open items in short. This page keeps the evidence for each, and the weaknesses that do not stop
+sign-off but that you should know when you use the block. Each names the run that showed it.
+
+Timing and electrical
+---------------------
+
+- Setup at SS missed after the ECO on R13: -15.4 ps over 4 endpoints, three from a lane's ``shift_4[1]_reg`` to its
+  accumulators' top bits and one from a product register to ``term_re[40]``. On R13 the select register drives a
+  72-load net through one BUFx5 (49.7 fF, 138 ps of slew), and the launch clock arrives 414 ps after the source,
+  behind four delay buffers that the tree builder put ahead of the lane's clock gate. R12 missed on the same path
+  shape (-13.2 ps, 6 endpoints).
+- Hold after the ECO on R13: -8.2 ps at SS, -5.1 ps at TT and -1.6 ps at FF, both modes, at the pass-through's
+  ``out_stage[0]_reg`` scan-in (from the guard accumulator's ``count[7][7]_reg``). The own gated-shift timing fails on
+  the same endpoint. The ECO's hold repair had left it at +10 ps; the global routing of every net after the ECO
+  moved it.
+- Signal slew on R13: 148 pins over 320 ps at SS (70 at TT, 57 at FF) on 54 nets, 32 of them driven by buffers of the
+  placement's repair, spans 51 to 133 um, extracted at a median 0.34 fF per um of span where that repair estimated
+  0.154 fF/um. Run R14 repairs from placement on with the calibrated wire RC, 20% margins and an 85 um wire bound
+  (:doc:`r14_calibrated_rc`).
+
+Clock tree
+----------
+
+- Skew 129.5 ps at SS on R13 (insertion 318 to 448 ps), and 11,369 hold buffers (BUFx2) inserted by the repair after
+  the tree. On R13's tree before that repair, with the flow's 10 ps hold margin, the hold endpoints below the margin
+  were, by summed deficit: input-port capture registers (``in_stage``, ``skid_data``, ``head_data``; 789 endpoints,
+  median -40 to -58 ps) 38%, SRAM and register-file inputs (1,039, median -20 ps) 31%, scan-in pins (3,028, median
+  +1.8 ps) 28%, other data pins 2%. The input-port registers sit at the west and north edges, far from the root at
+  the south centre, and capture from ports whose minimum input delay is 0 against the mean arrival.
+- The tree is built on estimated M5 wires, and the routed clock wires move its arrivals.
+
+Routing and run time
+--------------------
+
+- The ECO's detailed routing takes every wire up and routes every net again inside its global route. Routing the
+  changed nets alone beside the kept wires, with the kept nets' global routes cleared, grew to 41.4 GB at 8 threads
+  within five minutes of the router's first pass on R13's routing with 15,340 nets to route and no marker (R14's
+  record); with every net's global route left in, R10's router routed every net again over its old wires (over two
+  million markers). The ECO's global routing is incremental since R14, so the untouched nets keep their first global
+  routes.
+- Detailed routing of about 140,000 cells takes 74 to 92 minutes at 12 threads with a peak of 47.7 GB, the machine's
+  memory; two swap files (16 and 24 GB) were added on the build machine for these runs. The first pass reached 14.6 GB
+  at 10% of the die at 12 threads and 13.7 GB at 8 threads, so fewer threads do not bring the peak down. No other
+  large job can run beside a routing.
+- One call of ``make signoff`` takes about seven hours here (R13's stage times: two hours to global routing, detailed
+  routing 74 minutes, ECO and its routing about two hours, sign-off 79 minutes, of which its routing check is the
+  longest).
+
+Reproducibility
+---------------
+
+- The chain is not bit-reproducible from the tree's repair on. The detailed placer's ``optimize_mirroring`` breaks
+  ties between nets of equal HPWL in the order of their memory addresses, which change with the thread count, the
+  build folder's path and the run; the timing repair and the legalization before it repeat exactly. The installed
+  OpenROAD (26Q2) predates the upstream change "dpl: make optimize_mirroring deterministic". Evidence and runs:
+  :doc:`reproducibility`. This is a fault of the tool, so it stays open until a build with that change is installed.
+
+Function and verification
+-------------------------
+
+- Sign-off's mutant check keeps one survivor: ``solve_busy`` stuck at 1 in the solve clock gate's enable. No port of
+  the block shows it, and sign-off's bench may not look inside the design. The specification (section Clock gating)
+  now states the edges that each phase gate passes, and ``make clock-gates`` checks them on every bench run by
+  hierarchical reference and rejects that mutant.
+- The rtl check passes, but 34 of its 51,400 compare points on R13 (bits of the fold engine's partial sums and 31
+  more) rest on 20,000 random cycles, not a proof.
+- The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
+  pipeline. The start-to-start period of pivot 0 to pivot 1 is 24 cycles (18 from pivots 1 to 4, 16 after), so the
+  factorization takes about 139 cycles a resource block against the plan's 128; the specification bounds the loop,
+  not this period.
+- The four-state simulation's bad case (a missing reset on ``ready_q``) shows only during reset and three cycles
+  after, since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for
+  every flavour, on the synthesized netlist only.
+- With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the
+  model's self-test), while the layer outputs stay within 1e-5 in the metric of A.
+- Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
+
+Code
+----
+
+- ``duplicates`` lists the clock report's and the gated shift timing's shared session setup (about 25 lines each),
+  the clock tree stage's two passes over the register clock pins (8 lines), the list of physical-only cells that the
+  final report and the scan shift simulation both build (8 lines), the ECO's leaf-buffer creation beside the tree
+  stage's branch-register lift (8 lines), and the wire removal loop of the ECO's routing beside the one of the
+  ECO's own first version. They were left apart, since merging them would change the scripts of stages that earlier
+  runs reused.
