@@ -138,8 +138,13 @@ $(BUILD)/5_2_cts_repair.odb: $(call inputs,flow/cts_repair.tcl,$(BUILD)/5_1_cts.
 $(BUILD)/6_1_global_route.odb: $(call inputs,flow/global_route.tcl,$(BUILD)/5_2_cts_repair.odb $(FLOW_SDC) flow/corners.tcl)
 	$(call openroad,flow/global_route.tcl)
 
-# Detailed routing runs alone, so it takes more threads; the count is fixed, since the result depends on it
-$(BUILD)/6_2_detail_route.odb: private OPENROAD := openroad -threads 12 -exit -no_init
+# Detailed routing runs alone, so it takes more threads; the count is fixed, since the result depends on it. The
+# router runs on jemalloc: its first pass grew with its progress, not its thread count (14.6 GB at 10% of the die
+# at 12 threads, 13.7 at 8, on run R13's global routing), to a 47.5 GB peak in run R14, the pattern of freed worker
+# memory that glibc's arenas keep. A missing library stops the stage rather than routing on the other allocator.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER = $(if $(wildcard $(JEMALLOC)),env LD_PRELOAD=$(JEMALLOC) openroad -threads 12 -exit -no_init,$(error $(JEMALLOC) is missing: apt-get install libjemalloc2))
+$(BUILD)/6_2_detail_route.odb: private OPENROAD = $(ROUTER)
 $(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_global_route.odb)
 	$(call openroad,flow/detail_route.tcl)
 
@@ -150,7 +155,7 @@ eco: $(BUILD)/6_2_eco_route.odb
 $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(FLOW_SDC) flow/corners.tcl)
 	$(call openroad,flow/eco.tcl)
 
-$(BUILD)/6_2_eco_route.odb: private OPENROAD := openroad -threads 12 -exit -no_init
+$(BUILD)/6_2_eco_route.odb: private OPENROAD = $(ROUTER)
 $(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb)
 	$(call openroad,flow/eco_route.tcl)
 
