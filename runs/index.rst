@@ -165,3 +165,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers; sign-off drc passes on its sampled windows
      - 117,996 synthesized, 868 cells added by the ECO
      - 18,196
+   * - R14 (calibrated wire RC from placement on, incremental global routing in the ECO)
+     - 3562b96, flow 7342fef, then 09ab142
+     - the ECO's detailed routing; stopped when the build machine was shut down, build folder lost
+     - -61.7 at global route after its repair (-6.5 before it); -106.1 on the extracted first routing; +25.8 after the ECO's repair
+     - -413.7 at global route
+     - 
+     - -60.8 ps on the first routing, +18.0 after the ECO's repair; 9,158 hold buffers after the tree, 7,861 cells added by the ECO
+     - 0
+     - 0 router markers on the first routing
+     - 
+     - 
+
+Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
+``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -87,3 +87,8 @@ Code
   stage's branch-register lift (8 lines), and the wire removal loop of the ECO's routing beside the one of the
   ECO's own first version. They were left apart, since merging them would change the scripts of stages that earlier
   runs reused.
+- Since release work began, ``duplicates --change`` also lists four same-shape pairs of six or seven lines: the tree
+  stage's two climbs of a clock pin up its branch (a gate's or register's pin, then a group of ungated inputs, each
+  timed and undone if it gains nothing), the clock gate check's and the four-state check's reading of the RTL file
+  list with replacements, two port-group loops of the timing model check, and the two benches' clock and reset
+  preamble. They stay apart: the climbs time different objects, and the checks and benches are run alone.

@@ -23,9 +23,10 @@ The last sign-off run is R13 (flow 21687ac; [runs/r13_clean_rebuild.rst](runs/r1
 slack and electrical, with 26 checks passed and six that had nothing to judge. The table gives its figures;
 `runs/signoff.csv` has them all.
 
-Run R14 ([runs/r14_calibrated_rc.rst](runs/r14_calibrated_rc.rst)) builds the frozen RTL with the wire RC that the
-extraction calibrated, from placement on, and the ECO's global routing made incremental; it has no sign-off result
-yet. Its global routing read -6.5 ps of setup before repair, against -249.1 ps on R13.
+Run R14 ([runs/r14_calibrated_rc.rst](runs/r14_calibrated_rc.rst)) built the frozen RTL with the wire RC that the
+extraction calibrated, from placement on, and the ECO's global routing made incremental. It stopped in the ECO's
+detailed routing when the build machine was shut down, so it has no sign-off result. Its global routing read -6.5 ps
+of setup before repair, against -249.1 ps on R13, and the ECO saw 60 slew misses on the extracted routing against 205.
 
 | Target | Specification | Sign-off figure (R13) |
 |---|---|---|
