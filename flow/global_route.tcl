@@ -24,7 +24,25 @@ global_route -start_incremental
 repair_design_margins
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Legalize with every placed cell on a clock net held: tree buffers, gates, the tree's dummy loads and registers. A
+# clock net with a moved pin is routed again after every other net has taken its capacity: in run R15 a dummy load
+# moved by 0.81 um, and its branch net then reached its west loads by a detour that made one leaf 94 ps later at FF
+# and broke hold by 60.7 ps (runs/r15_tree_and_router_memory.rst).
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+puts "global_route: [llength $held] cells on clock nets held for the legalization"
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
 global_connect

@@ -101,7 +101,23 @@ set all_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set all_before [$inst getName] [$inst getLocation]
 }
+# DRIFT_HOLD_CLOCK=1 holds every placed cell on a clock net (tree buffers, gates and registers) in place for the
+# legalization, so that no clock net's pin moves and the incremental routing leaves the tree's routes alone
+set held {}
+if {[info exists ::env(DRIFT_HOLD_CLOCK)] && $::env(DRIFT_HOLD_CLOCK)} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $clock_before] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "route_drift: [llength $held] cells on clock nets held for the legalization"
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
 report_moves "cells on clock nets" $clock_before
 report_moves "cells" $all_before
 estimate_parasitics -global_routing
