@@ -30,7 +30,12 @@ Clock tree
   median -40 to -58 ps) 38%, SRAM and register-file inputs (1,039, median -20 ps) 31%, scan-in pins (3,028, median
   +1.8 ps) 28%, other data pins 2%. The input-port registers sit at the west and north edges, far from the root at
   the south centre, and capture from ports whose minimum input delay is 0 against the mean arrival.
-- The tree is built on estimated M5 wires, and the routed clock wires move its arrivals.
+- The tree is built on estimated M5 wires, and the routed clock wires move its arrivals. On R15 the clock nets' wire
+  capacitance at global routing matched the placement's estimate (median ratio 0.998 over 1,331 nets), but a clock
+  net that global routing routes again after the others can take a long detour: R15's incremental routing at that
+  stage made one guard accumulator leaf 94 ps later at FF and broke hold by 60.7 ps. Commit cbab492 holds the clock
+  cells in that stage's legalization (-0.1 ps hold on the same input); the ECO's legalization already holds every
+  unchanged cell. Neither has been through detailed routing together with the other.
 
 Routing and run time
 --------------------
@@ -45,6 +50,11 @@ Routing and run time
   memory; two swap files (16 and 24 GB) were added on the build machine for these runs. The first pass reached 14.6 GB
   at 10% of the die at 12 threads and 13.7 GB at 8 threads, so fewer threads do not bring the peak down. No other
   large job can run beside a routing.
+- On jemalloc (R15, from commit 479408f) the router's memory fell back to under 4 GB between passes, but within a
+  pass it still reached 39.8 GiB (41,725,172 kB): its peak comes from batches over a few regions of the die. Whether those regions
+  are the macros, the supply grid or dense pins was not traced.
+- R15's stages to global routing took longer than R14's on the same scripts (placement 36 against 22 minutes), with a
+  CI rehearsal beside them; stage times on this machine vary with what runs beside them.
 - One call of ``make signoff`` takes about seven hours here (R13's stage times: two hours to global routing, detailed
   routing 74 minutes, ECO and its routing about two hours, sign-off 79 minutes, of which its routing check is the
   longest).
@@ -91,4 +101,6 @@ Code
   stage's two climbs of a clock pin up its branch (a gate's or register's pin, then a group of ungated inputs, each
   timed and undone if it gains nothing), the clock gate check's and the four-state check's reading of the RTL file
   list with replacements, two port-group loops of the timing model check, and the two benches' clock and reset
-  preamble. They stay apart: the climbs time different objects, and the checks and benches are run alone.
+  preamble. They stay apart: the climbs time different objects, and the checks and benches are run alone. The two
+  probe scripts of R15 (``route_drift.tcl``, ``eco_route_incremental.tcl``) share their six-line check of the
+  environment variables they need.

@@ -28,6 +28,14 @@ extraction calibrated, from placement on, and the ECO's global routing made incr
 detailed routing when the build machine was shut down, so it has no sign-off result. Its global routing read -6.5 ps
 of setup before repair, against -249.1 ps on R13, and the ECO saw 60 slew misses on the extracted routing against 205.
 
+Run R15 ([runs/r15_tree_and_router_memory.rst](runs/r15_tree_and_router_memory.rst); flow e5ccaf5, one call of
+`make signoff` from a clean clone) adds the clock tree of the tree study, the kit's hold cells after the tree and the
+router on jemalloc. It routed with no marker and was stopped in its ECO, before sign-off. The repair after its tree
+inserted 2,318 hold cells (R13: 11,369). Its global routing ended at +9.6 ps setup and -60.7 ps hold, the hold lost
+when the incremental routing routed a clock net around the others; commit cbab492 holds the clock cells in that
+legalization, which gave -0.1 ps hold and +3.9 ps setup on the same input (global routing only, not yet routed in
+detail).
+
 | Target | Specification | Sign-off figure (R13) |
 |---|---|---|
 | Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | SS `func` -15.4 ps over 4 of 33,335 endpoints (TNS -24.5 ps); met elsewhere (FF `func` +224.4 ps) |
@@ -55,18 +63,23 @@ the same hold endpoint. Each was seen to fail on its bad case.
 
 - **Timing and slew** (`signoff/pending`, R13): setup -15.4 ps at SS from a lane's `shift_4[1]_reg`, hold -8.2 ps on
   the pass-through's `out_stage[0]_reg` scan-in, and 148 slew pins on nets whose placement repair estimated M3's wire
-  RC. R14 repairs with the calibrated RC from placement on.
-- **Clock tree**: 129.5 ps of skew at SS and 11,369 hold buffers after the tree on R13 (9,158 on R14). The hold
-  endpoints are classed in [runs/weaknesses.rst](runs/weaknesses.rst); a tree study on R13's placement with the flow of R14 is in
-  [runs/cts_hold_study.rst](runs/cts_hold_study.rst) and has not run through a whole chain.
+  RC. Since R14 the repairs use the calibrated RC from placement on; no routed run since R13 has reached sign-off.
+- **Clock tree**: 129.5 ps of skew at SS and 11,369 hold buffers after the tree on R13; 2,318 hold cells on R15, whose
+  skew on the routed design has not been measured. The hold endpoints are classed in
+  [runs/weaknesses.rst](runs/weaknesses.rst), the tree study is in [runs/cts_hold_study.rst](runs/cts_hold_study.rst).
+- **Clock routing at global routing**: fixed at global routing by cbab492 (above); not yet through detailed routing.
 - **ECO routing**: the ECO's global routing is incremental since R14, but its detailed routing routes every net again,
-  since routing the changed nets alone beside the kept wires ran out of memory (41.4 GB within five minutes).
-- **Run time and memory**: one `make signoff` takes about seven hours here; detailed routing peaks at 47.7 GB, the
-  machine's memory, whatever its thread count, and the build machine has swap files added for it.
+  since routing the changed nets alone beside the kept wires ran out of memory (41.4 GB within five minutes, before
+  the router ran on jemalloc; not tried since).
+- **Run time and memory**: one `make signoff` takes about seven hours here, against an aim of five. Detailed routing
+  peaked at 47.5 GB in R14 and at 39.8 GiB in R15 on jemalloc (154 minutes, beside other jobs), with 32 GB of swap files added by hand as a guard.
 - **Reproducibility**: the tree's repair is not bit-reproducible, since the installed OpenROAD's
-  `optimize_mirroring` predates the upstream fix ([runs/reproducibility.rst](runs/reproducibility.rst)).
+  `optimize_mirroring` predates the upstream fix ([runs/reproducibility.rst](runs/reproducibility.rst)). The stages
+  through detailed placement printed the same figures in R14 and R15.
 - **Hand-off**: the views are built from R13 (`make handoff`); the timing models are optimistic on output hold (up to
-  252.7 ps at SS on `ahb_hrdata`), and `make handoff-liberty` fails on it. See [doc/integration.rst](doc/integration.rst).
+  252.7 ps at SS on `ahb_hrdata`), and `make handoff-liberty` fails on it. Sign-off's rebuilt check compares the
+  committed views with those of the run it judges, so a run on a new layout fails it on the timing models until
+  `make views` from that run is committed. See [doc/integration.rst](doc/integration.rst).
 - **Mutant survivor**: sign-off keeps `solve_busy` stuck at 1 in the solve clock gate's enable, which no port shows;
   `make clock-gates` rejects it.
 
@@ -117,7 +130,7 @@ check's failing case. From a clean checkout with an empty `HOME` it took 36 minu
 | `python3 model/selftest.py` | the model's floating-point and review-case checks |
 
 Stages rerun when the content of their inputs changes. `build/` holds every result and is not committed. Each stage
-writes its wall time and peak memory to `build/irc/logs/STAGE.time`.
+writes its wall time and peak memory to `build/irc/logs/STAGE.time`, which `python3 scripts/stage_times.py` tabulates.
 
 ## Records
 
