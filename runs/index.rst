@@ -179,10 +179,10 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
    * - R15 (the tree study's clock tree, hold cells after the tree, router on jemalloc)
      - 3562b96, flow e5ccaf5, one call of ``make signoff``
      - detailed routing; stopped in the ECO
-     - +9.6 at global route after its repair (-34.2 before it); +3.9 with the clock cells held (cbab492, probe on the same input)
+     - +9.6 at global route after its repair (-34.2 before it); +3.9 with the clock cells held (cbab492, probe on the same input); -18.9 on the extracted first routing (2 endpoints)
      - 0 at global route
      - +749.0 at global route
-     - -60.7 ps at global route (-0.1 with the clock cells held); 2,318 hold cells after the tree, 553 at global route
+     - -60.7 ps at global route (-0.1 with the clock cells held), -47.6 ps on the extracted first routing; 2,318 hold cells after the tree, 553 at global route
      - 0
      - 0 router markers (49,349 after the first pass)
      - 117,996 synthesized

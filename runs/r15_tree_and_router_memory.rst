@@ -136,7 +136,17 @@ times are not the router's alone.
 The ECO
 -------
 
-Not reached.
+The ECO stage timed the extracted first routing, moved 25 port registers, and was stopped in its repair. Its first
+lines::
+
+    eco_before core_clk setup WNS -18.9 ps TNS -30.1 ps over 2 endpoints
+    worst slack min -47.6
+    eco: 25 port registers beyond 35.0 ps of the mean
+
+Against -142.4 ps over 200 endpoints on R13 and -106.1 ps over 59 on R14, setup on the extracted routing missed by
+18.9 ps on 2 endpoints (the solve engine's ``shared_addr_2[3]_reg`` to ``u_rf.shared_read_data[38]_reg``). The worst
+hold, -47.6 ps, is the guard accumulator's ``g_rmw[1].old2[56]_reg`` to ``address1[6]_reg`` scan-in hop behind the
+detoured clock net above: the detailed router kept the detour, as expected.
 
 Stage times and memory
 ----------------------

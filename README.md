@@ -31,7 +31,8 @@ of setup before repair, against -249.1 ps on R13, and the ECO saw 60 slew misses
 Run R15 ([runs/r15_tree_and_router_memory.rst](runs/r15_tree_and_router_memory.rst); flow e5ccaf5, one call of
 `make signoff` from a clean clone) adds the clock tree of the tree study, the kit's hold cells after the tree and the
 router on jemalloc. It routed with no marker and was stopped in its ECO, before sign-off. The repair after its tree
-inserted 2,318 hold cells (R13: 11,369). Its global routing ended at +9.6 ps setup and -60.7 ps hold, the hold lost
+inserted 2,318 hold cells (R13: 11,369), and its extracted first routing missed setup by 18.9 ps on 2 endpoints
+(R13: -142.4 ps on 200). Its global routing ended at +9.6 ps setup and -60.7 ps hold, the hold lost
 when the incremental routing routed a clock net around the others; commit cbab492 holds the clock cells in that
 legalization, which gave -0.1 ps hold and +3.9 ps setup on the same input (global routing only, not yet routed in
 detail).
@@ -98,7 +99,7 @@ The test command, which continuous integration runs, is:
 It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the
 four-state reset simulation, the pivot loop check and the clock gate check with their failing cases, the flow through
 global placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan
-check's failing case. From a clean checkout with an empty `HOME` it took 36 minutes beside a detailed routing (commit 7fea99f).
+check's failing case. From a clean checkout with an empty `HOME` it took 74 minutes beside a detailed routing (commit cbab492).
 
 | Command | What it does |
 |---|---|
