@@ -133,6 +133,13 @@ router, and no swap used. The passes took longer than R14's (37 and 50 minutes f
 for R14's whole routing); the probes and the CI rehearsal shared the 15 cores with the router's 12 threads, so these
 times are not the router's alone.
 
+Layout
+------
+
+``runs/r15_layout.png``: the detailed-routing database written to DEF by ``write_def`` and drawn by
+``scripts/layout_map_png.py`` (19,674 of 129,643 cells named by unit, 107,020 attributed over up to 9 net hops, 2,949
+left as clock tree, scan enable tree or unattributed).
+
 The ECO
 -------
 

@@ -7,12 +7,14 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run R13 by unit](runs/r13_layout.png)
+![Layout of run R15 by unit](runs/r15_layout.png)
 
-*Run R13's final DEF, drawn by `scripts/layout_map_png.py` (`make picture`). Standard cells are coloured by unit,
-macros are outlined and named with their size, and the pins are marked on the die edge by port group, with their
-counts. No routing is drawn. Registers carry their unit in their names. Every other cell takes the unit of the
-registers that it reaches over the fewest nets, so cells between units are assigned approximately.*
+*Run R15's detailed routing (`6_2_detail_route.odb`, before its ECO and fill, the latest routed layout), written to
+DEF by OpenROAD's `write_def` and drawn by `scripts/layout_map_png.py`. Standard cells are coloured by unit, macros
+are outlined and named with their size, and the pins are marked on the die edge by port group, with their counts. No
+routing is drawn. Registers carry their unit in their names. Every other cell takes the unit of the registers that
+it reaches over the fewest nets, so cells between units are assigned approximately. R13's final layout, the last
+run through sign-off, is in [runs/r13_layout.png](runs/r13_layout.png).*
 
 
 ## Status
@@ -37,7 +39,7 @@ when the incremental routing routed a clock net around the others; commit cbab49
 legalization, which gave -0.1 ps hold and +3.9 ps setup on the same input (global routing only, not yet routed in
 detail).
 
-| Target | Specification | Sign-off figure (R13) |
+| Target | Specification | Sign-off figure (R13, flow 21687ac) |
 |---|---|---|
 | Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | SS `func` -15.4 ps over 4 of 33,335 endpoints (TNS -24.5 ps); met elsewhere (FF `func` +224.4 ps) |
 | Setup, AHB clock | 2500 ps | +731.8 ps at SS |
