@@ -23,8 +23,11 @@ set eco_port_gain 5.0
 set eco_wire_res 0.0247
 set eco_wire_cap 0.220
 # Slew margin of the ECO's repair_design, in percent of the limit. The capacitance of single nets lay within 0.71 to
-# 1.29 times the median ratio above (10th to 90th percentile); the margin covers part of that spread.
-set eco_slew_margin 20
+# 1.29 times the median ratio above (10th to 90th percentile). Every net is routed again after the ECO, so a net's
+# wire can move across that spread: at 20% (run R16's ECO) a net that stays below the margin on the first routing may
+# grow 1.25 times on the second, less than the 90th percentile; run R13 with 10% came out with 148 pins over at SS.
+# 30% covers a growth of 1.43 times, beyond the 90th percentile over the median.
+set eco_slew_margin 30
 
 # Global routing capacity kept back, by layer, while the ECO's changed nets are routed beside the old wires. The
 # flow's reserve is for the detailed router's access to every pin of the block; held against a few thousand new
