@@ -105,6 +105,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; scan ports are tied off in the RTL"
 
+# Registers of the RTL that synthesis merged into others, which the rtl check of run R16 found without a partner
+# (its notes name keeping the names or this list as the remedy; what they feed then rests on the check's random runs)
+[[retimed]]
+registers = ["u_core.u_compute.u_solve.own_reg_4"]
+reason = "synthesis merged own_reg_4 with cov_reg_4, which the solve engine loads from the same lane_3 bias_reg bits on the same clock; the netlist's own_reg_5 registers take cov_reg_4"
+
+[[retimed]]
+registers = ["u_core.u_compute.u_lanes.g_lane[0].u_lane.im_y[0]", "u_core.u_compute.u_lanes.g_lane[1].u_lane.im_y[0]", "u_core.u_compute.u_lanes.g_lane[2].u_lane.im_y[0]"]
+reason = "in each lane, synthesis merged the multiplier's prod_im_y[0] register with prod_re_y[0] (both take half[0] on a flush and otherwise bit 0 of a carry vector shifted left by one, which is zero); the netlist drives the lane's im_y[0] from prod_re_y[0]_reg"
+
+[[retimed]]
+registers = ["u_core.u_gate_data.enable_latched"]
+reason = "the data clock gate's enable latch is mapped into the ICG cell u_core.u_gate_data, as every clock gate's is; the rtl check of run R16 paired the other gates' latches but not this one"
+
 # AHB-Lite slave outputs fixed by the register map
 [[allow]]
 what = "constant_output"
