@@ -1,9 +1,10 @@
 # Timing ECO settings
 
 # Margins of the repair on the extracted routed design, in ps, as large as the drift after it: routed again, run
-# R13 moved setup by 23 ps and hold by 18 ps from the ECO's figures.
+# R13 moved setup by 23 ps and hold by 18 ps from the ECO's figures, and run R17 setup by 26.8 ps (+24.8 to -2.0) and
+# hold by 15.9 ps (+18.0 to +2.1).
 set eco_hold_margin 18.0
-set eco_setup_margin 25.0
+set eco_setup_margin 27.0
 
 # Port registers further than this from their clock's mean arrival at the slow corner, in ps, move to a leaf net
 # whose driver lies within the radius, in um. The limit is 5% of the core clock's period, 50.85 ps.
