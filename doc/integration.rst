@@ -6,10 +6,9 @@ carries four instances. Each serves half of a 100 MHz carrier (137 RBs), so the 
 programmed with NUM_RB = 136. This note gives what you need to place, power, connect, time and test an instance. The
 function and the register map are in the specification and the interface description.
 
-Every figure below comes from run R13, the clean rebuild, whose sign-off verdict is SIGNOFF OPEN: setup misses by
-15.4 ps at SS over 4 internal endpoints, hold by 8.2 ps at SS on one scan-in pin, and 148 pins miss the signal slew
-limit. The views are therefore built from a design that is not signed off, and they will be built again from the run
-that closes.
+Every figure below comes from run R17, except where a figure names another run. R17 is not a clean run. It starts
+from R16's routed database, to which the ECO of the flow at commit 7db0da6 was applied. Every net was then routed
+again, and sign-off was run on the result. R17's sign-off had not ended when these notes were written. Setup misses by 2.0 ps at SS on one internal endpoint and one pin misses the slew limit, so the views are built from a design that is not signed off.
 
 Views
 -----
@@ -30,36 +29,37 @@ that is signed off.
    * - Layout
      - ``gds/irc.gds``
      - the final stage's stream-out (``flow/gds.py``), copied
-     - R13
+     - R17
    * - Abstract
      - ``lef/irc.lef``, committed as ``views/irc.lef``
      - OpenROAD ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff_views.tcl``, with the obstructions
        cut back to M1 to M7 whole and the block's M8 straps as drawn
-     - R13, checked against the database (``make handoff-lef``)
+     - R17, byte for byte the same as R13's because the pins and the outline are frozen, checked against the database
+       (``make handoff-lef``)
    * - Timing models at SS and FF
      - ``lib/irc_ss.lib``, ``lib/irc_ff.lib``, committed in ``views/``
      - OpenROAD ``write_timing_model`` in ``flow/handoff_timing.tcl``, one session for each corner with that
        corner's libraries and parasitics alone, under ``constraints/irc_model.sdc``
-     - R13, checked against a full timing of the routed block (``make handoff-liberty``), with the misses listed
+     - R17, checked against a full timing of the routed block (``make handoff-liberty``), with the misses listed
        below
    * - Scan-inserted netlist
      - ``netlist/irc.v`` (without taps, fill and decaps), ``netlist/irc_physical.v`` (with them and every supply
        connection)
      - the final stage's ``write_verilog``, and ``flow/handoff_views.tcl``
-     - R13, shifted through every chain (``make handoff-scan-shift``)
+     - R17, shifted through every chain (``make handoff-scan-shift``)
    * - Scan chains
      - ``netlist/irc_scan_chains.tsv``
      - ``flow/scan_chains.tsv``, the flow's chain file, each flop checked in the routed database
-     - R13
+     - R17
    * - Parasitics
      - ``spef/irc_ss.spef``, ``irc_tt.spef``, ``irc_ff.spef``
      - the final stage's OpenRCX extraction
-     - R13. The kit has one extraction rules set, so the three files hold the same parasitics
+     - R17. The kit has one extraction rules set, so the three files hold the same parasitics
    * - Constraints
      - ``sdc/irc_func_ss.sdc`` and so on, for ``func`` and ``shift`` at SS, TT and FF
      - the mode's SDC as OpenSTA holds it (``write_sdc`` in ``flow/handoff_timing.tcl``), with the port budgets
        resolved
-     - R13
+     - R17
    * - Slice script and map
      - ``slices/slices.tcl``, ``slices/slice_map.tsv``, with ``README.txt``
      - ``flow/slices.tcl`` and ``flow/slice_map.tsv`` as they stand
@@ -73,7 +73,7 @@ Placement and pins
 ------------------
 
 The die is 289.278 um by 194.400 um, long side east to west. The signal pins are 0.024 um by 0.192 um, on M5 at the
-north and south edges and on M4 at the west and east edges (R13's abstract, as ``make handoff-lef`` reads it).
+north and south edges and on M4 at the west and east edges (R17's abstract, as ``make handoff-lef`` reads it).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Power
 
 The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch, from 2.151 um to 192.249 um above the
 south edge. There are 13 VDD straps, the first 8.16 um from the west edge, and 14 VSS straps, the first 5.36 um from
-it (R13's abstract). Place the
+it (R17's abstract). Place the
 instance so that the top-level M9 straps fall on these pins, or join them over the block, because the block is fed
 only on M9.
 
@@ -144,11 +144,11 @@ Clocks and resets
      - Notes
    * - ``clk``
      - the 983.04 MHz core clock, 32 times the 30.72 MHz radio reference
-     - the SDC's period is 1017 ps. Insertion delay to the registers 284.8 ps to 429.0 ps at SS and 180.6 ps to
-       270.3 ps at FF (R13 models, from the pin), 5.1 fF at the pin
+     - the SDC's period is 1017 ps. Insertion delay to the registers 297.1 ps to 494.9 ps at SS and 186.7 ps to
+       329.8 ps at FF (R17 models, from the pin), 1.6 fF at the pin
    * - ``hclk``
      - the 400 MHz AHB fabric clock, asynchronous to ``clk``
-     - insertion delay 61.4 ps to 72.0 ps at SS and 38.1 ps to 45.3 ps at FF (R13 models), 7.0 fF at the pin. All
+     - insertion delay 59.2 ps to 76.8 ps at SS and 36.2 ps to 51.2 ps at FF (R17 models), 5.9 fF at the pin. All
        crossings are inside the block
    * - ``rst_n``
      - the core reset, asynchronous, active low, at least 16 ``clk`` cycles
@@ -169,8 +169,9 @@ budget before the next such edge. The sign-off SDC states this with a reference 
 through a script of the sign-off command. The hand-off SDC files stand alone. Each port delay is a number, the budget
 plus the mean arrival for an input and the budget less the mean arrival for an output. The mean was measured on the
 routed tree at each corner and mode with the ports' ``BUFx2_ASAP7_75t_R`` driver in place. The sign-off form counts
-from the register nearest the mean, which lay within 0.021 ps of it at every corner and mode on R13
-(``mean_arrival.tsv`` lists each reference register and its distance).
+from the register nearest the mean. On R17 it lay within 0.064 ps of the mean of ``core_clk`` and within 0.695 ps of
+the mean of ``ahb_clk``, which reaches only 166 registers, at every corner and mode (``mean_arrival.tsv`` lists each
+reference register and its distance).
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,7 @@ from the register nearest the mean, which lay within 0.021 ps of it at every cor
      - 500 ps, and 4000 ps in ``shift``
      - 5 fF
 
-.. list-table:: Mean clock arrival at the registers, R13 (ps)
+.. list-table:: Mean clock arrival at the registers, R17 (ps)
    :header-rows: 1
 
    * - Mode
@@ -210,24 +211,24 @@ from the register nearest the mean, which lay within 0.021 ps of it at every cor
      - FF
    * - ``func``
      - ``core_clk``
-     - 380.8
-     - 285.9
-     - 233.3
+     - 376.4
+     - 286.2
+     - 236.2
    * - ``func``
      - ``ahb_clk``
-     - 100.7
-     - 71.7
-     - 55.7
+     - 96.5
+     - 69.4
+     - 55.0
    * - ``shift``
      - ``core_clk``
-     - 406.2
-     - 305.8
-     - 249.6
+     - 382.9
+     - 291.9
+     - 240.8
    * - ``shift``
      - ``ahb_clk``
-     - 100.7
-     - 71.7
-     - 55.7
+     - 96.5
+     - 69.4
+     - 55.0
 
 In ``shift`` the mean of ``core_clk`` is higher because OpenSTA passes no edge through a clock gate whose test enable
 is held at 1, so only the registers outside the gated branches count.
@@ -245,9 +246,9 @@ tables over the load, and the setup and hold times are single values.
 
 ``make handoff-liberty`` times a top with the model as its one instance against a full timing of the routed block with
 its parasitics, at the same corner and the same resolved budgets, port by port, without derates on either side. The
-results on R13:
+results on R17:
 
-.. list-table:: Model slack less the routed block's slack, worst port of each group, R13 (ps, SS / FF)
+.. list-table:: Model slack less the routed block's slack, worst port of each group, R17 (ps, SS / FF)
    :header-rows: 1
 
    * - Ports
@@ -258,35 +259,35 @@ results on R13:
    * - ``smp_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.34 / +0.33
-     - +23.65 / +11.63
+     - +0.29 / +0.27
+     - +23.26 / +12.04
    * - ``lyr_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +2.58 / +2.20
-     - +26.57 / +12.67
+     - +2.72 / +2.18
+     - +30.13 / +14.96
    * - ``dl_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.28 / +0.25
-     - +20.19 / +10.78
+     - +0.26 / +0.23
+     - +22.72 / +12.06
    * - ``ahb_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.92 / +0.82
-     - +252.66 / +131.10
+     - +0.71 / +0.66
+     - +254.48 / +137.53
    * - ``scan_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.32 / +0.30
-     - +22.79 / +12.47
+     - +0.29 / +0.26
+     - +24.77 / +14.21
    * - ``test_se``, ``test_mode``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - no outputs
      - no outputs
 
-Setup and hold at every input agree within 0.01 ps, and setup at every output within 2.6 ps, inside the check's
+Setup and hold at every input agree within 0.01 ps, and setup at every output within 3.0 ps, inside the check's
 tolerance of 1 ps or 1% of the arc. The clock tree paths of ``clk`` and ``hclk`` equal the block's shortest and longest insertion delay to
 its registers within 0.01 ps. Hold at the outputs does not agree, and ``make handoff-liberty`` fails on it (446 output
 ports at each corner). A positive difference means that the model is optimistic by that much.
@@ -295,14 +296,15 @@ Note these limits when you time the block by its models:
 
 - The models hold no on-chip variation. ``write_timing_model`` sets every derate aside while it writes, so the block's
   5% derate (10% on the macros) is missing from every arc. The check reports what the derates take from the block's
-  own port slack: at SS up to 44.0 ps of setup (``test_mode``) and 34.9 ps of hold (``scan_out``), and on the
-  functional ports up to 37.9 ps of setup (``smp_tag``) and 31.6 ps of hold (``dl_in``); at FF up to 25.8 ps and
-  22.1 ps. Keep that margin at the block's pins in your own budgets.
+  own port slack on R17. At SS they take up to 40.1 ps of setup (``smp_tag``) and 36.6 ps of hold (``test_se``), and
+  up to 30.1 ps of hold on the functional ports (``dl_in``). At FF they take up to 23.5 ps of setup and 23.1 ps of
+  hold. Keep that margin at the block's pins in your own budgets.
 - A clock-to-output arc holds the longest delay only, and OpenSTA uses it for hold as well. The block's own early
-  analysis takes the shortest path and the Liberty's smaller pin capacitances, so its outputs switch sooner: by up to
-  26.6 ps at SS (12.7 ps at FF) where one register drives the port, and by up to 252.7 ps at SS (131.1 ps at FF) on
-  ``ahb_hrdata``, whose read multiplexer has short and long paths. Hold at a register outside the block is
-  optimistic by that much, so add the output-hold differences of the table above as hold margin on those ports.
+  analysis takes the shortest path and the Liberty's smaller pin capacitances, so its outputs switch sooner. On R17
+  they switch sooner by up to 30.1 ps at SS (15.0 ps at FF) where one register drives the port, and by up to 254.5 ps
+  at SS (137.5 ps at FF) on ``ahb_hrdata``, whose read multiplexer has short and long paths. Hold at a register
+  outside the block is optimistic by that much, so add the output-hold differences of the table above as hold margin
+  on those ports.
 - ``rst_n`` is bounded by a maximum delay that ignores clock latency. The model holds its arc against ``clk`` with the
   latency inside, so the bound cannot be carried over. Keep your own bound on the wire to the pin.
 - Every macro view is typical only, so every arc through a macro is an estimate.
@@ -317,11 +319,11 @@ abutment, and the downlink precoder's bus then passes both with four cycles of l
 
 With both ``clk`` pins reached at the same time, no wire between the pins and the clock uncertainties of the block's
 SDC, the models of R13 give an abutted pair 591.1 ps of setup slack at SS and 105.4 ps of hold slack at FF on the
-worst bit. That hold figure uses the model's
-longest clock-to-output, so it is optimistic by up to 10.8 ps at FF (see the timing models above), and the skew
-between the two instances' ``clk`` pins comes off what remains, about 94 ps, together with the on-chip variation of
-your clock tree. The figures carry no on-chip variation of the block and rest on the typical-only macro views, so
-they are estimates.
+worst bit. These two figures were not computed again on R17's models. That hold figure uses the model's longest
+clock-to-output, so it is optimistic by up to 10.8 ps at FF on R13 (12.1 ps on R17, see the timing models above), and
+the skew between the two instances' ``clk`` pins comes off what remains, about 94 ps on R13, together with the on-chip
+variation of your clock tree. The figures carry no on-chip variation of the block and rest on the typical-only macro
+views, so they are estimates.
 
 DFT
 ---
@@ -358,7 +360,7 @@ In ``shift`` drive both clock ports with the 100 MHz tester clock, and hold ``te
 released and the macros' chip enables low. In functional operation hold both at 0. The flops have only an inverted
 output, so every flop inverts. A chain of even length gives out what was shifted in, and chains 7 and 14, of odd
 length, give it inverted. No chain changes clock, so there is no lockup latch. The scan data budget is 4000 ps in
-``shift``. A pattern shifted through all 16 chains of ``netlist/irc.v`` at 100 MHz passed on R13
+``shift``. A pattern shifted through all 16 chains of ``netlist/irc.v`` at 100 MHz passed on R17
 (``make handoff-scan-shift``).
 
 Slice script
@@ -367,7 +369,7 @@ Slice script
 The lanes' operand, product and accumulator registers, the 256-bit broadcast register and the pass-through registers
 are placed in bit-ordered slices by ``flow/slices.tcl`` from the map ``flow/slice_map.tsv`` (register bit, x and y in
 um from the block's origin). In the delivered layout every slice register lies within 1 um of its map position (4,658
-registers, R13), so a top level that places ``irc`` as a macro applies nothing. A flow that places the block's netlist
+registers, R17), so a top level that places ``irc`` as a macro applies nothing. A flow that places the block's netlist
 itself runs the script after its pin placement and before global placement. The script sources the repository's
 ``flow/common.tcl`` and ``flow/settings/slices.tcl`` (map, register patterns, placement status ``FIRM``), reads
 ``$build_dir/3_4_pins.odb`` and writes ``$build_dir/3_5_slices.odb``. Inside a larger die, add the instance's origin

@@ -198,6 +198,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (49,566 after the first pass); DRC and LVS pass
      - 117,996 synthesized
      - 
+   * - R17 (the ECO on R16's routing with a 30% slew margin, whole re-route, sign-off)
+     - 3562b96, flow 7db0da6 from R16's detailed routing; sign-off at 9e46f46
+     - sign-off: slack and electrical open, clocks failed on its pending row alone; rtl, DRC, LVS and IR pass (routing check not ended at this row's commit)
+     - +24.8 after the ECO; -2.0 at sign-off (SS, 1 endpoint)
+     - -2.0
+     - +752.7 on the final stage's extraction
+     - +18.0 ps after the ECO; met at every corner at sign-off; 1 slew pin at SS
+     - 0
+     - 0 router markers (50,949 after the first pass); DRC and LVS pass
+     - 136,020 placed
+     - 
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -25,6 +25,15 @@ Timing and electrical
   placement's repair, spans 51 to 133 um, extracted at a median 0.34 fF per um of span where that repair estimated
   0.154 fF/um. Run R14 repairs from placement on with the calibrated wire RC, 20% margins and an 85 um wire bound
   (:doc:`r14_calibrated_rc`).
+- Setup after the ECO's whole re-route on R17: -2.0 ps at SS over 1 endpoint, from the weight store's
+  ``read_select[0]_reg`` (clocked 189 ps after the capturing register) to ``u_rf.lane_read_data[4]_reg``. The ECO had
+  left +24.8 ps with its 25 ps margin; the re-route moved setup by 26.8 ps. The margin is 27 ps since c6d9ec6, not yet
+  used by a run (:doc:`r17_eco_signoff`).
+- Signal slew after the ECO on R17: one net over 320 ps (``net10021``, 340.6 ps at SS), a 62 um span from a BUFx3 of
+  the placement's repair whose global route, kept since R16's global routing, climbs 39 um north into the lanes and
+  back (34.1 fF of wire). Its slew on R16's routing of the same guide stayed under the ECO's 30% margin, and R17's
+  routing along it grew it past the limit; a threshold swap of the driver leaves 328.0 ps. Detoured global routes are
+  not repaired as such: the ECO sees only the extracted wires of the routing before its re-route.
 
 Clock tree
 ----------
@@ -62,7 +71,9 @@ Routing and run time
   has run only on R15's routing with its hold, slew and port conditions set aside, and no run has met them yet.
 - The ECO's hold margin (18 ps, the drift that R13's whole re-route gave) made its repair insert 167 delay chains of
   6,198 BUFx2 cells on R15's routing, for 5,824 endpoints within the margin; so large an edit needs the whole re-route
-  whose drift the margin covers.
+  whose drift the margin covers. On R16's routing it inserted 6,239 BUFx2 for 6,248 endpoints (R17; the tool's
+  message counts 306 hold buffers). A second ECO round on R17's routing, with one slew miss and -2.0 ps of setup, could
+  not use the round of threshold swaps alone and would route every net again.
 - Detailed routing of about 140,000 cells takes 74 to 92 minutes at 12 threads with a peak of 47.7 GB, the machine's
   memory; two swap files (16 and 24 GB) were added on the build machine for these runs. The first pass reached 14.6 GB
   at 10% of the die at 12 threads and 13.7 GB at 8 threads, so fewer threads do not bring the peak down. No other
@@ -97,7 +108,10 @@ Function and verification
   now states the edges that each phase gate passes, and ``make clock-gates`` checks them on every bench run by
   hierarchical reference and rejects that mutant.
 - The rtl check passes, but 34 of its 51,400 compare points on R13 (bits of the fold engine's partial sums and 31
-  more) rest on 20,000 random cycles, not a proof.
+  more) rest on 20,000 random cycles, not a proof; on R16's netlist 35 of 51,400. Seven registers of the RTL that
+  synthesis merged into others (``own_reg_4`` into ``cov_reg_4``, each lane's ``prod_im_y[0]`` into ``prod_re_y[0]``,
+  the data clock gate's latch into its ICG) are listed under ``[[retimed]]`` since 337e425, so what they feed rests on
+  the check's random runs rather than a proof of their next states.
 - The pivot loop's read-to-write-back is a fixed 16 cycles, so its check can only catch a change of the pivot
   pipeline. The start-to-start period of pivot 0 to pivot 1 is 24 cycles (18 from pivots 1 to 4, 16 after), so the
   factorization takes about 139 cycles a resource block against the plan's 128; the specification bounds the loop,

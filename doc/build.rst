@@ -1,0 +1,64 @@
+Building and testing
+====================
+
+The Makefile's targets, with what each does. Stages rerun when the content of their inputs changes; ``build/``
+holds every result and is not committed. Each stage writes its wall time and peak memory to
+``build/irc/logs/STAGE.time``, which ``python3 scripts/stage_times.py`` tabulates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make synth``
+     - synthesis, with a cell table by unit in ``build/irc/reports/synth_units.txt``
+   * - ``make floorplan``
+     - scan swap, floorplan, macros, power grid, pins and slices
+   * - ``make place``
+     - global placement, repair and detailed placement
+   * - ``make cts``
+     - clock tree (with the adjustments of the specification, section Clock tree and scan) and repair at SS and FF
+   * - ``make route``
+     - global routing with repair, and detailed routing
+   * - ``make eco``
+     - the timing ECO on the extracted routed design: threshold swaps alone, applied without routing, when they close a routing that meets hold, slew and the port window; otherwise port registers, slew, setup and hold, incremental global routing of the nets that it changed, and detailed routing of every net inside its global route
+   * - ``make final``
+     - fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS
+   * - ``make handoff``
+     - the hand-off views of the final database in ``build/irc/handoff`` (GDS, LEF, timing models at SS and FF, netlists, scan chains, SPEF, SDC by mode and corner, slice script and map); ``HANDOFF_SRC=FOLDER`` takes the final files of another build; see the integration notes
+   * - ``make views``
+     - copies the built LEF and timing models to ``views/``, which sign-off compares with the ones it builds
+   * - ``make handoff-checks``
+     - the abstract against the database and the GDS, the timing models against a full timing of the routed block at SS and FF, and the scan shift of the handed-off netlist, each with its failing case
+   * - ``make wire-rc-calibration``
+     - extracted against estimated wire capacitance and resistance of the 400 widest signal nets of the final design, the figures behind the ECO's wire RC
+   * - ``make signoff``
+     - the whole flow, then the project's own checks beside ``signoff run signoff/irc.toml -D build=BUILD`` with every check (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``)
+   * - ``make own-checks``
+     - the own checks on the final design, each with its failing case
+   * - ``make ci``
+     - the flow through global placement and scan stitching, its checks and ``signoff --early``
+   * - ``make scan-shift``
+     - shifts a pattern through every scan chain of the placed netlist (``SCAN_ODB`` names another)
+   * - ``make xcheck``, ``xcheck-gate``
+     - four-state reset simulation of the RTL and of the synthesized netlist
+   * - ``make pivot-loop``
+     - every pivot loop of the workload's full solve, at most 18 cycles
+   * - ``make clock-gates``
+     - the edges that each phase clock gate passes, on every bench run (specification, section Clock gating)
+   * - ``make slvt-share``
+     - SLVT share of the standard cells of a database (``SLVT_ODB``)
+   * - ``make check-slices``
+     - slice registers within 1 um of the map on a database (``SLICE_ODB``)
+   * - ``make clock-report``
+     - insertion delay, skew, port registers and clock-pin slew by mode and corner (``CLOCK_ODB``)
+   * - ``make shift-gated-sta``
+     - shift paths behind the clock gates and the scan enable pins, with ``test_se`` free (``GATED_ODB``)
+   * - ``make picture``
+     - draws ``build/irc/final.png`` from the final DEF: cells by unit, macros, pins by port group and a legend (``scripts/layout_map_png.py``)
+   * - ``$PYTHON_EXE scripts/layout_png.py GDS PNG``
+     - draws a GDS's routing layers to a PNG with the platform's layer colours
+   * - ``python3 model/gen_cases.py``
+     - writes the test vectors in ``tests/cases`` from the reference model
+   * - ``python3 model/selftest.py``
+     - the model's floating-point and review-case checks
