@@ -8,7 +8,7 @@ function and the register map are in the specification and the interface descrip
 
 Every figure below comes from run R17, except where a figure names another run. R17 is not a clean run. It starts
 from R16's routed database, to which the ECO of the flow at commit 7db0da6 was applied. Every net was then routed
-again, and sign-off was run on the result. R17's sign-off had not ended when these notes were written. Setup misses by 2.0 ps at SS on one internal endpoint and one pin misses the slew limit, so the views are built from a design that is not signed off.
+again, and sign-off was run on the result. R17's sign-off verdict is SIGNOFF FAIL: setup misses by 2.0 ps at SS on one internal endpoint, one pin misses the signal slew limit, and the clocks check failed only on a pending row left from an earlier run. The views are therefore built from a design that is not signed off.
 
 Views
 -----
@@ -127,8 +127,8 @@ it (R17's abstract). Place the
 instance so that the top-level M9 straps fall on these pins, or join them over the block, because the block is fed
 only on M9.
 
-The static IR drop inside the block was 0.86% (6.0 mV) on VDD and 0.85% (5.9 mV) on VSS on R13 (sign-off's ir
-check, fed over the M9 pins, at 96.1 mW at TT over the workload), against the block's share of 2% per rail. The drop
+The static IR drop inside the block was 0.86% (5.99 mV) on VDD and 0.84% (5.91 mV) on VSS on R17 (sign-off's ir
+check, fed over the M9 pins, at 97.0 mW at TT over the workload), against the block's share of 2% per rail. The drop
 of the top-level grid down to the M9 pins adds to it, and must stay within the top level's own share. The IR figure
 rests on the estimated macro powers (6 mW for each 256x256, 4 mW for each 256x128 and 2 mW for each 128x64), so it is
 an estimate.

@@ -200,11 +200,11 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 
    * - R17 (the ECO on R16's routing with a 30% slew margin, whole re-route, sign-off)
      - 3562b96, flow 7db0da6 from R16's detailed routing; sign-off at 9e46f46
-     - sign-off: slack and electrical open, clocks failed on its pending row alone; rtl, DRC, LVS and IR pass (routing check not ended at this row's commit)
+     - sign-off: SIGNOFF FAIL (clocks failed on its pending row alone; slack and electrical open; rtl, routing, DRC, LVS and IR pass)
      - +24.8 after the ECO; -2.0 at sign-off (SS, 1 endpoint)
      - -2.0
-     - +752.7 on the final stage's extraction
-     - +18.0 ps after the ECO; met at every corner at sign-off; 1 slew pin at SS
+     - met at sign-off
+     - +18.0 ps after the ECO; +2.1 ps at FF at sign-off; 1 slew pin at SS
      - 0
      - 0 router markers (50,949 after the first pass); DRC and LVS pass
      - 136,020 placed

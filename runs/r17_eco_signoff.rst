@@ -110,8 +110,11 @@ date and built the hand-off views first), started at 12:11 UTC. From its log::
     FAIL  clocks       16 of 17 items passed, 7213 s
             fail pending/*: nothing fails under the pending row irc:clocks: remove the row
     PASS  lvs          7 of 7 items passed, 7475 s
-
-The routing, goals, levels, faults and record checks had not ended when this record was written.
+    PASS  routing      6 of 6 items passed, 8828 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL irc (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+    signoff: 8860.75 s wall, 15461224 kB peak
 
 .. list-table:: R16 without an ECO against R17 after it (sign-off figures)
    :header-rows: 1
@@ -139,7 +142,7 @@ The routing, goals, levels, faults and record checks had not ended when this rec
      - pass
 
 The clocks check failed on its pending row alone: the ECO brought the port registers within the window, so the row
-that R16's figures had written (irc:clocks) stood over a check that passed. The row is removed after the run. Slack and
+that R16's figures had written (irc:clocks) stood over a check that passed. The row is removed after the run; a sign-off run with the row removed has not been made. Slack and
 electrical stay open on their pending rows, with R17's figures.
 
 The own checks ran beside the sign-off run. Every one passed, and each was rejected on its bad case, except the
@@ -148,4 +151,4 @@ R13 (worst +254.5 ps at SS on ``ahb_hrdata``). The gated shift timing, which fai
 
 Not done: a second ECO round (it would route every net again for one slew pin and 2.0 ps of setup), and the clean
 one-call ``make signoff`` that closes the milestone. R17's stage times from the ECO on: ECO 1,326 s, its routing
-10,306 s (42.9 GB peak), fill 26 s, final report 285 s, GDS 39 s, hand-off views 326 s at 4 jobs, sign-off not ended when this record was written.
+10,306 s (42.9 GB peak), fill 26 s, final report 285 s, GDS 39 s, hand-off views 326 s at 4 jobs, sign-off 8,861 s (15.5 GB peak).

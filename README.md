@@ -16,30 +16,31 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 
 The design is **not signed off**, and release 1.0 has not been made. RTL freeze: commit 3562b96.
 
-The latest sign-off is run R17 ([runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst)), signed at commit 9e46f46: R16's
+The latest sign-off is run R17 ([runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst)), signed at commit 9e46f46 in 148 minutes: R16's
 routing, the ECO of the flow at commit 7db0da6 and its whole re-route, so not a clean run. Its verdict is
-**not known at this commit: its routing, record and goals checks had not ended**. Setup misses by 2.0 ps at SS on one endpoint and one pin misses the slew limit by 20.6 ps at SS, both
-in `signoff/pending`. The clocks check failed only on its pending row (irc:clocks), which R16 had written and which the ECO's port register moves left with nothing to judge; that row is removed. Every other check of the sign-off command that had ended passed or had nothing to judge, and
-every own check passed except the timing models' output hold (listed below). The table gives R17's figures.
+**SIGNOFF FAIL** (26 passed; failed: clocks; open: slack, electrical). Setup misses by 2.0 ps at SS on one endpoint and one pin misses the slew limit by 20.6 ps at SS, both
+in `signoff/pending`. The clocks check failed only on its pending row (irc:clocks): R16 had written it, and the ECO's port register moves left it with nothing to judge. Every other item of that check passed, and the row is removed since. Nothing else failed. Every other check of the sign-off command passed or had nothing to judge, and
+every own check passed except the timing models' output hold (listed below). The table gives R17's figures, and
+`runs/signoff.csv` has them all.
 
 | Target | Specification | Sign-off figure | Run |
 |---|---|---|---|
 | Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | SS `func` -2.0 ps over 1 of 33,335 endpoints; met elsewhere | R17 |
-| Setup, AHB clock | 2500 ps | met (+752.7 ps on the final stage's extraction) | R17 |
-| Hold | no violation | met at SS, TT and FF in both modes | R17 |
+| Setup, AHB clock | 2500 ps | met at SS, TT and FF | R17 |
+| Hold | no violation | met at SS, TT and FF in both modes (worst +2.1 ps at FF) | R17 |
 | Signal slew | at most 320 ps | 1 pin over at SS (340.6 ps), none at TT and FF | R17 |
-| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | worst port register 33.1 ps (SS); clock-pin slew 55.0 ps at SS (own clock report) | R17 |
-| Routing | no overflow, no marker, no open or short | 0 router markers after 9 passes; sign-off's routing check had not ended | R17 |
+| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | worst port register 33.1 ps (SS); clock-pin slew 45.7 ps (TT) | R17 |
+| Routing | no overflow, no marker, no open or short | met | R17 |
 | DRC, LVS | clean | DRC clean on the windows that sign-off drew; LVS clean | R17 |
 | Static IR drop | at most 2% per rail | 0.86% VDD, 0.84% VSS | R17 |
 | `re_cycles` | at most 11 | 10.995 | R17 |
 | `solve_cycles` | at most 80,000 | 57,146 | R17 |
 | `passthru_latency` | exactly 2 | 2 | R17 |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | R17 |
-| Mutants | 85% caught | pass (2 of 2 items) | R17 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.83% of branches | R17 |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | R17 |
 | SLVT share | at most 25% of cells | 0.27% (371 of 136,020) | R17 |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R17 |
-| Power | | pass (4 of 4 items) at TT over the workload | R17 |
+| Power | | 97.0 mW at TT over the workload | R17 |
 
 ## Open items
 
@@ -57,7 +58,7 @@ every own check passed except the timing models' output hold (listed below). The
   threshold swaps alone keeps the routing, but needs a routing that meets hold, slew and the port window, which R17's
   one slew pin prevents.
 - **Run time**: one `make signoff` from a clean checkout takes about seven hours here, against an aim of five. R17's
-  pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off about two hours.
+  pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off 148 minutes.
 - **Timing models** (`handoff-liberty`): hold at the output ports is optimistic, by up to 254.5 ps at SS on
   `ahb_hrdata` (R17), because `write_timing_model` writes only the longest clock-to-output delay; `make handoff-liberty`
   fails on it. See the integration notes.
