@@ -388,6 +388,20 @@ foreach net [$block getNets] {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $added cells added, [dict size $touched] nets touched"
+
+# The cells added, resized or moved, for the routing after the ECO (flow/eco_route.tcl), which routes again the kept
+# wires that cross them
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed_cells $name
+  }
+}
+set out [open $build_dir/eco_cells.txt w]
+puts -nonewline $out [join $changed_cells \n]
+close $out
+puts "eco: [llength $changed_cells] cells added, resized or moved, listed in $build_dir/eco_cells.txt"
 global_connect
 
 # Timing with the extracted wires of the untouched nets and estimates for the rest, for the log only

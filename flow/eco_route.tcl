@@ -1,47 +1,389 @@
-# Detailed routing after the timing ECO
+# Detailed routing after the timing ECO: the nets that it changed are routed beside the wires of every other net,
+# which stay as they are.
+#
+# The installed router takes up and routes again every net whose wires it reads as ordinary wiring, of routed or of
+# fixed type (the kept nets' wires went into its first pass and the run grew past 43 GB within 10% of the die: run
+# R16's trial; with fixed wires its track assignment took every net: trial on R18's ECO). Special wiring it keeps as
+# fixed shapes of their nets. So for the routing, each kept net's wire is detached from its net, its shapes stand in its
+# place as special wiring, its global route is set aside (the router stops on a special net's guides, DRT-0218) and
+# its cells' pins are disconnected from it; afterwards the special wiring is removed, the pins connected, the
+# global route made again and the wire attached, so that the kept wires are the ones that went in. With the pins left
+# on the special nets, the router routed every changed net and then stopped on writing its pin access back (DRT-0300,
+# preferred access point not found; trial on run R17's routing), since it writes access points for every connected pin.
+# A kept wire that crosses a cell that the ECO added, resized or moved, on the layers of the cells' pins and their
+# access (eco_route_clear_layers), is taken off and its net routed too, and a kept net whose shapes lie at a marker
+# that the router leaves is routed in the next pass, up to eco_route_passes.
 
 source flow/common.tcl
 source flow/settings/route.tcl
+source flow/settings/eco_route.tcl
 open_stage $build_dir/6_2_eco.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# An ECO of threshold swaps alone (flow/eco_swaps.tcl) leaves every wire as it was: the routing is then kept, and the
-# stage only writes its checkpoint.
-set unwired 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unwired }
+proc routable {net} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} { return 0 }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
 }
-if {$unwired == 0} {
+
+# Nets without wires: those whose wires the ECO took off
+set to_route {}
+set kept {}
+foreach net [$block getNets] {
+  if {![routable $net]} continue
+  if {[$net getWire] eq "NULL"} {
+    dict set to_route [$net getName] $net
+  } else {
+    dict set kept [$net getName] $net
+  }
+}
+puts "eco_route: [dict size $to_route] nets without wires, [dict size $kept] nets with wires"
+
+if {![dict size $to_route]} {
+  # An ECO of threshold swaps alone (flow/eco_swaps.tcl) leaves every wire as it was
   puts "eco_route: every net has its wires, the routing is kept"
   check_antennas -report_file $report_dir/eco_route_antennas.rpt
   write_checkpoint $build_dir/6_2_eco_route.odb
-} else {
-  puts "eco_route: $unwired nets without their wires"
+  return
+}
 
-  # Take every wire up and route every net again inside its global route: the ECO's new routes for the changed nets,
-  # and the first global routing's for the rest. Routing the changed nets alone beside the kept wires, with the kept
-  # nets' global routes cleared, grew to 41.4 GB at 8 threads within five minutes of the first pass, between 10% and
-  # 20% of the die and with no marker (tested on run R13's routing), and would not fit the machine; with the global
-  # routes kept and on jemalloc, the first pass reached 10% of the die at 24.3 GB and was stopped at 43.1 GB of machine
-  # memory (run R16's trial, scripts/eco_route_incremental.tcl).
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+# The cells that the ECO added, resized or moved, listed by flow/eco.tcl
+set cells_file $build_dir/eco_cells.txt
+if {![file exists $cells_file]} { error "eco_route: $cells_file, the ECO's list of changed cells, is missing" }
+set stream [open $cells_file]
+set cell_names [lsearch -all -inline -not [split [read $stream] \n] {}]
+close $stream
+puts "eco_route: [llength $cell_names] cells added, resized or moved by the ECO"
+
+# Their outlines, widened by the halo, in bins of 10 um
+set halo [ord::microns_to_dbu $eco_route_halo]
+set bin [ord::microns_to_dbu 10.0]
+set bins {}
+foreach name $cell_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_route: changed cell $name is not in the design" }
+  set box [$inst getBBox]
+  set rect [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+    [expr {[$box yMax] + $halo}]]
+  for {set bx [expr {[lindex $rect 0] / $bin}]} {$bx <= [lindex $rect 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $rect 1] / $bin}]} {$by <= [lindex $rect 3] / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $rect
     }
   }
-  puts "eco_route: wires of $destroyed nets taken off"
-
-  set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
-  timed detailed_route {
-    detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \
-      -drc_report_iter_step 5 -verbose 1
-  }
-  check_antennas -report_file $report_dir/eco_route_antennas.rpt
-
-  write_checkpoint $build_dir/6_2_eco_route.odb
 }
+proc crosses_changed_cell {x1 y1 x2 y2} {
+  global bins bin
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach rect [dict get $bins "$bx,$by"] {
+        lassign $rect rx1 ry1 rx2 ry2
+        if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# Each kept wire's shapes: layer, box, and the via and its origin for a via. The iterator and its two records are made
+# once: deleted and made again for each net, they corrupted the heap.
+set ::shape_itr [odb::dbWirePathItr]
+set ::shape_path [odb::dbWirePath]
+set ::shape_record [odb::dbWirePathShape]
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr $::shape_itr
+  set path $::shape_path
+  set path_shape $::shape_record
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set kind tech
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+          set kind block
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        lappend shapes [list via $via $kind [$shape getViaXY] $rect $layers]
+      } else {
+        lappend shapes [list segment [$shape getTechLayer] $rect]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A held net's global route is set aside, since the router stops on the guides of a special net (DRT-0218, guide is not
+# connected to design), and made again when its wire is attached again, for a later ECO round's incremental global
+# routing
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  return $guides
+}
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+    set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    if {$jumper} { $made setIsJumper 1 }
+    if {$term} { $made setIsConnectedToTerm 1 }
+  }
+}
+
+# Areas that the routing reaches: bins of eco_route_bin um around the global routes of the nets to route, widened by
+# eco_route_margin um. Only the kept shapes in them are loaded into the router as special wiring; kept shapes
+# elsewhere cannot meet a routed net and are left out, since each router worker loads the special wiring of its area
+# (with every kept shape loaded, the first pass on run R18's ECO reached 44 GB at 8 threads and 12, and was stopped).
+set ::area_bin [ord::microns_to_dbu $eco_route_bin]
+set ::area_margin [ord::microns_to_dbu $eco_route_margin]
+set ::area {}
+proc mark_area {net} {
+  set marked 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set bx [expr {([$box xMin] - $::area_margin) / $::area_bin}]} \
+      {$bx <= ([$box xMax] + $::area_margin) / $::area_bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $::area_margin) / $::area_bin}]} \
+        {$by <= ([$box yMax] + $::area_margin) / $::area_bin} {incr by} {
+        if {![dict exists $::area "$bx,$by"]} {
+          dict set ::area "$bx,$by" 1
+          incr marked
+        }
+      }
+    }
+  }
+  return $marked
+}
+proc in_area {rect} {
+  lassign $rect x1 y1 x2 y2
+  for {set bx [expr {$x1 / $::area_bin}]} {$bx <= $x2 / $::area_bin} {incr bx} {
+    for {set by [expr {$y1 / $::area_bin}]} {$by <= $y2 / $::area_bin} {incr by} {
+      if {[dict exists $::area "$bx,$by"]} { return 1 }
+    }
+  }
+  return 0
+}
+proc shape_rect {shape} {
+  return [lindex $shape end-[expr {[lindex $shape 0] eq "via" ? 1 : 0}]]
+}
+
+# Load a held net's shapes in the routed area as special wiring, and return their count
+proc load_shapes {net shapes} {
+  set swire [$net getFirstSWire]
+  set loaded 0
+  foreach shape $shapes {
+    if {![in_area [shape_rect $shape]]} continue
+    if {$swire eq "NULL"} { set swire [odb::dbSWire_create $net ROUTED] }
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via kind xy
+      odb::dbSBox_create $swire $via {*}$xy NONE
+    } else {
+      lassign $shape - layer rect
+      odb::dbSBox_create $swire $layer {*}$rect NONE
+    }
+    incr loaded
+  }
+  return $loaded
+}
+
+# Hold a kept net: its wire detached, its global route and its cells' pins set aside, and its shapes in the routed
+# area loaded as special wiring
+proc hold_net {net wire shapes} {
+  $wire detach
+  set iterms [$net getITerms]
+  foreach iterm $iterms { $iterm disconnect }
+  $net setSpecial
+  set guides [take_guides $net]
+  return [list $net $wire $guides $iterms $shapes]
+}
+
+# Give a held net back its pins, its global route and, unless it is to be routed, its wire
+proc release_net {entry keep_wire} {
+  lassign $entry net wire guides iterms shapes
+  $net destroySWires
+  $net clearSpecial
+  foreach iterm $iterms { $iterm connect $net }
+  restore_guides $net $guides
+  if {$keep_wire} {
+    $wire attach $net
+  } else {
+    odb::dbWire_destroy $wire
+  }
+}
+
+proc on_clear_layers {shape} {
+  global eco_route_clear_layers
+  if {[lindex $shape 0] eq "via"} {
+    foreach layer [lindex $shape 5] {
+      if {$layer in $eco_route_clear_layers} { return 1 }
+    }
+    return 0
+  }
+  return [expr {[[lindex $shape 1] getName] in $eco_route_clear_layers}]
+}
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+
+# Kept nets that cross a changed cell lose their wires; the rest are held
+set cleared 0
+set held {}
+set start [clock milliseconds]
+dict for {name net} $kept {
+  set wire [$net getWire]
+  set shapes [wire_shapes $wire]
+  set crossing 0
+  foreach shape $shapes {
+    if {[on_clear_layers $shape] && [crosses_changed_cell {*}[shape_rect $shape]]} {
+      set crossing 1
+      break
+    }
+  }
+  if {$crossing} {
+    odb::dbWire_destroy $wire
+    dict set to_route $name $net
+    incr cleared
+    continue
+  }
+  dict set held $name [hold_net $net $wire $shapes]
+}
+dict for {name net} $to_route { mark_area $net }
+set held_shapes 0
+dict for {name entry} $held {
+  incr held_shapes [load_shapes [lindex $entry 0] [lindex $entry 4]]
+}
+report_step_time hold_kept_wires $start
+puts "eco_route: $cleared kept nets cross a changed cell on [join $eco_route_clear_layers {, }] and are routed again"
+puts "eco_route: [dict size $held] nets held, $held_shapes of their shapes in [dict size $::area] bins of $eco_route_bin um loaded as special wiring, [dict size $to_route] nets to route"
+
+# Marker boxes of the router's report, in database units
+proc report_markers {file} {
+  set boxes {}
+  if {![file exists $file]} { return $boxes }
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap v [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $v }]
+    } elseif {[regexp {bbox} $line]} {
+      close $stream
+      error "eco_route: unparsed marker line in $file: $line"
+    }
+  }
+  close $stream
+  return $boxes
+}
+
+set spacing [ord::microns_to_dbu $eco_route_halo]
+for {set pass 1} {1} {incr pass} {
+  set drc $report_dir/eco_route_drc_$pass.rpt
+  file delete $drc
+  timed detailed_route_$pass {
+    detailed_route -output_drc $drc -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
+  }
+  set markers [report_markers $drc]
+  puts "eco_route: pass $pass left [llength $markers] markers"
+
+  # A routed wire outside the loaded area may meet kept shapes that the router did not see: the area grows around it,
+  # the kept shapes there are loaded, and the next pass checks them
+  set outside 0
+  dict for {name net} $to_route {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+      lassign [shape_rect $shape] x1 y1 x2 y2
+      if {[in_area [list $x1 $y1 $x2 $y2]]} continue
+      incr outside
+      for {set bx [expr {($x1 - $::area_margin) / $::area_bin}]} {$bx <= ($x2 + $::area_margin) / $::area_bin} {incr bx} {
+        for {set by [expr {($y1 - $::area_margin) / $::area_bin}]} {$by <= ($y2 + $::area_margin) / $::area_bin} {incr by} {
+          dict set ::area "$bx,$by" 1
+        }
+      }
+    }
+  }
+  puts "eco_route: pass $pass routed $outside shapes outside the loaded area"
+  if {$outside} {
+    dict for {name entry} $held {
+      set net [lindex $entry 0]
+      $net destroySWires
+      load_shapes $net [lindex $entry 4]
+    }
+    if {$pass >= $eco_route_passes} {
+      error "eco_route: $outside routed shapes lay outside the loaded area after $pass passes"
+    }
+    continue
+  }
+  if {![llength $markers]} break
+  if {$pass >= $eco_route_passes} {
+    puts "eco_route: [llength $markers] markers remain after $pass passes"
+    break
+  }
+  # Held nets with a shape at a marker are routed in the next pass
+  set released 0
+  set released_nets {}
+  dict for {name entry} $held {
+    set net [lindex $entry 0]
+    set hit 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
+        foreach marker $markers {
+          lassign $marker mx1 my1 mx2 my2
+          if {$x1 <= $mx2 + $spacing && $x2 >= $mx1 - $spacing && $y1 <= $my2 + $spacing && $y2 >= $my1 - $spacing} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    release_net $entry 0
+    dict unset held $name
+    dict set to_route $name $net
+    lappend released_nets $net
+    incr released
+  }
+  # The released nets' global routes widen the routed area, and the held shapes in it are loaded
+  set widened 0
+  foreach net $released_nets { incr widened [mark_area $net] }
+  if {$widened} {
+    dict for {name entry} $held {
+      set net [lindex $entry 0]
+      $net destroySWires
+      load_shapes $net [lindex $entry 4]
+    }
+  }
+  puts "eco_route: $released held nets at the markers are routed in pass [expr {$pass + 1}]"
+  if {!$released} break
+}
+
+# The held nets get their pins, global routes and wires back
+set start [clock milliseconds]
+dict for {name entry} $held {
+  release_net $entry 1
+}
+report_step_time attach_kept_wires $start
+
+set unwired 0
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} {
+    incr unwired
+    puts "eco_route: net [$net getName] has no wire"
+  }
+}
+puts "eco_route: [dict size $held] nets kept their wires, [dict size $to_route] routed, $unwired without wires"
+check_antennas -report_file $report_dir/eco_route_antennas.rpt
+if {$unwired || [llength $markers]} {
+  error "eco_route: $unwired nets without wires and [llength $markers] markers after routing"
+}
+write_checkpoint $build_dir/6_2_eco_route.odb

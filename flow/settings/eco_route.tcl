@@ -1,0 +1,13 @@
+# Settings of the routing after the timing ECO (flow/eco_route.tcl)
+
+# Routing after the ECO (flow/eco_route.tcl): a kept wire with a shape on these layers within the halo, in um, of a
+# cell that the ECO added, resized or moved is taken off and its net routed again, since it may cover the cell's pins
+# or their access; a held net at a marker that the router leaves is routed in the next pass, up to so many passes.
+set eco_route_clear_layers {M1 V1 M2}
+set eco_route_halo 0.1
+set eco_route_passes 3
+# Kept shapes within the margin, in um, of the global routes of the nets to route are loaded into the router, by bins
+# of the given size, in um; the router's guides keep its wires inside them. With 5 um and 5 um, run R18's 1,824 nets
+# to route marked 84% of the die.
+set eco_route_bin 1.0
+set eco_route_margin 1.0
