@@ -156,10 +156,9 @@ $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $
 	$(call openroad,flow/eco.tcl)
 	$(call openroad,flow/eco_swaps.tcl)
 
-# The ECO's routing holds the kept wires as special wiring, which each of the router's workers loads for its area: on
-# run R18's ECO its first pass reached 44 GB of machine memory at 12 threads and at 8, and was stopped, so it runs at 6.
-ECO_ROUTER = $(subst -threads 12,-threads 6,$(ROUTER))
-$(BUILD)/6_2_eco_route.odb: private OPENROAD = $(ECO_ROUTER)
+# The ECO's routing starts at the router's 12 threads; a small change, routed beside the held wires, sets its own count
+# (flow/settings/eco_route.tcl)
+$(BUILD)/6_2_eco_route.odb: private OPENROAD = $(ROUTER)
 $(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb)
 	$(call openroad,flow/eco_route.tcl)
 

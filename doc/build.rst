@@ -21,7 +21,7 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``make route``
      - global routing with repair, and detailed routing
    * - ``make eco``
-     - the timing ECO on the extracted routed design: threshold swaps alone, applied without routing, when they close a routing that meets hold, slew and the port window; otherwise port registers, slew, setup and hold, incremental global routing of the nets that it changed, and detailed routing of those nets (and of the kept nets whose wires cross a changed cell) beside the kept wires, which are held as special wiring for the router and given back unchanged
+     - the timing ECO on the extracted routed design: threshold swaps alone, applied without routing, when they close a routing that meets hold, slew and the port window; otherwise port registers, slew, setup and hold, incremental global routing of the nets that it changed, and detailed routing: a change of at most 200 nets without wires is routed (with the kept nets whose wires cross a changed cell) beside the kept wires, which are held as special wiring for the router and given back unchanged; a larger change is routed whole, every wire taken up
    * - ``make final``
      - fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS
    * - ``make handoff``

@@ -47,6 +47,34 @@ if {![dict size $to_route]} {
   return
 }
 
+# A large change is routed as before 7b4de30: every wire taken up and every net routed again inside its global route, at
+# the stage's 12 threads (run R17: 172 minutes, 41.9 GB). With the kept wires held, the router's first pass on run
+# R18's 643 nets without wires (1,824 to route) reached 44 to 48 GB of machine memory at 12, 8 and 6 threads and was
+# stopped each time; on 51 nets (68 to route) it stayed within 20.8 GB at 6 threads. So only a change of at most
+# eco_route_changed_limit nets without wires is routed beside the held wires, at eco_route_threads.
+if {[dict size $to_route] > $eco_route_changed_limit} {
+  puts "eco_route: more than $eco_route_changed_limit nets without wires: every net is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_route: wires of $destroyed nets taken off"
+  set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+  timed detailed_route {
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \
+      -drc_report_iter_step 5 -verbose 1
+  }
+  check_antennas -report_file $report_dir/eco_route_antennas.rpt
+  write_checkpoint $build_dir/6_2_eco_route.odb
+  return
+}
+set_thread_count $eco_route_threads
+
 # The cells that the ECO added, resized or moved, listed by flow/eco.tcl
 set cells_file $build_dir/eco_cells.txt
 if {![file exists $cells_file]} { error "eco_route: $cells_file, the ECO's list of changed cells, is missing" }

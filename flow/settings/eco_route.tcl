@@ -11,3 +11,7 @@ set eco_route_passes 3
 # to route marked 84% of the die.
 set eco_route_bin 1.0
 set eco_route_margin 1.0
+# At most so many nets without wires are routed beside the held wires, at so many threads; a larger change is routed
+# whole (flow/eco_route.tcl gives the runs behind the limit)
+set eco_route_changed_limit 200
+set eco_route_threads 6
