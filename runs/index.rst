@@ -209,6 +209,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (50,949 after the first pass); DRC and LVS pass
      - 136,020 placed
      - 
+   * - R18 (a second ECO round on R17's routing; the changed nets routed beside the kept wires)
+     - 3562b96, flow 7b4de30 from R17's routing before fill
+     - the ECO; its routing stopped five times on the machine's memory, no routed database
+     - -2.0 before the ECO; +27.0 after its repair (estimate)
+     - 
+     - 
+     - +2.1 ps before the ECO, +18.0 ps after its repair; 275 hold buffers and 27 slew buffers added
+     - 
+     - 9,150 router markers after the first pass, 4,026 at 90% of the second when stopped
+     - 136,020 + 302
+     - 
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -55,16 +55,19 @@ Clock tree
 Routing and run time
 --------------------
 
-- The ECO's detailed routing takes every wire up and routes every net again inside its global route. Routing the
-  changed nets alone beside the kept wires, with the kept nets' global routes cleared, grew to 41.4 GB at 8 threads
-  within five minutes of the router's first pass on R13's routing with 15,340 nets to route and no marker (R14's
-  record); with every net's global route left in, R10's router routed every net again over its old wires (over two
-  million markers). The ECO's global routing is incremental since R14, so the untouched nets keep their first global
-  routes. On jemalloc (run R16's trial, ``scripts/eco_route_incremental.tcl`` on an ECO of R15's routing with 12,429
-  nets to route and every other wire and global route kept), the router's first pass reached 10% of the die after 5.6
-  minutes at 24.3 GB and was stopped at 43.1 GB of machine memory before 20%: its work and memory follow the die, not
-  the nets to route. The special-net method of the sign-off command's notes (kept nets made special in a copy, the
-  changed nets routed, their wires spliced back) was not tried.
+- Until 7b4de30 the ECO's detailed routing took every wire up and routed every net again inside its global route
+  (172 minutes in R17, which moved setup by 26.8 ps after the ECO), and it still does for a change of more than 200
+  nets without wires. Routing the changed nets alone beside kept ordinary wires failed on memory (R14's record:
+  41.4 GB at 8 threads; R16's trial, ``scripts/eco_route_incremental.tcl``: 43.1 GB before 20% of the die), since
+  the router routes again every net whose wires it reads as ordinary wiring, of routed or of fixed type (R18's
+  record). Since 7b4de30 the kept wires can be held as special wiring for the router, their pins disconnected and
+  their global routes set aside, and given back unchanged afterwards. Its first pass still follows the die: on R18's
+  second ECO round (643 nets without wires, 1,824 to route, spread over the die with the hold buffers) it reached 44
+  to 48 GB of machine memory at 12, 8 and 6 threads and was stopped five times, so R18 has no routed database, and a
+  change of up to 200 nets without wires is the only one routed so. Loading kept shapes only near the nets to route
+  (within 1 um of their global routes) left 51% of the die loaded. Whether the peak comes from the special wiring or
+  from the workers' grid graphs was not traced. A second ECO round on an ECO'd routing has therefore not been routed
+  by the changed-nets method at R18's size.
 - A threshold swap keeps every wire valid, but the installed OpenROAD's global router takes the swapped cells' nets'
   wires off when its incremental mode is started, and stops on signal 11 in ``addDirtyNet`` when it is not (R16's
   record). The ECO therefore applies a swap-only repair in a session of its own (``flow/eco_swaps.tcl``); that round
@@ -72,8 +75,8 @@ Routing and run time
 - The ECO's hold margin (18 ps, the drift that R13's whole re-route gave) made its repair insert 167 delay chains of
   6,198 BUFx2 cells on R15's routing, for 5,824 endpoints within the margin; so large an edit needs the whole re-route
   whose drift the margin covers. On R16's routing it inserted 6,239 BUFx2 for 6,248 endpoints (R17; the tool's
-  message counts 306 hold buffers). A second ECO round on R17's routing, with one slew miss and -2.0 ps of setup, could
-  not use the round of threshold swaps alone and would route every net again.
+  message counts 306 hold buffers). A second ECO round on R17's routing (R18), with one slew miss and -2.0 ps of setup,
+  could not use the round of threshold swaps alone; with the changed nets alone routed it added 302 cells.
 - Detailed routing of about 140,000 cells takes 74 to 92 minutes at 12 threads with a peak of 47.7 GB, the machine's
   memory; two swap files (16 and 24 GB) were added on the build machine for these runs. The first pass reached 14.6 GB
   at 10% of the die at 12 threads and 13.7 GB at 8 threads, so fewer threads do not bring the peak down. No other

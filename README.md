@@ -16,7 +16,8 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 
 The design is **not signed off**, and release 1.0 has not been made. RTL freeze: commit 3562b96.
 
-The latest sign-off is run R17 ([runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst)), signed at commit 9e46f46 in 148 minutes: R16's
+Run R18 (a second ECO round on R17's routing, routed beside the kept wires) was stopped on memory in its routing and
+has no routed database; it changes none of the figures below. The latest sign-off is run R17 ([runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst)), signed at commit 9e46f46 in 148 minutes: R16's
 routing, the ECO of the flow at commit 7db0da6 and its whole re-route, so not a clean run. Its verdict is
 **SIGNOFF FAIL** (26 passed; failed: clocks; open: slack, electrical). Setup misses by 2.0 ps at SS on one endpoint and one pin misses the slew limit by 20.6 ps at SS, both
 in `signoff/pending`. The clocks check failed only on its pending row (irc:clocks): R16 had written it, and the ECO's port register moves left it with nothing to judge. Every other item of that check passed, and the row is removed since. Nothing else failed. Every other check of the sign-off command passed or had nothing to judge, and
@@ -46,17 +47,19 @@ every own check passed except the timing models' output hold (listed below). The
 
 - **Setup** (`irc:slack`): -2.0 ps at SS on R17, from the weight store's read select to the register file's read
   data. The ECO left +24.8 ps with its 25 ps margin, and routing every net again after it moved setup by 26.8 ps. The
-  margin is 27 ps since c6d9ec6; no run has used it yet.
+  margin is 27 ps since c6d9ec6; R18's ECO used it (+27.0 ps estimated after its repair), but R18 was not routed.
 - **Signal slew** (`irc:electrical`): one net on R17, whose global route detours 39 um into the lanes and back. Three
   attempts have missed this class (R13's ECO at 10%, the calibrated wire RC from placement on, R17's ECO at 30%), so
   it stays listed with its cause.
 - **Clock tree**: skew 153.3 ps at SS on R17 (insertion 343.3 to 496.6 ps; R13 129.5 ps), against an aim of half R13's.
   The repair after the tree inserts 2,318 hold cells (R15, R16; R13 11,369). Port registers meet their window after
   the ECO moves them.
-- **ECO routing**: the ECO routes every net again (172 minutes in R17). Routing only the changed nets is not viable
-  in the installed OpenROAD, whose router's memory follows the die (43.1 GB before 20% in R16's trial). A round of
-  threshold swaps alone keeps the routing, but needs a routing that meets hold, slew and the port window, which R17's
-  one slew pin prevents.
+- **ECO routing**: the ECO routes every net again after a large change (172 minutes in R17). Since 7b4de30 a change
+  of at most 200 nets without wires is routed beside the kept wires, which the router sees as special wiring and
+  which go back unchanged. Run R18, a second ECO round on R17's routing with 643 nets without wires, tried that
+  method and was stopped five times on memory (44 to 48 GB at 12, 8 and 6 threads), so it has no routed database;
+  [runs/r18_eco_changed_nets.rst](runs/r18_eco_changed_nets.rst) has the attempts. R17's one slew pin still bars the
+  round of threshold swaps alone.
 - **Run time**: one `make signoff` from a clean checkout takes about seven hours here, against an aim of five. R17's
   pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off 148 minutes.
 - **Timing models** (`handoff-liberty`): hold at the output ports is optimistic, by up to 254.5 ps at SS on
