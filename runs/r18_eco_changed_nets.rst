@@ -69,3 +69,30 @@ From the stage log (``flow/eco.tcl``, 691 s wall, 5.8 GB peak)::
 The figures before the repair equal R17's sign-off (setup -2.0 ps at SS, hold +2.1 ps at FF, one slew pin). The
 round of threshold swaps alone did not apply, since the slew miss stood. Of the 302 new cells, 275 are hold buffers
 (the tool's message counts 49) and 27 slew buffers; setup was repaired by five threshold swaps.
+
+The trial of d1a7134's script
+-----------------------------
+
+On R17's routing with the wires of 51 nets taken off by hand (``net10021``, the slew net, and every 2,700th signal net)
+and two cells listed as changed (``place10311``, ``wire16734``), ``flow/eco_route.tcl`` of d1a7134 (launched at 12
+threads as the Makefile does; the script sets 6) took 2,537 s wall at a 21.8 GB peak, with a CI rehearsal beside it::
+
+    eco_route: 51 nets without wires, 137489 nets with wires
+    eco_route: 17 kept nets cross a changed cell on M1, V1, M2 and are routed again
+    eco_route: 137472 nets held, 366952 of their shapes in 3665 bins of 1.0 um loaded as special wiring, 68 nets to route
+    time_step: detailed_route_1 1128.0 s, 12.4 GiB now, 20.8 GiB peak
+    eco_route: pass 1 left 0 markers
+    eco_route: pass 1 routed 1 shapes outside the loaded area
+    time_step: detailed_route_2 1140.9 s, 11.3 GiB now, 20.8 GiB peak
+    eco_route: pass 2 left 0 markers
+    eco_route: pass 2 routed 0 shapes outside the loaded area
+    eco_route: 137472 nets kept their wires, 68 routed, 0 without wires
+    [INFO ANT-0002] Found 0 net violations.
+
+The first pass's markers after each iteration were 221, 44, 14, 4, 4 and 0; its one routed shape outside the
+loaded area started the second pass, which ended with no marker. A dump of every net's wire (op count, length,
+guides) before and after gave the 137,472 held nets identical, the 51 nets routed and 15 of the 17 cleared nets
+routed anew. Each pass took about 19 minutes, most of it the router's pin access and its first two iterations over
+the whole die (5.7 and 7.0 minutes), however few nets it routes. No sign-off check ran on the trial's database, which is
+not a design state of the flow; the trial is evidence for the routing method only.
+

@@ -67,7 +67,8 @@ Routing and run time
   change of up to 200 nets without wires is the only one routed so. Loading kept shapes only near the nets to route
   (within 1 um of their global routes) left 51% of the die loaded. Whether the peak comes from the special wiring or
   from the workers' grid graphs was not traced. A second ECO round on an ECO'd routing has therefore not been routed
-  by the changed-nets method at R18's size.
+  by the changed-nets method at R18's size; the method has routed only a trial of 68 nets on R17's routing (no
+  marker, held wires identical, about 19 minutes a pass, two passes), which no sign-off check has judged.
 - A threshold swap keeps every wire valid, but the installed OpenROAD's global router takes the swapped cells' nets'
   wires off when its incremental mode is started, and stops on signal 11 in ``addDirtyNet`` when it is not (R16's
   record). The ECO therefore applies a swap-only repair in a session of its own (``flow/eco_swaps.tcl``); that round

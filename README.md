@@ -58,8 +58,9 @@ every own check passed except the timing models' output hold (listed below). The
   of at most 200 nets without wires is routed beside the kept wires, which the router sees as special wiring and
   which go back unchanged. Run R18, a second ECO round on R17's routing with 643 nets without wires, tried that
   method and was stopped five times on memory (44 to 48 GB at 12, 8 and 6 threads), so it has no routed database;
-  [runs/r18_eco_changed_nets.rst](runs/r18_eco_changed_nets.rst) has the attempts. R17's one slew pin still bars the
-  round of threshold swaps alone.
+  [runs/r18_eco_changed_nets.rst](runs/r18_eco_changed_nets.rst) has the attempts, and a trial on R17's routing in
+  which 68 nets were routed to no marker and the 137,472 held wires came back identical. R17's one slew pin still
+  bars the round of threshold swaps alone.
 - **Run time**: one `make signoff` from a clean checkout takes about seven hours here, against an aim of five. R17's
   pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off 148 minutes.
 - **Timing models** (`handoff-liberty`): hold at the output ports is optimistic, by up to 254.5 ps at SS on
