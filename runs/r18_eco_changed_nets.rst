@@ -42,6 +42,33 @@ Attempts, on R17's routing with 51 nets' wires taken off by hand (the trial) or 
   die with 4,026 markers when a CI rehearsal started beside it; the machine reached 48,054 MiB and the guard stopped
   the routing at 20:18.
 
+From the last attempt's stage log (``flow/eco_route.tcl`` of 7b4de30, launched at 19:10 UTC; the earlier attempts'
+logs were overwritten by the later ones, so their figures above are as read while they ran)::
+
+    eco_route: 643 nets without wires, 137198 nets with wires
+    eco_route: 302 cells added, resized or moved by the ECO
+    eco_route: 1181 kept nets cross a changed cell on M1, V1, M2 and are routed again
+    eco_route: 136017 nets held, 2180990 of their shapes in 28775 bins of 1.0 um loaded as special wiring, 1824 nets to route
+    [INFO DRT-0199]   Number of violations = 9150.
+    [INFO DRT-0267] cpu time = 02:20:57, elapsed time = 00:24:44, memory = 12903.40 (MB), peak = 45816.06 (MB)
+        Completing 90% with 4026 violations.
+        elapsed time = 00:24:58, memory = 35115.96 (MB).
+    make: *** [Makefile:164: build/irc/6_2_eco_route.odb] Terminated
+
+The memory guard's log (a script outside the repository that stops the stage when the machine's available memory
+falls below its threshold, 2,500 MiB and from 19:10 400 MiB)::
+
+    17:38:01 killed eco_route at 2435 MiB available
+    18:02:17 killed eco_route at 2371 MiB available
+    18:37:30 killed eco_route at 1875 MiB available
+    19:02:12 killed eco_route at 2255 MiB available
+    20:18:00 killed eco_route at 354 MiB available
+
+The first trial's stop and the fixed-type attempt's track assignment read, as seen in their logs::
+
+    [ERROR DRT-0300] Preferred access point is not found
+    [INFO DRT-0184] Done with 624871 vertical wires in 11 frboxes and 458033 horizontal wires in 7 frboxes.
+
 So the method routes, but its first passes' memory follows the die as a whole routing does, and R18 has no routed
 database. Since the commit after 7b4de30 the stage routes beside the held wires only a change of at most 200 nets
 without wires, at 6 threads, and routes a larger change whole as R17 did, at 12 threads.
