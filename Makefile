@@ -148,21 +148,34 @@ $(BUILD)/6_2_detail_route.odb: private OPENROAD = $(ROUTER)
 $(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_global_route.odb)
 	$(call openroad,flow/detail_route.tcl)
 
-# Timing ECO on the extracted routed design, then detailed routing of the nets that it changed. The ECO's timing
-# session and the router each take most of the machine's memory, so they run as stages of their own.
-eco: $(BUILD)/6_2_eco_route.odb
+# Timing ECO on the extracted routed design, then detailed routing of the nets that it changed, in two rounds: the
+# second repairs the first round's routing with smaller margins (flow/settings/eco2.tcl). The ECO's timing session and
+# the router each take most of the machine's memory, so they run as stages of their own.
+eco: $(BUILD)/6_2_eco2_route.odb
 
-$(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(FLOW_SDC) flow/corners.tcl flow/eco_swaps.tcl)
+ECO_FILES := flow/eco.tcl flow/eco_round.tcl flow/eco_swaps.tcl $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco.tcl) \
+  $(FLOW_SDC) flow/corners.tcl
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_round.tcl $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl)
+
+$(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(ECO_FILES))
 	$(call openroad,flow/eco.tcl)
 	$(call openroad,flow/eco_swaps.tcl)
 
 # The ECO's routing starts at the router's 12 threads; a small change, routed beside the held wires, sets its own count
 # (flow/settings/eco_route.tcl)
 $(BUILD)/6_2_eco_route.odb: private OPENROAD = $(ROUTER)
-$(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb)
+$(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb $(ECO_ROUTE_FILES))
 	$(call openroad,flow/eco_route.tcl)
 
-$(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_eco_route.odb)
+$(BUILD)/6_2_eco2.odb: $(call inputs,flow/eco2.tcl,$(BUILD)/6_2_eco_route.odb flow/eco2_swaps.tcl $(ECO_FILES))
+	$(call openroad,flow/eco2.tcl)
+	$(call openroad,flow/eco2_swaps.tcl)
+
+$(BUILD)/6_2_eco2_route.odb: private OPENROAD = $(ROUTER)
+$(BUILD)/6_2_eco2_route.odb: $(call inputs,flow/eco2_route.tcl,$(BUILD)/6_2_eco2.odb $(ECO_ROUTE_FILES))
+	$(call openroad,flow/eco2_route.tcl)
+
+$(BUILD)/6_3_fill.odb: $(call inputs,flow/fill.tcl,$(BUILD)/6_2_eco2_route.odb)
 	$(call openroad,flow/fill.tcl)
 
 # Final views, extraction and timing of the routed database

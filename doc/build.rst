@@ -21,7 +21,7 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``make route``
      - global routing with repair, and detailed routing
    * - ``make eco``
-     - the timing ECO on the extracted routed design: threshold swaps alone, applied without routing, when they close a routing that meets hold, slew and the port window; otherwise port registers, slew, setup and hold, incremental global routing of the nets that it changed, and detailed routing: a change of at most 200 nets without wires is routed (with the kept nets whose wires cross a changed cell) beside the kept wires, which are held as special wiring for the router and given back unchanged; a larger change is routed whole, every wire taken up
+     - the timing ECO on the extracted routed design, in two rounds, each followed by its routing. A round applies threshold swaps alone, without routing, when they close a routing that meets hold, slew and the port window. Otherwise it moves port registers and repairs slew (with the drivers of nets still over the limit one drive strength up), setup and hold, and routes the nets that it changed globally. A change of at most 200 nets without wires is then routed in detail beside the kept wires (with the kept nets whose wires cross a changed cell), which are held as special wiring for the router and given back unchanged, and a larger change is routed whole, every wire taken up. The first round's margins cover a whole re-route (``flow/settings/eco.tcl``); the second round repairs the first round's routing with the smaller margins of ``flow/settings/eco2.tcl``
    * - ``make final``
      - fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS
    * - ``make handoff``

@@ -9,9 +9,11 @@ source flow/settings/route.tcl
 source flow/settings/finish.tcl
 source flow/settings/eco.tcl
 source flow/settings/place.tcl
-open_stage_corners $build_dir/6_2_detail_route.odb
+source flow/eco_round.tcl
+if {[info exists eco_round_settings]} { source $eco_round_settings }
+open_stage_corners $build_dir/$eco_input.odb
 set block [ord::get_db_block]
-set swaps_file $build_dir/eco_swaps.tsv
+set swaps_file $build_dir/${eco_prefix}_swaps.tsv
 file delete $swaps_file
 
 # Extract the routed wires and read them at each corner
@@ -20,14 +22,14 @@ define_process_corner -ext_model_index 0 X
 timed extract_parasitics {
   extract_parasitics -ext_model_file $finish_rcx_rules
 }
-set spef $build_dir/eco_extracted.spef
+set spef $build_dir/${eco_prefix}_extracted.spef
 write_spef $spef
 foreach corner [dict keys $signoff_corners] {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_flow_sdc
-report_stage_timing eco_before
+report_stage_timing ${eco_prefix}_before
 
 report_worst_slack -min -digits 1
 
@@ -322,7 +324,62 @@ foreach corner [dict keys $signoff_corners] {
   read_spef -corner $corner $spef
 }
 file delete $spef
-report_stage_timing eco_moved
+report_stage_timing ${eco_prefix}_moved
+
+# Drivers of the nets that still break the slew limit after repair_design go one drive strength up, within their
+# threshold flavour. repair_design buffers a net by its pins' Steiner estimate, so a routed wire that detours reads to
+# it as no miss (run R19's second round: 5 nets found, none changed; run R17's net10021 climbs 39 um north and back).
+# The larger footprint also takes the net's wire off, so that it is routed again.
+proc size_up_slew_drivers {} {
+  global report_dir
+  set block [ord::get_db_block]
+  set file $report_dir/${::eco_prefix}_slew_left.rpt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} { lappend pins $pin }
+  }
+  close $stream
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: $file lists [llength $pins] slew misses, the timer counts [sta::max_slew_violation_count]"
+  }
+  set drivers {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? [$block findNet $pin] : [$iterm getNet]}]
+    if {$net eq "NULL"} { error "eco: slew miss at $pin, which is neither a pin nor a port net" }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+x)(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> family drive flavour]} {
+      puts "eco: slew driver $name ($master) has no drive strength to raise"
+      continue
+    }
+    set best ""
+    foreach cell [get_lib_cells */${family}*_ASAP7_75t_$flavour] {
+      set candidate [get_name $cell]
+      if {![regexp "^[string map {. \\.} $family](\\d+)(f?)_ASAP7_75t_$flavour\$" $candidate -> strength fast]} continue
+      if {$strength <= $drive || [get_property $cell dont_use]} continue
+      set rank [expr {$strength * 2 + ($fast eq "f")}]
+      if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $candidate] }
+    }
+    if {$best eq ""} {
+      puts "eco: slew driver $name ($master) is at its largest drive"
+      continue
+    }
+    set new_master [[ord::get_db] findMaster [lindex $best 1]]
+    if {$new_master eq "NULL" || ![$inst swapMaster $new_master]} { error "eco: $name could not take [lindex $best 1]" }
+    puts "eco: slew driver $name sized from $master to [lindex $best 1]"
+    incr sized
+  }
+  puts "eco: [llength $pins] slew misses after repair_design, $sized of their [dict size $drivers] drivers sized up,\
+    [sta::max_slew_violation_count] left"
+}
 
 # Slew and capacitance, then setup and hold. Buffer removal, pin swaps and gate cloning are left out, as they would
 # move pins between nets without moving any cell.
@@ -330,6 +387,7 @@ if {!$light_done} {
   timed repair_design {
     repair_design -slew_margin $eco_slew_margin
   }
+  size_up_slew_drivers
   timed repair_timing_setup {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
       -skip_last_gasp
@@ -398,14 +456,14 @@ foreach inst [$block getInsts] {
     lappend changed_cells $name
   }
 }
-set out [open $build_dir/eco_cells.txt w]
+set out [open $build_dir/${eco_prefix}_cells.txt w]
 puts -nonewline $out [join $changed_cells \n]
 close $out
-puts "eco: [llength $changed_cells] cells added, resized or moved, listed in $build_dir/eco_cells.txt"
+puts "eco: [llength $changed_cells] cells added, resized or moved, listed in $build_dir/${eco_prefix}_cells.txt"
 global_connect
 
 # Timing with the extracted wires of the untouched nets and estimates for the rest, for the log only
-report_stage_timing eco_after
+report_stage_timing ${eco_prefix}_after
 report_worst_slack -min -digits 1
 
 # Take the wires of the changed nets off and route those nets globally again, beside the global routes of every
@@ -440,8 +498,8 @@ if {$light_done} {
   puts "eco: [llength $swaps] threshold swaps written to $swaps_file for flow/eco_swaps.tcl"
 } else {
   timed global_route_incremental {
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_prefix}_congestion.rpt
   }
   global_connect
-  write_checkpoint $build_dir/6_2_eco.odb
+  write_checkpoint $build_dir/$eco_output.odb
 }

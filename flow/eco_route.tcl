@@ -17,7 +17,8 @@
 source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco_route.tcl
-open_stage $build_dir/6_2_eco.odb
+source flow/eco_round.tcl
+open_stage $build_dir/$eco_output.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -42,8 +43,8 @@ puts "eco_route: [dict size $to_route] nets without wires, [dict size $kept] net
 if {![dict size $to_route]} {
   # An ECO of threshold swaps alone (flow/eco_swaps.tcl) leaves every wire as it was
   puts "eco_route: every net has its wires, the routing is kept"
-  check_antennas -report_file $report_dir/eco_route_antennas.rpt
-  write_checkpoint $build_dir/6_2_eco_route.odb
+  check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
+  write_checkpoint $build_dir/$eco_routed.odb
   return
 }
 
@@ -66,17 +67,17 @@ if {[dict size $to_route] > $eco_route_changed_limit} {
   puts "eco_route: wires of $destroyed nets taken off"
   set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
   timed detailed_route {
-    detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_end_iteration \
+    detailed_route -output_drc $report_dir/${eco_prefix}_route_drc.rpt -droute_end_iter $route_end_iteration \
       -drc_report_iter_step 5 -verbose 1
   }
-  check_antennas -report_file $report_dir/eco_route_antennas.rpt
-  write_checkpoint $build_dir/6_2_eco_route.odb
+  check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
+  write_checkpoint $build_dir/$eco_routed.odb
   return
 }
 set_thread_count $eco_route_threads
 
 # The cells that the ECO added, resized or moved, listed by flow/eco.tcl
-set cells_file $build_dir/eco_cells.txt
+set cells_file $build_dir/${eco_prefix}_cells.txt
 if {![file exists $cells_file]} { error "eco_route: $cells_file, the ECO's list of changed cells, is missing" }
 set stream [open $cells_file]
 set cell_names [lsearch -all -inline -not [split [read $stream] \n] {}]
@@ -312,7 +313,7 @@ proc report_markers {file} {
 
 set spacing [ord::microns_to_dbu $eco_route_halo]
 for {set pass 1} {1} {incr pass} {
-  set drc $report_dir/eco_route_drc_$pass.rpt
+  set drc $report_dir/${eco_prefix}_route_drc_$pass.rpt
   file delete $drc
   timed detailed_route_$pass {
     detailed_route -output_drc $drc -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
@@ -410,8 +411,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: [dict size $held] nets kept their wires, [dict size $to_route] routed, $unwired without wires"
-check_antennas -report_file $report_dir/eco_route_antennas.rpt
+check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
 if {$unwired || [llength $markers]} {
   error "eco_route: $unwired nets without wires and [llength $markers] markers after routing"
 }
-write_checkpoint $build_dir/6_2_eco_route.odb
+write_checkpoint $build_dir/$eco_routed.odb

@@ -1,11 +1,13 @@
 # Threshold swaps of the timing ECO, applied to the routed database in a session without the global router
 #
-# flow/eco.tcl writes build/irc/eco_swaps.tsv (instance, new master) when threshold swaps alone closed the design, and
-# then writes no database; otherwise it writes 6_2_eco.odb itself and no list, and this script does nothing. A swap
+# flow/eco.tcl writes build/irc/eco_swaps.tsv (eco2_swaps.tsv in the second round; instance, new master) when
+# threshold swaps alone closed the design, and then writes no database; otherwise it writes its database (6_2_eco.odb,
+# 6_2_eco2.odb) itself and no list, and this script does nothing. A swap
 # keeps the cell's footprint and pin shapes, so every wire stays as it is; the script checks that no net lost its wire.
 
 source flow/common.tcl
-set swaps_file $build_dir/eco_swaps.tsv
+source flow/eco_round.tcl
+set swaps_file $build_dir/${eco_prefix}_swaps.tsv
 
 proc unwired_nets {} {
   set count 0
@@ -18,10 +20,10 @@ proc unwired_nets {} {
 }
 
 if {![file exists $swaps_file]} {
-  if {![file exists $build_dir/6_2_eco.odb]} { error "eco_swaps: neither a swap list nor the ECO's database" }
+  if {![file exists $build_dir/$eco_output.odb]} { error "eco_swaps: neither a swap list nor the ECO's database" }
   puts "eco_swaps: no swap list, the ECO wrote its database"
 } else {
-  open_stage $build_dir/6_2_detail_route.odb
+  open_stage $build_dir/$eco_input.odb
   set block [ord::get_db_block]
   set before [unwired_nets]
   set swapped 0
@@ -39,5 +41,5 @@ if {![file exists $swaps_file]} {
   set after [unwired_nets]
   puts "eco_swaps: $swapped threshold swaps applied, nets without wires $before before and $after after"
   if {$after != $before} { error "eco_swaps: the swaps took wires off" }
-  write_checkpoint $build_dir/6_2_eco.odb
+  write_checkpoint $build_dir/$eco_output.odb
 }

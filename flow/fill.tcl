@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/fill.tcl
-open_stage $build_dir/6_2_eco_route.odb
+open_stage $build_dir/6_2_eco2_route.odb
 
 filler_placement $fill_cells
 check_placement -verbose
