@@ -564,7 +564,8 @@ $(HANDOFF_WORK)/liberty/model_%.tsv: $(LIBCHECK_LIB) $(HANDOFF_WORK)/liberty/che
 	  LIBCHECK_WRAPPER=$(@D)/$*_top.v $(STA) scripts/liberty_port_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	@grep '^liberty_port_slack:' $@.log
 
-# The model check must reject a model whose setup time of smp_valid is 5 ps short
+# The model check must reject a model whose setup time of smp_valid is 5 ps short, and one whose early
+# clock-to-output of scan_out[15] is 5 ps long
 handoff-liberty-bad: $(HANDOFF_WORK)/liberty/block_ss.tsv
 	@echo "== scripts/check_liberty.py on a model with the setup time of smp_valid 5 ps short"
 	@mkdir -p $(HANDOFF_WORK)/liberty_bad
@@ -580,6 +581,22 @@ handoff-liberty-bad: $(HANDOFF_WORK)/liberty/block_ss.tsv
 	@grep '^check_liberty: FAIL ss smp_valid setup' $(HANDOFF_WORK)/liberty_bad/check.log || \
 	  { echo "check_liberty failed, but not on the setup time of smp_valid"; exit 1; }
 	@echo "check_liberty rejected the short setup time, as it must"
+	@echo "== scripts/check_liberty.py on a model with the early clock-to-output of scan_out[15] 5 ps long"
+	awk '/pin\("scan_out\[15\]"\)/ { pin = 1 } pin && /mode \(clock_to_output, early\);/ { early = 1 } \
+	  early && /^ *cell_(rise|fall)\(/ { delay = 1 } early && /^ *(rise|fall)_transition\(/ { delay = 0 } \
+	  early && delay && /values\(/ { match($$0, /"[^"]+"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+	  row = ""; for (i = 1; i <= count; i++) row = row (i > 1 ? "," : "") sprintf("%.5f", value[i] + 5); \
+	  sub(/"[^"]+"/, "\"" row "\""); if (++changed == 2) { early = 0; pin = 0 } } { print }' $(HANDOFF)/lib/irc_ss.lib \
+	  > $(HANDOFF_WORK)/liberty_bad/irc_ss_hold.lib
+	@if cmp -s $(HANDOFF)/lib/irc_ss.lib $(HANDOFF_WORK)/liberty_bad/irc_ss_hold.lib; then \
+	  echo "no early clock-to-output of scan_out[15] to change"; exit 1; fi
+	$(MAKE) --no-print-directory $(HANDOFF_WORK)/liberty/model_bad_hold_ss.tsv LIBCHECK_LIB=$(HANDOFF_WORK)/liberty_bad/irc_ss_hold.lib
+	@if python3 scripts/check_liberty.py --corner ss --all --compare $(HANDOFF_WORK)/liberty/block_ss.tsv \
+	  $(HANDOFF_WORK)/liberty/model_bad_hold_ss.tsv $(HANDOFF_WORK)/liberty_bad/irc_ss_hold.lib > $(HANDOFF_WORK)/liberty_bad/check_hold.log; then \
+	  echo "check_liberty passed a model with a long early clock-to-output"; exit 1; fi
+	@grep '^check_liberty: FAIL ss scan_out\[15\] hold' $(HANDOFF_WORK)/liberty_bad/check_hold.log || \
+	  { echo "check_liberty failed, but not on the output hold of scan_out[15]"; exit 1; }
+	@echo "check_liberty rejected the long early clock-to-output, as it must"
 
 # Scan shift through every chain of the handed-off netlist, by its own chain file
 handoff-scan-shift: $(HANDOFF)/netlist/irc.v $(HANDOFF)/netlist/irc_scan_chains.tsv

@@ -44,7 +44,10 @@ if {$mode eq "model"} {
   set lib $out/irc_$corner.lib
   write_timing_model -library_name irc_$corner -cell_name $design_top $lib.body
   set handle [open $lib w]
-  puts $handle "/* Timing model of irc at $corner, written by flow/handoff_timing.tcl with OpenROAD write_timing_model */"
+  puts $handle "/* Timing model of irc at $corner, written by flow/handoff_timing.tcl with OpenROAD write_timing_model,\
+    with an early copy of each clock-to-output group. The late group (mode clock_to_output late) holds the longest\
+    clock-to-output and the early group (mode clock_to_output early) the shortest. With no mode set, both are active,\
+    so a tool times setup with the late group and hold with the early one. */"
   set body [open $lib.body]
   fcopy $body $handle
   close $body
@@ -104,3 +107,133 @@ dict for {clock mean} $means {
   puts [format "handoff_timing: %s reference pin %s, %.3f ps from the mean" $clock [dict get $references $clock] $offset]
 }
 close $handle
+
+# Early clock-to-output. write_timing_model writes the latest arrival at each output for each clock edge, and OpenSTA
+# takes that arc for hold too, so each clocked output group gets an early copy shifted by the earliest arrival less
+# the latest. OpenSTA keeps only the first of two groups with the same related pin, type, condition and mode, so the
+# copies differ by mode, and every mode is active while none is set.
+if {$mode eq "model"} {
+  # Time the outputs as the model's writer does, without derates and without the paths from data inputs
+  unset_timing_derate
+  sta::find_timing 1
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { dict lappend clock_pins [get_full_name $clock] [get_full_name $source] }
+  }
+  set clock_ports [concat {*}[dict values $clock_pins]]
+
+  # Collect the earliest and latest arrival by output, clock edge and transition
+  set bounds {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    foreach output_rf {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $output_rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set start [[$path start_path] pin]
+          if {[$start is_top_level_port] && [get_full_name $start] ni $clock_ports} continue
+          set tag [$path tag]
+          if {[lindex $tag 3] eq "unclocked"} continue
+          if {![regexp {^\d+ \S+ [\^v](min|max) (\S+) ([\^v]) } $tag -> tag_side clock edge] || $tag_side ne $side
+              || ![dict exists $clock_pins $clock]} {
+            error "handoff_timing: unparsed path tag at $name: $tag"
+          }
+          set arrival [sta::time_sta_ui [$path arrival]]
+          set key [list $name $clock [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}] $output_rf]
+          if {[dict exists $bounds $key $side]} {
+            set arrival [expr {$side eq "min" ? min($arrival, [dict get $bounds $key $side]) : max($arrival, [dict get $bounds $key $side])}]
+          }
+          dict set bounds $key $side $arrival
+        }
+        $paths finish
+      }
+    }
+  }
+
+  # Shift each arc by its earliest arrival less its latest, for every pin of the clock
+  set shifts {}
+  dict for {key sides} $bounds {
+    lassign $key name clock type output_rf
+    if {![dict exists $sides min] || ![dict exists $sides max]} {
+      error "handoff_timing: $name has no early or no late arrival from $clock"
+    }
+    foreach pin [dict get $clock_pins $clock] {
+      dict set shifts [list $name $pin $type] $output_rf [expr {[dict get $sides min] - [dict get $sides max]}]
+    }
+  }
+  progress "timed [dict size $shifts] clocked output arcs without derates"
+
+  # Read the written model
+  set handle [open $lib]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  # Copy each clock-to-output group with its delays shifted
+  set patched {}
+  set group {}
+  set depth 0
+  set pin ""
+  set found {}
+  set widest 0.0
+  foreach line $lines {
+    if {$depth == 0} {
+      if {[regexp {^\s*cell \("[^"]+"\) \{$} $line]} {
+        lappend patched $line "    mode_definition(clock_to_output) {" "      mode_value(late) {" "      }" \
+          "      mode_value(early) {" "      }" "    }"
+        continue
+      }
+      regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+      if {![regexp {^\s*timing\(\) \{$} $line]} {
+        lappend patched $line
+        continue
+      }
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+    set text [join $group \n]
+    set group {}
+    if {![regexp {related_pin : "([^"]+)";} $text -> related] || ![regexp {timing_type : (rising_edge|falling_edge);} $text -> type]} {
+      lappend patched $text
+      continue
+    }
+    set key [list $pin $related $type]
+    if {![dict exists $shifts $key rise] || ![dict exists $shifts $key fall]} {
+      error "handoff_timing: no early arrival for the $type arc from $related to $pin"
+    }
+    regsub {(timing_type : \w+;)} $text "\\1\n        mode (clock_to_output, late);" late
+    lappend patched $late
+    set early {}
+    set table ""
+    foreach row [split $text \n] {
+      regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $row -> table
+      if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);)$} $row -> head values tail]} {
+        set shift [dict get $shifts $key [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+        set widest [expr {min($widest, $shift)}]
+        set row $head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]$tail
+      }
+      lappend early $row
+    }
+    regsub {(timing_type : \w+;)} [join $early \n] "\\1\n        mode (clock_to_output, early);" early
+    lappend patched $early
+    lappend found $key
+  }
+  if {$depth != 0} { error "handoff_timing: unbalanced braces in $lib" }
+
+  # Name the timed outputs that the model's writer left without an arc
+  set missing {}
+  foreach key [dict keys $shifts] {
+    if {$key ni $found} { lappend missing [lindex $key 0] }
+  }
+  if {[llength $missing]} {
+    puts "handoff_timing: write_timing_model wrote no clocked arc for [llength $missing] timed outputs: [lsort -unique $missing]"
+  }
+
+  # Write the model with both groups
+  set handle [open $lib w]
+  puts -nonewline $handle [join $patched \n]
+  close $handle
+  progress [format "added %d early clock-to-output groups to %s, up to %.1f ps before the late ones" [llength $found] $lib [expr {-$widest}]]
+}
