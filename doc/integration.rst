@@ -39,8 +39,9 @@ that is signed off.
    * - Timing models at SS and FF
      - ``lib/irc_ss.lib``, ``lib/irc_ff.lib``, committed in ``views/``
      - OpenROAD ``write_timing_model`` in ``flow/handoff_timing.tcl``, one session for each corner with that
-       corner's libraries and parasitics alone, under ``constraints/irc_model.sdc``
-     - R17, checked against a full timing of the routed block (``make handoff-liberty``), with the misses listed
+       corner's libraries and parasitics alone, under ``constraints/irc_model.sdc``, with an early copy of each
+       clock-to-output arc added by the same script
+     - R17, checked against a full timing of the routed block (``make handoff-liberty``), with the limits listed
        below
    * - Scan-inserted netlist
      - ``netlist/irc.v`` (without taps, fill and decaps), ``netlist/irc_physical.v`` (with them and every supply
@@ -244,6 +245,18 @@ counts a port's driver into every arc from it (a clock port's driver into every 
 into every arc to it. Your top-level timing adds your own drivers and loads at the pins. Clock-to-output delays are
 tables over the load, and the setup and hold times are single values.
 
+``write_timing_model`` writes only the latest arrival at each output, and OpenSTA would take that arc for hold as
+well. The script therefore times the outputs again in the same session, without derates as the writer does, and
+gives every clock-to-output arc a second timing group. The two groups differ only in their mode: ``mode
+(clock_to_output, late)`` holds the delay that ``write_timing_model`` wrote, and ``mode (clock_to_output, early)``
+the same table shifted by the earliest arrival less the latest, for each clock edge and output transition, with the
+same slew tables. With no mode set, both groups are active, so setup takes the late group
+and hold the early one. OpenSTA keeps only the first of two groups with the same related pin, timing type, condition
+and mode, so without the mode the early copy would be lost. The early delay is below the late one by up to 264.7 ps
+at SS (139.4 ps at FF) on ``ahb_hrdata``, whose read multiplexer has short and long paths, and by 13 to 30 ps at SS (6 to
+15 ps at FF) where one register drives the port, since the early analysis takes the Liberty's smaller pin
+capacitances.
+
 ``make handoff-liberty`` times a top with the model as its one instance against a full timing of the routed block with
 its parasitics, at the same corner and the same resolved budgets, port by port, without derates on either side. The
 results on R17:
@@ -260,37 +273,40 @@ results on R17:
      - 0.00 / 0.00
      - 0.00 / 0.00
      - +0.29 / +0.27
-     - +23.26 / +12.04
+     - -0.27 / -0.29
    * - ``lyr_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - +2.72 / +2.18
-     - +30.13 / +14.96
+     - -2.22 / -2.17
    * - ``dl_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - +0.26 / +0.23
-     - +22.72 / +12.06
+     - -0.25 / -0.27
    * - ``ahb_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - +0.71 / +0.66
-     - +254.48 / +137.53
+     - -0.58 / -0.63
    * - ``scan_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - +0.29 / +0.26
-     - +24.77 / +14.21
+     - -0.21 / -0.28
    * - ``test_se``, ``test_mode``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - no outputs
      - no outputs
 
-Setup and hold at every input agree within 0.01 ps, and setup at every output within 3.0 ps, inside the check's
-tolerance of 1 ps or 1% of the arc. The clock tree paths of ``clk`` and ``hclk`` equal the block's shortest and longest insertion delay to
-its registers within 0.01 ps. Hold at the outputs does not agree, and ``make handoff-liberty`` fails on it (446 output
-ports at each corner). A positive difference means that the model is optimistic by that much.
+Setup and hold at every input agree within 0.01 ps, and setup and hold at every output within 3.0 ps, inside the
+check's tolerance of 1 ps or 1% of the arc, so ``make handoff-liberty`` passes at SS and FF. The clock tree paths of
+``clk`` and ``hclk`` equal the block's shortest and longest insertion delay to its registers within 0.01 ps. A
+positive difference means that the model is optimistic by that much. The ``lyr_*`` outputs, loaded with 10 fF, show
+the largest differences in both output columns, because the clock-to-output table is read there between its load
+points: the model's late delay is up to 2.7 ps short and its early delay up to 2.2 ps long. Before the early groups were added, hold at the outputs was optimistic by up to 30.1 ps at SS (15.0 ps
+at FF) where one register drives the port, and by up to 254.5 ps at SS (137.5 ps at FF) on ``ahb_hrdata``.
 
 Note these limits when you time the block by its models:
 
@@ -299,12 +315,8 @@ Note these limits when you time the block by its models:
   own port slack on R17. At SS they take up to 40.1 ps of setup (``smp_tag``) and 36.6 ps of hold (``test_se``), and
   up to 30.1 ps of hold on the functional ports (``dl_in``). At FF they take up to 23.5 ps of setup and 23.1 ps of
   hold. Keep that margin at the block's pins in your own budgets.
-- A clock-to-output arc holds the longest delay only, and OpenSTA uses it for hold as well. The block's own early
-  analysis takes the shortest path and the Liberty's smaller pin capacitances, so its outputs switch sooner. On R17
-  they switch sooner by up to 30.1 ps at SS (15.0 ps at FF) where one register drives the port, and by up to 254.5 ps
-  at SS (137.5 ps at FF) on ``ahb_hrdata``, whose read multiplexer has short and long paths. Hold at a register
-  outside the block is optimistic by that much, so add the output-hold differences of the table above as hold margin
-  on those ports.
+- A tool that selects one mode of ``clock_to_output`` times both setup and hold with that mode's group alone. Leave
+  the mode unset.
 - ``rst_n`` is bounded by a maximum delay that ignores clock latency. The model holds its arc against ``clk`` with the
   latency inside, so the bound cannot be carried over. Keep your own bound on the wire to the pin.
 - Every macro view is typical only, so every arc through a macro is an estimate.
@@ -319,8 +331,8 @@ abutment, and the downlink precoder's bus then passes both with four cycles of l
 
 With both ``clk`` pins reached at the same time, no wire between the pins and the clock uncertainties of the block's
 SDC, the models of R13 give an abutted pair 591.1 ps of setup slack at SS and 105.4 ps of hold slack at FF on the
-worst bit. These two figures were not computed again on R17's models. That hold figure uses the model's longest
-clock-to-output, so it is optimistic by up to 10.8 ps at FF on R13 (12.1 ps on R17, see the timing models above), and
+worst bit. These two figures were not computed again on R17's models. R13's models held only the longest
+clock-to-output, so that hold figure is optimistic by up to 10.8 ps at FF, and
 the skew between the two instances' ``clk`` pins comes off what remains, about 94 ps on R13, together with the on-chip
 variation of your clock tree. The figures carry no on-chip variation of the block and rest on the typical-only macro
 views, so they are estimates.

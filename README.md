@@ -21,7 +21,8 @@ has no routed database; it changes none of the figures below. The latest sign-of
 routing, the ECO of the flow at commit 7db0da6 and its whole re-route, so not a clean run. Its verdict is
 **SIGNOFF FAIL** (26 passed; failed: clocks; open: slack, electrical). Setup misses by 2.0 ps at SS on one endpoint and one pin misses the slew limit by 20.6 ps at SS, both
 in `signoff/pending`. The clocks check failed only on its pending row (irc:clocks): R16 had written it, and the ECO's port register moves left it with nothing to judge. Every other item of that check passed, and the row is removed since. Nothing else failed. Every other check of the sign-off command passed or had nothing to judge, and
-every own check passed except the timing models' output hold (listed below). The table gives R17's figures, and
+every own check passed except the timing models' output hold, which passes on R17's routed design since the models
+carry the early clock-to-output (see the integration notes). The table gives R17's figures, and
 `runs/signoff.csv` has them all.
 
 | Target | Specification | Sign-off figure | Run |
@@ -63,9 +64,6 @@ every own check passed except the timing models' output hold (listed below). The
   bars the round of threshold swaps alone.
 - **Run time**: one `make signoff` from a clean checkout takes about seven hours here, against an aim of five. R17's
   pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off 148 minutes.
-- **Timing models** (`handoff-liberty`): hold at the output ports is optimistic, by up to 254.5 ps at SS on
-  `ahb_hrdata` (R17), because `write_timing_model` writes only the longest clock-to-output delay; `make handoff-liberty`
-  fails on it. See the integration notes.
 - **Reproducibility**: the tree's repair is not bit-reproducible, a fault of the installed OpenROAD
   ([runs/reproducibility.rst](runs/reproducibility.rst)).
 - **Release 1.0**: not made. It needs one clean `make signoff` at the release commit with SIGNOFF PASS.
