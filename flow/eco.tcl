@@ -326,58 +326,82 @@ foreach corner [dict keys $signoff_corners] {
 file delete $spef
 report_stage_timing ${eco_prefix}_moved
 
-# Drivers of the nets that still break the slew limit after repair_design go one drive strength up, within their
-# threshold flavour. repair_design buffers a net by its pins' Steiner estimate, so a routed wire that detours reads to
-# it as no miss (run R19's second round: 5 nets found, none changed; run R17's net10021 climbs 39 um north and back).
-# The larger footprint also takes the net's wire off, so that it is routed again.
-proc size_up_slew_drivers {} {
+# Drivers of the nets that still break the slew limit after repair_design go up in drive strength, within their
+# threshold flavour, until the extracted slew at each of those pins is within the margin. repair_design buffers a net
+# by its pins' Steiner estimate, so a routed wire that detours reads to it as no miss (run R19: 5 nets found, none
+# changed). Routed again beside the kept wires, R17's net10021 took the same detour north (34.9 fF against 34.1), so
+# its extracted wire is the one to size against. The larger footprint also takes the net's wire off.
+proc slew_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { error "eco: slew miss at $name, which is neither a pin nor a port" }
+  return $pin
+}
+proc next_drive {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+x)(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> family drive flavour]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells */${family}*_ASAP7_75t_$flavour] {
+    set candidate [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family](\\d+)(f?)_ASAP7_75t_$flavour\$" $candidate -> strength fast]} continue
+    if {$strength <= $drive || [get_property $cell dont_use]} continue
+    set rank [expr {$strength * 2 + ($fast eq "f")}]
+    if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $candidate] }
+  }
+  return [lindex $best 1]
+}
+proc size_up_slew_drivers {margin} {
   global report_dir
   set block [ord::get_db_block]
   set file $report_dir/${::eco_prefix}_slew_left.rpt
   report_check_types -max_slew -violators > $file
   set stream [open $file]
-  set pins {}
+  set limits {}
   foreach line [split [read $stream] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} { lappend pins $pin }
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin limit]} { dict set limits $pin $limit }
   }
   close $stream
-  if {[llength $pins] != [sta::max_slew_violation_count]} {
-    error "eco: $file lists [llength $pins] slew misses, the timer counts [sta::max_slew_violation_count]"
+  if {[dict size $limits] != [sta::max_slew_violation_count]} {
+    error "eco: $file lists [dict size $limits] slew misses, the timer counts [sta::max_slew_violation_count]"
   }
+
+  # Group the pins by the driver of their net
   set drivers {}
-  foreach pin $pins {
+  dict for {pin limit} $limits {
     set iterm [$block findITerm $pin]
     set net [expr {$iterm eq "NULL" ? [$block findNet $pin] : [$iterm getNet]}]
     if {$net eq "NULL"} { error "eco: slew miss at $pin, which is neither a pin nor a port net" }
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+      if {[$driver isOutputSignal]} { dict lappend drivers [[$driver getInst] getName] $pin }
     }
   }
+
+  # Raise each driver one step at a time
   set sized 0
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.+x)(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> family drive flavour]} {
-      puts "eco: slew driver $name ($master) has no drive strength to raise"
-      continue
+  dict for {name pins} $drivers {
+    set inst [$block findInst $name]
+    set start [[$inst getMaster] getName]
+    while 1 {
+      set worst 0.0
+      foreach pin $pins {
+        set target [expr {[dict get $limits $pin] * (1.0 - $margin / 100.0)}]
+        set worst [expr {max($worst, [get_property [slew_pin $pin] slew_max] - $target)}]
+      }
+      if {$worst <= 0.0} break
+      set next [next_drive $inst]
+      if {$next eq ""} {
+        puts "eco: slew driver $name ([[$inst getMaster] getName]) is at its largest drive, [format %.1f $worst] ps over"
+        break
+      }
+      if {![$inst swapMaster [[ord::get_db] findMaster $next]]} { error "eco: $name could not take $next" }
     }
-    set best ""
-    foreach cell [get_lib_cells */${family}*_ASAP7_75t_$flavour] {
-      set candidate [get_name $cell]
-      if {![regexp "^[string map {. \\.} $family](\\d+)(f?)_ASAP7_75t_$flavour\$" $candidate -> strength fast]} continue
-      if {$strength <= $drive || [get_property $cell dont_use]} continue
-      set rank [expr {$strength * 2 + ($fast eq "f")}]
-      if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $candidate] }
+    set end [[$inst getMaster] getName]
+    if {$end ne $start} {
+      puts "eco: slew driver $name sized from $start to $end"
+      incr sized
     }
-    if {$best eq ""} {
-      puts "eco: slew driver $name ($master) is at its largest drive"
-      continue
-    }
-    set new_master [[ord::get_db] findMaster [lindex $best 1]]
-    if {$new_master eq "NULL" || ![$inst swapMaster $new_master]} { error "eco: $name could not take [lindex $best 1]" }
-    puts "eco: slew driver $name sized from $master to [lindex $best 1]"
-    incr sized
   }
-  puts "eco: [llength $pins] slew misses after repair_design, $sized of their [dict size $drivers] drivers sized up,\
+  puts "eco: [dict size $limits] slew misses after repair_design, $sized of their [dict size $drivers] drivers sized up,\
     [sta::max_slew_violation_count] left"
 }
 
@@ -387,7 +411,7 @@ if {!$light_done} {
   timed repair_design {
     repair_design -slew_margin $eco_slew_margin
   }
-  size_up_slew_drivers
+  size_up_slew_drivers $eco_slew_margin
   timed repair_timing_setup {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
       -skip_last_gasp
