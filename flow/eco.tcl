@@ -16,14 +16,9 @@ set block [ord::get_db_block]
 set swaps_file $build_dir/${eco_prefix}_swaps.tsv
 file delete $swaps_file
 
-# Extract the routed wires and read them at each corner
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-timed extract_parasitics {
-  extract_parasitics -ext_model_file $finish_rcx_rules
-}
+# Read the routed wires' parasitics (flow/eco_extract.tcl) at each corner
 set spef $build_dir/${eco_prefix}_extracted.spef
-write_spef $spef
+if {![file exists $spef]} { error "eco: $spef, the extraction of $eco_input.odb, is missing" }
 foreach corner [dict keys $signoff_corners] {
   read_spef -corner $corner $spef
 }

@@ -1,0 +1,3 @@
+# Extraction for the second round of the timing ECO (flow/eco_extract.tcl)
+set eco_round 2
+source flow/eco_extract.tcl
