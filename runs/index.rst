@@ -220,6 +220,28 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 9,150 router markers after the first pass, 4,026 at 90% of the second when stopped
      - 136,020 + 302
      - 
+   * - R19 (the second ECO round on R17's routing, routed beside the kept wires; sign-off)
+     - 3562b96, flow 69bb94b from R17's routing after its first ECO round
+     - sign-off: SIGNOFF FAIL (drc and lvs failed on kept wires that the ECO's extraction had re-encoded; slack, electrical, clocks, ir and the rest pass; the routing check had not ended when recorded)
+     - +11.5 after the round; +17.5 at sign-off (SS)
+     - 0
+     - met at sign-off
+     - +4.7 ps at fast in the flow's final timing; +4.7 ps at FF at sign-off; no slew pin (302.7 ps worst at SS)
+     - 0
+     - 0 router markers (27 nets routed beside 137,516 kept wires); 41,836 DRC markers and 16 wires missing from the GDS at sign-off
+     - 136,020 + 3
+     - 
+   * - R20 (R19 again with the ECO's extraction in a session of its own; part of sign-off)
+     - 3562b96, flow cc3d1ce from R17's routing after its first ECO round
+     - sign-off's drc, lvs, slack, electrical, parasitics, routing and corners checks only: drc 9 markers, lvs 1 short (routing 4 of 13 items; slack, electrical, parasitics and corners pass)
+     - +11.5 after the round; +17.5 in the final timing at slow
+     - 0
+     - 
+     - +4.7 ps at fast in the flow's final timing; no slew miss
+     - 0
+     - 0 router markers; 1 short and 9 DRC markers at sign-off
+     - 136,020 + 3
+     - 
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

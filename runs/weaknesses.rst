@@ -28,12 +28,23 @@ Timing and electrical
 - Setup after the ECO's whole re-route on R17: -2.0 ps at SS over 1 endpoint, from the weight store's
   ``read_select[0]_reg`` (clocked 189 ps after the capturing register) to ``u_rf.lane_read_data[4]_reg``. The ECO had
   left +24.8 ps with its 25 ps margin; the re-route moved setup by 26.8 ps. The margin is 27 ps since c6d9ec6, not yet
-  used by a run (:doc:`r17_eco_signoff`).
+  used by a run (:doc:`r17_eco_signoff`). Run R19's second ECO round, routed beside the kept wires, repaired it with
+  one threshold swap (+17.5 ps in the flow's final timing at slow; :doc:`r19_second_eco_round`).
 - Signal slew after the ECO on R17: one net over 320 ps (``net10021``, 340.6 ps at SS), a 62 um span from a BUFx3 of
   the placement's repair whose global route, kept since R16's global routing, climbs 39 um north into the lanes and
   back (34.1 fF of wire). Its slew on R16's routing of the same guide stayed under the ECO's 30% margin, and R17's
   routing along it grew it past the limit; a threshold swap of the driver leaves 328.0 ps. Detoured global routes are
-  not repaired as such: the ECO sees only the extracted wires of the routing before its re-route.
+  not repaired as such: the ECO sees only the extracted wires of the routing before its re-route. Since 5dcfa7d the
+  ECO sizes the driver of a net that ``repair_design`` leaves over the limit. On R19 the net, routed again beside the
+  kept wires, took about the same detour (35.0 fF), and only a BUFx24, the kit's largest buffer, brought it under the
+  limit on its extracted wire, 20.6 ps over the 20% margin. A buffer on the detour, or a global route without it,
+  would fix the cause and was not tried.
+
+- The timing models carry each clocked output's early delay in a second timing group under ``mode (clock_to_output,
+  early)``, beside the written one under ``late``, since the installed ``write_timing_model`` writes only the latest
+  arrival. A top-level tool that selects one of the two modes times both setup and hold with it alone, and one that
+  ignores modes and keeps the first group reads the late delay for hold, as before (up to 254.5 ps optimistic at SS
+  on R17's ``ahb_hrdata``). Only OpenSTA was tried.
 
 Clock tree
 ----------
@@ -67,8 +78,17 @@ Routing and run time
   change of up to 200 nets without wires is the only one routed so. Loading kept shapes only near the nets to route
   (within 1 um of their global routes) left 51% of the die loaded. Whether the peak comes from the special wiring or
   from the workers' grid graphs was not traced. A second ECO round on an ECO'd routing has therefore not been routed
-  by the changed-nets method at R18's size; the method has routed only a trial of 68 nets on R17's routing (no
-  marker, held wires identical, about 19 minutes a pass, two passes), which no sign-off check has judged.
+  by the changed-nets method at R18's size. The second ECO round of 5664fcf uses smaller margins (setup 10 ps, hold
+  5 ps, slew 20%), so that its change stays small: on R19 it changed 4 cells, and 27 nets were routed beside 137,516
+  kept wires in two passes of about 9 minutes at 16.7 GB (:doc:`r19_second_eco_round`). A second round that needs
+  more than 200 nets without wires is still routed whole.
+- The changed-nets routing is not clean at sign-off. On R20 the slew net's new wire shorts two kept nets on M2 and M3
+  where it detours (``_021081_``, ``u_core.g_operand[1].beam_a[9]``, near (104, 134) um), and 9 DRC markers in three
+  spacing rules (M2.S.6, M3.S.6, M4.S.2) lie beside the routed nets, while the router reported no marker. The kept
+  shapes there were either not loaded or not checked against a wire that the second pass kept.
+- Until cc3d1ce the ECO extracted the routing in the session whose database it saved, and OpenRCX left every wire
+  re-encoded (joined paths, patches dropped). A round that keeps wires then kept those: R19's GDS lost 16 M2 segments
+  and drew 41,836 DRC markers. The extraction now runs in a session whose database is not saved.
 - A threshold swap keeps every wire valid, but the installed OpenROAD's global router takes the swapped cells' nets'
   wires off when its incremental mode is started, and stops on signal 11 in ``addDirtyNet`` when it is not (R16's
   record). The ECO therefore applies a swap-only repair in a session of its own (``flow/eco_swaps.tcl``); that round

@@ -7,63 +7,60 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); chip integration takes it by [doc/integration.rst](doc/integration.rst).
 
-![Layout of run R17 by unit](runs/r17_layout.png)
+![Layout of run R20 by unit](runs/r20_layout.png)
 
-*Run R17's final layout, cells coloured by unit, macros outlined and named, pins marked by port group on the die edge
+*Run R20's final layout, cells coloured by unit, macros outlined and named, pins marked by port group on the die edge
 (`make picture`, `scripts/layout_map_png.py`).*
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made. RTL freeze: commit 3562b96.
 
-Run R18 (a second ECO round on R17's routing, routed beside the kept wires) was stopped on memory in its routing and
-has no routed database; it changes none of the figures below. The latest sign-off is run R17 ([runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst)), signed at commit 9e46f46 in 148 minutes: R16's
-routing, the ECO of the flow at commit 7db0da6 and its whole re-route, so not a clean run. Its verdict is
-**SIGNOFF FAIL** (26 passed; failed: clocks; open: slack, electrical). Setup misses by 2.0 ps at SS on one endpoint and one pin misses the slew limit by 20.6 ps at SS, both
-in `signoff/pending`. The clocks check failed only on its pending row (irc:clocks): R16 had written it, and the ECO's port register moves left it with nothing to judge. Every other item of that check passed, and the row is removed since. Nothing else failed. Every other check of the sign-off command passed or had nothing to judge, and
-every own check passed except the timing models' output hold, which passes on R17's routed design since the models
-carry the early clock-to-output (see the integration notes). The table gives R17's figures, and
-`runs/signoff.csv` has them all.
+The latest sign-off is run R19 ([runs/r19_second_eco_round.rst](runs/r19_second_eco_round.rst)), signed at commit
+69bb94b: R17's routing after its first ECO round, then the flow's second ECO round routed beside the kept wires, so
+not a clean run. Its verdict is **SIGNOFF FAIL**. Its routing check had not ended when this was written, so the
+sign-off's closing line is not recorded. Setup, hold and slew pass at every corner in both modes, and the timing
+models' check passes. The drc and lvs checks fail because the ECO's extraction had rewritten every kept wire (16 M2
+segments lost in the GDS, 41,836 DRC markers). Commit cc3d1ce extracts in a session of its own. Run R20 repeats R19
+with it and ran sign-off's drc, lvs, slack, electrical, parasitics, routing and corners checks only: the GDS now
+carries every wire, but the routed slew net shorts two kept nets on M2 and M3 where its detour runs, 9 DRC markers
+in three spacing rules lie beside the routed nets, and the routing check fails on the same places (slack, electrical,
+parasitics and corners pass). `signoff/pending` lists R20's drc, lvs and routing misses; the slack and electrical
+rows left it, since R19 passes both. The table gives R19's figures; `runs/signoff.csv` is still R17's.
 
 | Target | Specification | Sign-off figure | Run |
 |---|---|---|---|
-| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | SS `func` -2.0 ps over 1 of 33,335 endpoints; met elsewhere | R17 |
-| Setup, AHB clock | 2500 ps | met at SS, TT and FF | R17 |
-| Hold | no violation | met at SS, TT and FF in both modes (worst +2.1 ps at FF) | R17 |
-| Signal slew | at most 320 ps | 1 pin over at SS (340.6 ps), none at TT and FF | R17 |
-| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | worst port register 33.1 ps (SS); clock-pin slew 45.7 ps (TT) | R17 |
-| Routing | no overflow, no marker, no open or short | met | R17 |
-| DRC, LVS | clean | DRC clean on the windows that sign-off drew; LVS clean | R17 |
-| Static IR drop | at most 2% per rail | 0.86% VDD, 0.84% VSS | R17 |
-| `re_cycles` | at most 11 | 10.995 | R17 |
-| `solve_cycles` | at most 80,000 | 57,146 | R17 |
-| `passthru_latency` | exactly 2 | 2 | R17 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.83% of branches | R17 |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | R17 |
-| SLVT share | at most 25% of cells | 0.27% (371 of 136,020) | R17 |
-| Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R17 |
-| Power | | 97.0 mW at TT over the workload | R17 |
+| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS) | R19 |
+| Setup, AHB clock | 2500 ps | met at SS, TT and FF | R19 |
+| Hold | no violation | met at SS, TT and FF in both modes (worst +4.7 ps at FF) | R19 |
+| Signal slew | at most 320 ps | met; worst 302.7 ps at SS (`wire16734/A`) | R19 |
+| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | clocks check passes, 16 of 16 items | R19 |
+| Routing | no overflow, no marker, no open or short | R19: the routing check had 3 shorts in its first tiles, on the re-encoded wires; R20: 3 shorts in its first tiles, the one of the lvs check among them | R19, R20 |
+| DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short | R19, R20 |
+| Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS) | R19 |
+| `re_cycles` | at most 11 | 10.995 | R19 |
+| `solve_cycles` | at most 80,000 | 57,146 | R19 |
+| `passthru_latency` | exactly 2 | 2 | R19 |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items (R17: 99.55% of lines, 98.83% of branches) | R19 |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | R19 |
+| SLVT share | at most 25% of cells | 0.27% (371 of 136,020) on R17; R19 changed one more cell's threshold | R19 |
+| Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R19 |
+| Power | | power check passes (R17: 97.0 mW at TT over the workload) | R19 |
 
 ## Open items
 
-- **Setup** (`irc:slack`): -2.0 ps at SS on R17, from the weight store's read select to the register file's read
-  data. The ECO left +24.8 ps with its 25 ps margin, and routing every net again after it moved setup by 26.8 ps. The
-  margin is 27 ps since c6d9ec6; R18's ECO used it (+27.0 ps estimated after its repair), but R18 was not routed.
-- **Signal slew** (`irc:electrical`): one net on R17, whose global route detours 39 um into the lanes and back. Three
-  attempts have missed this class (R13's ECO at 10%, the calibrated wire RC from placement on, R17's ECO at 30%), so
-  it stays listed with its cause.
+- **ECO routing beside the kept wires**: on R20 the slew net's new wire shorts two kept nets on its detour, and 9
+  DRC markers lie beside the routed nets, although the router left no marker. The router did not see those kept
+  shapes: the area whose kept shapes it loads, or the way it reads them, misses some. R17's whole re-route had none
+  of these. Until this is found, the second ECO round's routing is not clean.
+- **Signal slew**: closed on R19 with the slew net's driver sized to BUFx24, since its routed wire detours 35 um north
+  and back (35.0 fF); a buffer on the detour would fix the cause.
 - **Clock tree**: skew 153.3 ps at SS on R17 (insertion 343.3 to 496.6 ps; R13 129.5 ps), against an aim of half R13's.
   The repair after the tree inserts 2,318 hold cells (R15, R16; R13 11,369). Port registers meet their window after
   the ECO moves them.
-- **ECO routing**: the ECO routes every net again after a large change (172 minutes in R17). Since 7b4de30 a change
-  of at most 200 nets without wires is routed beside the kept wires, which the router sees as special wiring and
-  which go back unchanged. Run R18, a second ECO round on R17's routing with 643 nets without wires, tried that
-  method and was stopped five times on memory (44 to 48 GB at 12, 8 and 6 threads), so it has no routed database;
-  [runs/r18_eco_changed_nets.rst](runs/r18_eco_changed_nets.rst) has the attempts, and a trial on R17's routing in
-  which 68 nets were routed to no marker and the 137,472 held wires came back identical. R17's one slew pin still
-  bars the round of threshold swaps alone.
-- **Run time**: one `make signoff` from a clean checkout takes about seven hours here, against an aim of five. R17's
-  pieces: ECO 22 minutes, its routing 172 minutes at a 41.9 GB router peak, sign-off 148 minutes.
+- **Run time**: one `make signoff` from a clean checkout takes about nine hours here, against an aim of five. Its
+  pieces on R17 and R19: first ECO round 22 minutes and its whole routing 172 minutes at a 41.9 GB router peak, the
+  second round 14 minutes and its routing 21 minutes at 16.7 GB, sign-off about 150 minutes.
 - **Reproducibility**: the tree's repair is not bit-reproducible, a fault of the installed OpenROAD
   ([runs/reproducibility.rst](runs/reproducibility.rst)).
 - **Release 1.0**: not made. It needs one clean `make signoff` at the release commit with SIGNOFF PASS.
@@ -85,12 +82,13 @@ The test command, which continuous integration runs, is:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the four-state reset
 simulation, the pivot loop and clock gate checks with their failing cases, the flow through global placement and
 scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's failing case.
-From a clean checkout with an empty `HOME` it took 35 minutes (2,087 s) at commit 9e46f46, beside R17's sign-off run.
+From a clean checkout with an empty `HOME` it took 43 minutes (2,553 s) on the tree of commit cc3d1ce, beside R19's
+sign-off run.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the flow by stage; each stage reruns when its inputs' content changes and saves a database in `build/irc` |
-| `make eco` | the timing ECO on the extracted routing and the routing after it |
+| `make eco` | the timing ECO's two rounds on the extracted routing, each with the routing after it |
 | `make final` | fill, the final database, DEF, netlist, SPEF and GDS |
 | `make handoff`, `make views` | the hand-off views in `build/irc/handoff`; `views` copies the abstract and timing models to `views/` |
 | `make handoff-checks`, `make own-checks` | the project's own checks of the views and of the final design, each with its failing case |
