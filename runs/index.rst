@@ -222,7 +222,7 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 
    * - R19 (the second ECO round on R17's routing, routed beside the kept wires; sign-off)
      - 3562b96, flow 69bb94b from R17's routing after its first ECO round
-     - sign-off: SIGNOFF FAIL (drc and lvs failed on kept wires that the ECO's extraction had re-encoded; slack, electrical, clocks, ir and the rest pass; the routing check had not ended when recorded)
+     - sign-off: SIGNOFF FAIL (26 passed; routing, drc and lvs failed on kept wires that the ECO's extraction had re-encoded; slack, electrical, clocks and ir pass)
      - +11.5 after the round; +17.5 at sign-off (SS)
      - 0
      - met at sign-off

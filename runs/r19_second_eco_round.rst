@@ -100,7 +100,14 @@ Sign-off (``make signoff SIGNOFF_ARGS=--record``, from 01:39 UTC), each check's 
     PASS  ir           2 of 2 items passed, 9159 s
 
 with design, bench, size, structure, coverage, equiv, crossings, mutants, gatesim, grid, placement, power, macros,
-exceptions, constrained and sdc passing as well. Its routing check was still running at 04:45 UTC, when this record was written, and had found 3 shorts in its first tiles (on the re-encoded wires); the sign-off's closing line and its ``runs/signoff.csv`` are therefore not in this record, and the verdict, with drc and lvs failed, is SIGNOFF FAIL. The worst slacks from its timing reports (ps):
+exceptions, constrained and sdc passing as well. Its routing check failed last, on the same re-encoded wires, and the run ended at 04:47 UTC after 201 minutes with
+the views::
+
+    FAIL  routing      4 of 25 items passed, 11232 s
+            fail rules/Corner_Spacing/M3: 12138 in .../routing/violations.txt: _000016_ and _000359_ at 173.007 10.467 um, ...
+    SIGNOFF FAIL irc (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, levels, faults, record
+
+The worst slacks from its timing reports (ps):
 
 .. list-table::
    :header-rows: 1

@@ -18,15 +18,15 @@ The design is **not signed off**, and release 1.0 has not been made. RTL freeze:
 
 The latest sign-off is run R19 ([runs/r19_second_eco_round.rst](runs/r19_second_eco_round.rst)), signed at commit
 69bb94b: R17's routing after its first ECO round, then the flow's second ECO round routed beside the kept wires, so
-not a clean run. Its verdict is **SIGNOFF FAIL**. Its routing check had not ended when this was written, so the
-sign-off's closing line is not recorded. Setup, hold and slew pass at every corner in both modes, and the timing
-models' check passes. The drc and lvs checks fail because the ECO's extraction had rewritten every kept wire (16 M2
+not a clean run, in 201 minutes with the views. Its verdict is **SIGNOFF FAIL** (26 passed; failed: routing, drc,
+lvs). Setup, hold and slew pass at every corner in both modes, and the timing
+models' check passes. The drc, lvs and routing checks fail because the ECO's extraction had rewritten every kept wire (16 M2
 segments lost in the GDS, 41,836 DRC markers). Commit cc3d1ce extracts in a session of its own. Run R20 repeats R19
 with it and ran sign-off's drc, lvs, slack, electrical, parasitics, routing and corners checks only: the GDS now
 carries every wire, but the routed slew net shorts two kept nets on M2 and M3 where its detour runs, 9 DRC markers
 in three spacing rules lie beside the routed nets, and the routing check fails on the same places (slack, electrical,
 parasitics and corners pass). `signoff/pending` lists R20's drc, lvs and routing misses; the slack and electrical
-rows left it, since R19 passes both. The table gives R19's figures; `runs/signoff.csv` is still R17's.
+rows left it, since R19 passes both. The table gives R19's figures, and `runs/signoff.csv` has them all.
 
 | Target | Specification | Sign-off figure | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ rows left it, since R19 passes both. The table gives R19's figures; `runs/signof
 | Hold | no violation | met at SS, TT and FF in both modes (worst +4.7 ps at FF) | R19 |
 | Signal slew | at most 320 ps | met; worst 302.7 ps at SS (`wire16734/A`) | R19 |
 | Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | clocks check passes, 16 of 16 items | R19 |
-| Routing | no overflow, no marker, no open or short | R19: the routing check had 3 shorts in its first tiles, on the re-encoded wires; R20: 3 shorts in its first tiles, the one of the lvs check among them | R19, R20 |
+| Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets) | R19, R20 |
 | DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short | R19, R20 |
 | Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS) | R19 |
 | `re_cycles` | at most 11 | 10.995 | R19 |
