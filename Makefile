@@ -20,7 +20,7 @@ FLOW_SDC := constraints/irc_common.tcl constraints/irc_flow.sdc
 MODE_SDC := constraints/irc_common.tcl constraints/irc_func.sdc constraints/irc_shift.sdc constraints/irc_flow.sdc
 
 .PHONY: test function model-check synth floorplan place cts route eco ci early flow-checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad outline \
-  slice-map route final wire-rc-calibration xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad own-checks signoff clean FORCE
+  slice-map route final wire-rc-calibration xcheck xcheck-gate xcheck-bad pivot-loop pivot-loop-bad slvt-share slvt-share-bad check-slices check-slices-bad clock-report clock-report-bad shift-gated-sta shift-gated-sta-bad eco-route-check-bad own-checks signoff clean FORCE
 
 # The test command of continuous integration
 test: function model-check xcheck xcheck-bad pivot-loop-bad ci check-floorplan-bad
@@ -155,7 +155,8 @@ eco: $(BUILD)/6_2_eco2_route.odb
 
 ECO_FILES := flow/eco.tcl flow/eco_round.tcl flow/eco_swaps.tcl flow/eco_extract.tcl \
   $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco.tcl flow/eco_extract.tcl | cut -d: -f2) $(FLOW_SDC) flow/corners.tcl
-ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_round.tcl $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl)
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_round.tcl flow/eco_route_check.tcl flow/eco_route_check_run.tcl \
+  $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl)
 
 $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(ECO_FILES))
 	$(call openroad,flow/eco_extract.tcl)
@@ -389,7 +390,15 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/layout_map_png.py
 # Phase clock gates on every bench run, by hierarchical reference, which the sign-off bench may not use
 .PHONY: clock-gates clock-gates-bad
 test: clock-gates clock-gates-bad
-OWN_CHECKS += clock-gates clock-gates-bad
+OWN_CHECKS += clock-gates clock-gates-bad eco-route-check-bad
+
+# The check after the ECO's routing (flow/eco_route_check.tcl) must pass the routed design as it stands and find the
+# short when one net's wire is added to another's
+eco-route-check-bad: $(BUILD)/final.odb
+	@echo "== flow/eco_route_check_bad.tcl on $<"
+	@mkdir -p $(BUILD)/eco_route_check_bad
+	ECO_CHECK_ODB=$< $(OPENROAD) flow/eco_route_check_bad.tcl | tee $(BUILD)/eco_route_check_bad/check.log
+	@grep -q '^eco_route_check_bad: the check found the short, as it must' $(BUILD)/eco_route_check_bad/check.log
 
 clock-gates:
 	@echo "== scripts/clock_gates.py on every bench run"

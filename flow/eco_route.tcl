@@ -18,6 +18,7 @@ source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco_route.tcl
 source flow/eco_round.tcl
+source flow/eco_route_check.tcl
 open_stage $build_dir/$eco_output.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -114,39 +115,6 @@ proc crosses_changed_cell {x1 y1 x2 y2} {
   return 0
 }
 
-# Each kept wire's shapes: layer, box, and the via and its origin for a via. The iterator and its two records are made
-# once: deleted and made again for each net, they corrupted the heap.
-set ::shape_itr [odb::dbWirePathItr]
-set ::shape_path [odb::dbWirePath]
-set ::shape_record [odb::dbWirePathShape]
-proc wire_shapes {wire} {
-  set shapes {}
-  set itr $::shape_itr
-  set path $::shape_path
-  set path_shape $::shape_record
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [$shape getBox]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set kind tech
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-          set kind block
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        lappend shapes [list via $via $kind [$shape getViaXY] $rect $layers]
-      } else {
-        lappend shapes [list segment [$shape getTechLayer] $rect]
-      }
-    }
-  }
-  return $shapes
-}
-
 # A held net's global route is set aside, since the router stops on the guides of a special net (DRT-0218, guide is not
 # connected to design), and made again when its wire is attached again, for a later ECO round's incremental global
 # routing
@@ -201,9 +169,6 @@ proc in_area {rect} {
     }
   }
   return 0
-}
-proc shape_rect {shape} {
-  return [lindex $shape end-[expr {[lindex $shape 0] eq "via" ? 1 : 0}]]
 }
 
 # Load a held net's shapes in the routed area as special wiring, and return their count
@@ -263,15 +228,35 @@ proc on_clear_layers {shape} {
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 
-# Kept nets that cross a changed cell lose their wires; the rest are held
+# A routed shape counts as inside the loaded area only when every bin within the margin around it is loaded, so that
+# the kept shapes beside it are loaded too (run R20: a routed shape at the edge of the loaded area shorted two kept
+# nets in the bin next to it, which had not been loaded)
+proc covered {rect} {
+  lassign $rect x1 y1 x2 y2
+  for {set bx [expr {($x1 - $::area_margin) / $::area_bin}]} {$bx <= ($x2 + $::area_margin) / $::area_bin} {incr bx} {
+    for {set by [expr {($y1 - $::area_margin) / $::area_bin}]} {$by <= ($y2 + $::area_margin) / $::area_bin} {incr by} {
+      if {![dict exists $::area "$bx,$by"]} { return 0 }
+    }
+  }
+  return 1
+}
+proc cover {rect} {
+  lassign $rect x1 y1 x2 y2
+  for {set bx [expr {($x1 - $::area_margin) / $::area_bin}]} {$bx <= ($x2 + $::area_margin) / $::area_bin} {incr bx} {
+    for {set by [expr {($y1 - $::area_margin) / $::area_bin}]} {$by <= ($y2 + $::area_margin) / $::area_bin} {incr by} {
+      dict set ::area "$bx,$by" 1
+    }
+  }
+}
+
+# Kept nets that cross a changed cell lose their wires; the rest are held. Each round holds the kept nets, routes the
+# nets to route in passes, attaches the kept wires again and checks the routing; kept nets at a miss are routed in the
+# next round, up to eco_route_check_rounds.
 set cleared 0
-set held {}
-set start [clock milliseconds]
 dict for {name net} $kept {
   set wire [$net getWire]
-  set shapes [wire_shapes $wire]
   set crossing 0
-  foreach shape $shapes {
+  foreach shape [wire_shapes $wire] {
     if {[on_clear_layers $shape] && [crosses_changed_cell {*}[shape_rect $shape]]} {
       set crossing 1
       break
@@ -280,128 +265,160 @@ dict for {name net} $kept {
   if {$crossing} {
     odb::dbWire_destroy $wire
     dict set to_route $name $net
+    dict unset kept $name
     incr cleared
-    continue
   }
-  dict set held $name [hold_net $net $wire $shapes]
 }
-dict for {name net} $to_route { mark_area $net }
-set held_shapes 0
-dict for {name entry} $held {
-  incr held_shapes [load_shapes [lindex $entry 0] [lindex $entry 4]]
-}
-report_step_time hold_kept_wires $start
 puts "eco_route: $cleared kept nets cross a changed cell on [join $eco_route_clear_layers {, }] and are routed again"
-puts "eco_route: [dict size $held] nets held, $held_shapes of their shapes in [dict size $::area] bins of $eco_route_bin um loaded as special wiring, [dict size $to_route] nets to route"
-
-# Marker boxes of the router's report, in database units
-proc report_markers {file} {
-  set boxes {}
-  if {![file exists $file]} { return $boxes }
-  set stream [open $file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [lmap v [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $v }]
-    } elseif {[regexp {bbox} $line]} {
-      close $stream
-      error "eco_route: unparsed marker line in $file: $line"
-    }
-  }
-  close $stream
-  return $boxes
-}
 
 set spacing [ord::microns_to_dbu $eco_route_halo]
-for {set pass 1} {1} {incr pass} {
-  set drc $report_dir/${eco_prefix}_route_drc_$pass.rpt
-  file delete $drc
-  timed detailed_route_$pass {
-    detailed_route -output_drc $drc -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
-  }
-  set markers [report_markers $drc]
-  puts "eco_route: pass $pass left [llength $markers] markers"
-
-  # A routed wire outside the loaded area may meet kept shapes that the router did not see: the area grows around it,
-  # the kept shapes there are loaded, and the next pass checks them
-  set outside 0
-  dict for {name net} $to_route {
+for {set round 1} {1} {incr round} {
+  set held {}
+  set start [clock milliseconds]
+  dict for {name net} $kept {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [wire_shapes $wire] {
-      lassign [shape_rect $shape] x1 y1 x2 y2
-      if {[in_area [list $x1 $y1 $x2 $y2]]} continue
-      incr outside
-      for {set bx [expr {($x1 - $::area_margin) / $::area_bin}]} {$bx <= ($x2 + $::area_margin) / $::area_bin} {incr bx} {
-        for {set by [expr {($y1 - $::area_margin) / $::area_bin}]} {$by <= ($y2 + $::area_margin) / $::area_bin} {incr by} {
-          dict set ::area "$bx,$by" 1
-        }
+    dict set held $name [hold_net $net $wire [wire_shapes $wire]]
+  }
+  dict for {name net} $to_route { mark_area $net }
+  set held_shapes 0
+  dict for {name entry} $held {
+    incr held_shapes [load_shapes [lindex $entry 0] [lindex $entry 4]]
+  }
+  report_step_time hold_kept_wires_$round $start
+  puts "eco_route: round $round, [dict size $held] nets held, $held_shapes of their shapes in [dict size $::area] bins of $eco_route_bin um loaded as special wiring, [dict size $to_route] nets to route"
+
+  for {set pass 1} {1} {incr pass} {
+    set drc $report_dir/${eco_prefix}_route_drc_${round}_$pass.rpt
+    file delete $drc
+    timed detailed_route_${round}_$pass {
+      detailed_route -output_drc $drc -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
+    }
+    set markers [report_markers $drc]
+    puts "eco_route: round $round pass $pass left [llength $markers] markers"
+
+    # A routed wire near the edge of the loaded area may meet kept shapes that the router did not see: the area grows
+    # around it, the kept shapes there are loaded, and the next pass checks them
+    set outside 0
+    dict for {name net} $to_route {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      foreach shape [wire_shapes $wire] {
+        set rect [shape_rect $shape]
+        if {[covered $rect]} continue
+        incr outside
+        cover $rect
       }
     }
-  }
-  puts "eco_route: pass $pass routed $outside shapes outside the loaded area"
-  if {$outside} {
+    puts "eco_route: round $round pass $pass routed $outside shapes within $eco_route_margin um of kept shapes that were not loaded"
+    if {$outside} {
+      dict for {name entry} $held {
+        set net [lindex $entry 0]
+        $net destroySWires
+        load_shapes $net [lindex $entry 4]
+      }
+      if {$pass >= $eco_route_passes} {
+        puts "eco_route: $outside routed shapes lay beside kept shapes that were not loaded after $pass passes: the check decides"
+        break
+      }
+      continue
+    }
+    if {![llength $markers]} break
+    if {$pass >= $eco_route_passes} {
+      puts "eco_route: [llength $markers] markers remain after $pass passes"
+      break
+    }
+    # Held nets with a shape at a marker are routed in the next pass
+    set released 0
+    set released_nets {}
     dict for {name entry} $held {
       set net [lindex $entry 0]
-      $net destroySWires
-      load_shapes $net [lindex $entry 4]
-    }
-    if {$pass >= $eco_route_passes} {
-      error "eco_route: $outside routed shapes lay outside the loaded area after $pass passes"
-    }
-    continue
-  }
-  if {![llength $markers]} break
-  if {$pass >= $eco_route_passes} {
-    puts "eco_route: [llength $markers] markers remain after $pass passes"
-    break
-  }
-  # Held nets with a shape at a marker are routed in the next pass
-  set released 0
-  set released_nets {}
-  dict for {name entry} $held {
-    set net [lindex $entry 0]
-    set hit 0
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
-        foreach marker $markers {
-          lassign $marker mx1 my1 mx2 my2
-          if {$x1 <= $mx2 + $spacing && $x2 >= $mx1 - $spacing && $y1 <= $my2 + $spacing && $y2 >= $my1 - $spacing} {
-            set hit 1
-            break
+      set hit 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
+          foreach marker $markers {
+            lassign $marker mx1 my1 mx2 my2
+            if {$x1 <= $mx2 + $spacing && $x2 >= $mx1 - $spacing && $y1 <= $my2 + $spacing && $y2 >= $my1 - $spacing} {
+              set hit 1
+              break
+            }
           }
+          if {$hit} break
         }
         if {$hit} break
       }
-      if {$hit} break
+      if {!$hit} continue
+      release_net $entry 0
+      dict unset held $name
+      dict unset kept $name
+      dict set to_route $name $net
+      lappend released_nets $net
+      incr released
     }
-    if {!$hit} continue
-    release_net $entry 0
-    dict unset held $name
-    dict set to_route $name $net
-    lappend released_nets $net
-    incr released
-  }
-  # The released nets' global routes widen the routed area, and the held shapes in it are loaded
-  set widened 0
-  foreach net $released_nets { incr widened [mark_area $net] }
-  if {$widened} {
-    dict for {name entry} $held {
-      set net [lindex $entry 0]
-      $net destroySWires
-      load_shapes $net [lindex $entry 4]
+    # The released nets' global routes widen the routed area, and the held shapes in it are loaded
+    set widened 0
+    foreach net $released_nets { incr widened [mark_area $net] }
+    if {$widened} {
+      dict for {name entry} $held {
+        set net [lindex $entry 0]
+        $net destroySWires
+        load_shapes $net [lindex $entry 4]
+      }
     }
+    puts "eco_route: $released held nets at the markers are routed in pass [expr {$pass + 1}]"
+    if {!$released} break
   }
-  puts "eco_route: $released held nets at the markers are routed in pass [expr {$pass + 1}]"
-  if {!$released} break
-}
 
-# The held nets get their pins, global routes and wires back
-set start [clock milliseconds]
-dict for {name entry} $held {
-  release_net $entry 1
+  # The held nets get their pins, global routes and wires back
+  set start [clock milliseconds]
+  dict for {name entry} $held {
+    release_net $entry 1
+  }
+  report_step_time attach_kept_wires_$round $start
+  if {[llength $markers]} break
+
+  # The check, with every wire attached
+  set found [check_routing_apart $to_route $round]
+  set misses {}
+  set other 0
+  foreach marker $found {
+    lassign $marker type layer srcs box
+    set routed_srcs 0
+    foreach src $srcs {
+      if {[regexp {^net:(.*)$} $src -> name] && [dict exists $to_route $name]} { incr routed_srcs }
+    }
+    if {[llength $srcs] >= 2 && $routed_srcs} {
+      lappend misses $marker
+      puts "eco_route: round $round check: $type on $layer between [join $srcs {, }] at $box um"
+    } else {
+      incr other
+      puts "eco_route: round $round check, not acted on: $type on $layer of [join $srcs {, }] at $box um"
+    }
+  }
+  puts "eco_route: round $round check found [llength $misses] markers between routed and other nets, $other others"
+  if {![llength $misses]} break
+  if {$round >= $eco_route_check_rounds} {
+    set markers $misses
+    break
+  }
+  # The kept nets at the misses are routed in the next round
+  set released 0
+  foreach marker $misses {
+    foreach src [lindex $marker 2] {
+      if {![regexp {^net:(.*)$} $src -> name] || ![dict exists $kept $name]} continue
+      set net [dict get $kept $name]
+      odb::dbWire_destroy [$net getWire]
+      dict unset kept $name
+      dict set to_route $name $net
+      incr released
+    }
+  }
+  puts "eco_route: $released kept nets at the check's markers are routed in round [expr {$round + 1}]"
+  if {!$released} {
+    set markers $misses
+    break
+  }
 }
-report_step_time attach_kept_wires $start
 
 set unwired 0
 foreach net [$block getNets] {
@@ -410,7 +427,7 @@ foreach net [$block getNets] {
     puts "eco_route: net [$net getName] has no wire"
   }
 }
-puts "eco_route: [dict size $held] nets kept their wires, [dict size $to_route] routed, $unwired without wires"
+puts "eco_route: [dict size $kept] nets kept their wires, [dict size $to_route] routed, $unwired without wires"
 check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
 if {$unwired || [llength $markers]} {
   error "eco_route: $unwired nets without wires and [llength $markers] markers after routing"

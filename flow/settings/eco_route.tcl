@@ -15,3 +15,10 @@ set eco_route_margin 1.0
 # whole (flow/eco_route.tcl gives the runs behind the limit)
 set eco_route_changed_limit 200
 set eco_route_threads 6
+# The check after each round of routing (flow/eco_route_check.tcl): tiles of this size, in um, around the routed
+# nets' shapes within the margin, in um; kept nets at a miss are routed in another round, up to so many rounds. A
+# tile of 10 um took 7 to 17 s and under 3 GB at 4 threads on run R20's routing; one box of 110 x 46 um took 170 s and
+# 27 GB.
+set eco_route_check_box 10.0
+set eco_route_check_margin 1.0
+set eco_route_check_rounds 4
