@@ -60,7 +60,7 @@ proc marker_sources {file} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set srcs {}
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> list]} {
-      set srcs [lsort -unique [lmap src [split [string trim $list]] { string map {\\ {}} $src }]]
+      set srcs [lsort -unique [split [string trim $list]]]
     } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line \
         -> x1 y1 x2 y2 layer]} {
       if {$type eq ""} { close $stream; error "eco_route: marker without a type in $file: $line" }
