@@ -21,7 +21,7 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``make route``
      - global routing with repair, and detailed routing
    * - ``make eco``
-     - the timing ECO on the extracted routed design, in two rounds, each followed by its routing. A round applies threshold swaps alone, without routing, when they close a routing that meets hold, slew and the port window. Otherwise it moves port registers and repairs slew (with the drivers of nets still over the limit one drive strength up), setup and hold, and routes the nets that it changed globally. A change of at most 200 nets without wires is then routed in detail beside the kept wires (with the kept nets whose wires cross a changed cell), which are held as special wiring for the router and given back unchanged, and a larger change is routed whole, every wire taken up. The first round's margins cover a whole re-route (``flow/settings/eco.tcl``); the second round repairs the first round's routing with the smaller margins of ``flow/settings/eco2.tcl``
+     - the timing ECO on the extracted routed design, in two rounds, each followed by its routing. A round applies threshold swaps alone, without routing, when they close a routing that meets hold, slew and the port window. Otherwise it moves port registers and repairs slew (with the drivers of nets still over the limit one drive strength up), setup and hold, and routes the nets that it changed globally. A change of at most 200 nets without wires is then routed in detail beside the kept wires (with the kept nets whose wires cross a changed cell), which are held as special wiring for the router and given back unchanged; after each round of that routing the router's own rule check runs, in a session of its own, on the tiles that the routed nets reach, and kept nets at a marker between them and a routed net are routed in another round (``flow/eco_route_check.tcl``). A larger change is routed whole, every wire taken up. The first round's margins cover a whole re-route (``flow/settings/eco.tcl``); the second round repairs the first round's routing with the smaller margins of ``flow/settings/eco2.tcl``
    * - ``make final``
      - fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS
    * - ``make handoff``
@@ -54,6 +54,8 @@ holds every result and is not committed. Each stage writes its wall time and pea
      - insertion delay, skew, port registers and clock-pin slew by mode and corner (``CLOCK_ODB``)
    * - ``make shift-gated-sta``
      - shift paths behind the clock gates and the scan enable pins, with ``test_se`` free (``GATED_ODB``)
+   * - ``make eco-route-check-bad``
+     - the check after the ECO's routing on the final database: it must pass the design as routed, and find the short when one net's wire is added to another's
    * - ``make picture``
      - draws ``build/irc/final.png`` from the final DEF: cells by unit, macros, pins by port group and a legend (``scripts/layout_map_png.py``)
    * - ``$PYTHON_EXE scripts/layout_png.py GDS PNG``

@@ -657,9 +657,14 @@ net, get a ``BUFx4`` leaf buffer of their own: a late group on a net up to four 
 early group on its own leaf net, at the level that brings the group's mean nearest the clock's. The ECO then repairs
 signal slew, setup and hold on the extracted wires, with buffer removal, pin swaps and cloning left out, legalizes
 only the new and resized cells, takes the wires off every net whose pins or cells changed, and routes those nets
-again globally, with margins of 10 ps for setup and hold. A stage of its own (``flow/eco_route.tcl``) then routes
-every net again in detail from its global route: routed beside the old wires, the changed nets alone gave over two
-million violations in the router's first pass (run R10).
+again globally. It runs in two rounds. The first, with margins of 27 ps for setup and 18 ps for hold, is followed by
+a detailed routing of every net from its global route (``flow/eco_route.tcl``): routed beside the old wires, the
+changed nets alone gave over two million violations in the router's first pass (run R10). The second round repairs
+that routing with margins of 10 ps and 5 ps (``flow/settings/eco2.tcl``), and its change of a few nets is routed beside
+the kept wires, which the router reads as fixed special wiring and which come back unchanged. The router does not
+check every rule between its wires and those (run R20), so after each round of that routing its own rule check runs
+on the tiles that the routed nets reach, with every wire attached, and kept nets at a marker between them and a
+routed net are routed in another round.
 
 Full scan uses 16 chains of ``SDFH`` flops, stitched by placement. Chains 0 to 14 hold the core domain and chain 15 the
 AHB domain, so no chain changes clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.

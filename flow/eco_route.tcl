@@ -249,6 +249,23 @@ proc cover {rect} {
   }
 }
 
+# Marker boxes of the router's report, in database units
+proc report_markers {file} {
+  set boxes {}
+  if {![file exists $file]} { return $boxes }
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap v [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $v }]
+    } elseif {[regexp {bbox} $line]} {
+      close $stream
+      error "eco_route: unparsed marker line in $file: $line"
+    }
+  }
+  close $stream
+  return $boxes
+}
+
 # Kept nets that cross a changed cell lose their wires; the rest are held. Each round holds the kept nets, routes the
 # nets to route in passes, attaches the kept wires again and checks the routing; kept nets at a miss are routed in the
 # next round, up to eco_route_check_rounds.
