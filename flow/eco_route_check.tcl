@@ -103,19 +103,19 @@ proc routed_tiles {to_route} {
   }
   return $boxes
 }
-proc check_routing {to_route round} {
-  # Markers of the check in tiles around the routed nets (a dict of net names), reports named by round; only in a
-  # session that has not run the router or its check before
+proc check_boxes {boxes name} {
+  # Markers of the check in the given boxes, reports named by name and box; only in a session that has not run the
+  # router or its check before
   global report_dir eco_prefix
   set block [ord::get_db_block]
   set found {}
   set index 0
-  foreach box [routed_tiles $to_route] {
+  foreach box $boxes {
     incr index
-    set file $report_dir/${eco_prefix}_route_check_${round}_$index.rpt
+    set file $report_dir/${eco_prefix}_route_check_${name}_$index.rpt
     file delete $file
-    set category eco_route_check_${round}_$index
-    timed check_drc_${round}_$index {
+    set category eco_route_check_${name}_$index
+    timed check_drc_${name}_$index {
       drt::check_drc -box $box -output_file $file -marker_name $category
     }
     set category_markers [$block findMarkerCategory $category]
@@ -129,32 +129,51 @@ proc check_routing {to_route round} {
   return $found
 }
 
-
-# The check in a session of its own, on the design as it stands: the database and the routed nets' names are written
-# to the build folder, and the markers come back as a list
+# The check in sessions of their own, on the design as it stands: the database is written to the build folder, the
+# tiles around the routed nets are shared out among eco_route_check_jobs sessions of eco_route_check_threads threads
+# that run side by side, and their markers come back as one list
 proc check_routing_apart {to_route round} {
-  global build_dir report_dir eco_prefix eco_route_threads
-  set odb $build_dir/${eco_prefix}_route_check.odb
-  set names $build_dir/${eco_prefix}_route_check_${round}_nets.txt
-  set result $build_dir/${eco_prefix}_route_check_${round}_markers.txt
-  file delete $result
-  write_db $odb
-  set stream [open $names w]
-  puts $stream [join [dict keys $to_route] \n]
-  close $stream
+  global build_dir report_dir eco_prefix eco_route_check_jobs eco_route_check_threads
   set start [clock milliseconds]
-  set ::env(ECO_CHECK_ODB) $odb
-  set ::env(ECO_CHECK_NETS) $names
-  set ::env(ECO_CHECK_ROUND) $round
-  set ::env(ECO_CHECK_PREFIX) $eco_prefix
-  set ::env(ECO_CHECK_RESULT) $result
-  set ::env(ECO_CHECK_REPORTS) $report_dir
-  exec openroad -threads $eco_route_threads -exit -no_init flow/eco_route_check_run.tcl >@ stdout 2>@ stderr
-  report_step_time check_$round $start
-  if {![file exists $result]} { error "eco_route: the check of round $round wrote no result ($result)" }
-  set stream [open $result]
-  set found [read $stream]
-  close $stream
+  set odb $build_dir/${eco_prefix}_route_check.odb
+  write_db $odb
+  set tiles [routed_tiles $to_route]
+  set jobs [expr {min($eco_route_check_jobs, max(1, [llength $tiles]))}]
+  set pipes {}
+  for {set job 0} {$job < $jobs} {incr job} {
+    set boxes {}
+    for {set i $job} {$i < [llength $tiles]} {incr i $jobs} { lappend boxes [lindex $tiles $i] }
+    set stem $build_dir/${eco_prefix}_route_check_${round}_$job
+    set stream [open $stem.boxes w]
+    puts $stream $boxes
+    close $stream
+    file delete $stem.markers
+    set ::env(ECO_CHECK_ODB) $odb
+    set ::env(ECO_CHECK_BOXES) $stem.boxes
+    set ::env(ECO_CHECK_NAME) ${round}_$job
+    set ::env(ECO_CHECK_PREFIX) $eco_prefix
+    set ::env(ECO_CHECK_RESULT) $stem.markers
+    set ::env(ECO_CHECK_REPORTS) $report_dir
+    lappend pipes $stem [open "|openroad -threads $eco_route_check_threads -exit -no_init flow/eco_route_check_run.tcl 2>@1" r]
+  }
+  set failed {}
+  set found {}
+  foreach {stem pipe} $pipes {
+    while {[gets $pipe line] >= 0} {
+      if {[regexp {^(time_step|eco_route_check_run|Error)} $line]} { puts $line }
+    }
+    if {[catch {close $pipe} message]} { lappend failed "$stem: $message" }
+    if {![file exists $stem.markers]} {
+      lappend failed "$stem: no result"
+      continue
+    }
+    set stream [open $stem.markers]
+    lappend found {*}[read $stream]
+    close $stream
+  }
   file delete $odb
+  if {[llength $failed]} { error "eco_route: the check of round $round failed: [join $failed {; }]" }
+  report_step_time check_$round $start
+  puts "eco_route: round $round check of [llength $tiles] tiles of $::eco_route_check_box um in $jobs sessions"
   return $found
 }

@@ -9,7 +9,6 @@ set report_dir $build_dir/eco_route_check_bad
 file mkdir $report_dir
 set eco_prefix bad
 set build_dir $report_dir
-set eco_route_threads 4
 read_db $::env(ECO_CHECK_ODB)
 set block [ord::get_db_block]
 

@@ -22,3 +22,6 @@ set eco_route_threads 6
 set eco_route_check_box 10.0
 set eco_route_check_margin 1.0
 set eco_route_check_rounds 4
+# The check's tiles are shared out among so many sessions side by side, of so many threads each
+set eco_route_check_jobs 4
+set eco_route_check_threads 2
