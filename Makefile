@@ -155,8 +155,8 @@ eco: $(BUILD)/6_2_eco2_route.odb
 
 ECO_FILES := flow/eco.tcl flow/eco_round.tcl flow/eco_swaps.tcl flow/eco_extract.tcl \
   $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco.tcl flow/eco_extract.tcl | cut -d: -f2) $(FLOW_SDC) flow/corners.tcl
-ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_round.tcl flow/eco_route_check.tcl flow/eco_route_check_run.tcl \
-  $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl)
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_route_round.tcl flow/eco_round.tcl flow/eco_route_check.tcl \
+  flow/eco_route_check_run.tcl $(shell grep -ho 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl flow/eco_route_round.tcl | sort -u)
 
 $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(ECO_FILES))
 	$(call openroad,flow/eco_extract.tcl)

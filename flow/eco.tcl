@@ -466,8 +466,8 @@ foreach net [$block getNets] {
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $added cells added, [dict size $touched] nets touched"
 
-# The cells added, resized or moved, for the routing after the ECO (flow/eco_route.tcl), which routes again the kept
-# wires that cross them
+# The cells added, resized or moved, for the routing after the ECO (flow/eco_route_round.tcl), which routes again the
+# kept wires that cross them
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -39,17 +39,18 @@ proc shape_rect {shape} {
   return [lindex $shape end-[expr {[lindex $shape 0] eq "via" ? 1 : 0}]]
 }
 
-# The check after the routing. The router reads the held wires as fixed special wiring, and does not find every rule
-# between them and the wires that it routes: run R20's router left no marker, while its routing had corner-spacing and
-# end-of-line markers and a short between routed and kept nets. So once the kept wires are attached again as the
-# ordinary wires that they are, the router's own rule check (drt::check_drc) runs over tiles of eco_route_check_box um
-# that the routed nets' shapes reach within eco_route_check_margin um. A marker with two sources or more (nets, cells),
-# one of them a routed net, is a miss of this routing. A marker of one source alone, or of kept nets only, is listed
-# and not acted on: on run R20's routing the check gave such markers of one net (spacing and end-of-line) on the
-# lines of the 0.57 um grid of its boxes' cells, where nothing had changed, and no marker between kept nets.
-# The router's check reads the design once in a session and keeps it (a wire added after a first check was not seen:
-# flow/eco_route_check_bad.tcl), so each check runs in a session of its own (flow/eco_route_check_run.tcl) on the
-# database as written for it.
+# The check after the routing. The router reads the held wires as fixed special wiring and, in the installed
+# version, reads the design once in a session (flow/eco_route_round.tcl): run R20's router left no marker, while its
+# routing had corner-spacing and end-of-line markers and a short between routed and kept nets. So once the kept wires
+# are attached again as the ordinary wires that they are, the router's own rule check (drt::check_drc) runs over
+# tiles of eco_route_check_box um that the routed nets' shapes reach within eco_route_check_margin um. A marker with
+# two sources or more (nets, cells), one of them a routed net, is a miss of this routing. A marker of one source
+# alone, or of kept nets only, is listed and not acted on: on run R20's routing the check gave 322 markers of one net
+# (spacing and end-of-line, on the lines of the 0.57 um grid of its boxes' cells) and 50 between two kept nets,
+# where nothing had changed and sign-off's routing check found nothing; its 28 markers between a routed and another
+# net were those that sign-off found. The check too reads the design once in a session and keeps it (a wire added
+# after a first check was not seen: flow/eco_route_check_bad.tcl), so it runs in sessions of its own
+# (flow/eco_route_check_run.tcl) on the database as written for them.
 proc marker_sources {file} {
   set markers {}
   if {![file exists $file]} { error "eco_route: the check's report $file is missing" }
