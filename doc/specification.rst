@@ -661,10 +661,12 @@ again globally. It runs in two rounds. The first, with margins of 27 ps for setu
 a detailed routing of every net from its global route (``flow/eco_route.tcl``): routed beside the old wires, the
 changed nets alone gave over two million violations in the router's first pass (run R10). The second round repairs
 that routing with margins of 10 ps and 5 ps (``flow/settings/eco2.tcl``), and its change of a few nets is routed beside
-the kept wires, which the router reads as fixed special wiring and which come back unchanged. The router does not
-check every rule between its wires and those (run R20), so after each round of that routing its own rule check runs
-on the tiles that the routed nets reach, with every wire attached, and kept nets at a marker between them and a
-routed net are routed in another round.
+the kept wires, which the router reads as fixed special wiring and which come back unchanged. The router reads the
+design once in a session and does not check every rule against those wires (run R21), so the routing runs in rounds,
+each in a session of its own: a round routes once, the router's own rule check then runs on the tiles that the routed
+nets reach with every wire attached, and the nets at each marker between a routed net and another net are routed in
+the next round. If misses remain after four rounds, the second ECO round is dropped and the first round's routing
+stands, with the timing misses that sign-off then reports.
 
 Full scan uses 16 chains of ``SDFH`` flops, stitched by placement. Chains 0 to 14 hold the core domain and chain 15 the
 AHB domain, so no chain changes clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.

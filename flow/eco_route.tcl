@@ -1,7 +1,9 @@
 # Detailed routing after the timing ECO, in rounds: each round (flow/eco_route_round.tcl) runs in a session of its
 # own, since the router reads the design once in a session, routes the nets without wires beside the kept wires, and
 # checks the result; the nets at a miss lose their wires and are routed in the next round, up to
-# eco_route_check_rounds. The last round's database is the stage's.
+# eco_route_check_rounds. The last round's database is the stage's. When misses remain after the last round of the
+# second ECO round's routing, that round is dropped: its input, the first round's clean routing, stands as the
+# stage's database, and its timing misses are left for sign-off to report (run R21: the misses did not fall).
 
 source flow/common.tcl
 source flow/settings/eco_route.tcl
@@ -36,8 +38,19 @@ for {set round 1} {$round <= $eco_route_check_rounds} {incr round} {
     set done 1
     break
   }
-  if {$status ne "again"} { error "eco_route: round $round failed: $routed misses and $released router markers left" }
+  if {$status ne "again"} {
+    puts "eco_route: round $round failed: $routed misses and $released router markers left"
+    break
+  }
 }
-if {!$done} { error "eco_route: misses remain after $eco_route_check_rounds rounds" }
-file rename -force $input $build_dir/$eco_routed.odb
+if {$done} {
+  file rename -force $input $build_dir/$eco_routed.odb
+} elseif {$eco_round == 2} {
+  puts "eco_route: misses remain after the routing rounds; the second ECO round is dropped, and its input\
+    $eco_input.odb stands"
+  if {$input ne "$build_dir/$eco_output.odb"} { file delete $input }
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_routed.odb
+} else {
+  error "eco_route: misses remain after the routing rounds"
+}
 puts "checkpoint $build_dir/$eco_routed.odb"

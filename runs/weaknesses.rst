@@ -82,10 +82,15 @@ Routing and run time
   5 ps, slew 20%), so that its change stays small: on R19 it changed 4 cells, and 27 nets were routed beside 137,516
   kept wires in two passes of about 9 minutes at 16.7 GB (:doc:`r19_second_eco_round`). A second round that needs
   more than 200 nets without wires is still routed whole.
-- The changed-nets routing is not clean at sign-off. On R20 the slew net's new wire shorts two kept nets on M2 and M3
-  where it detours (``_021081_``, ``u_core.g_operand[1].beam_a[9]``, near (104, 134) um), and 9 DRC markers in three
-  spacing rules (M2.S.6, M3.S.6, M4.S.2) lie beside the routed nets, while the router reported no marker. The kept
-  shapes there were either not loaded or not checked against a wire that the second pass kept.
+- The changed-nets routing is not clean. On R20 the router reported no marker while sign-off found a short, 9 DRC
+  markers and 4 failed routing items between the 27 routed nets and kept nets. Causes found (R21's record,
+  :doc:`r21_eco_routing_rounds`): the installed router reads the design once in a session, so a second pass saw
+  none of the kept shapes loaded after the first; routed wires leave the area whose kept shapes are loaded (24 to 60
+  shapes a round); and kept shapes held as special wiring are not checked for every rule (corner spacing and
+  end-of-line keep-outs inside the loaded area). The router's own rule check now runs after each round with every
+  wire attached, in sessions of its own, and finds the misses that sign-off found (28 on R20); the nets at each miss
+  are routed in another round. On R21 the misses did not fall (26 after rounds 1 and 2), so the second ECO round's
+  routing stays open.
 - Until cc3d1ce the ECO extracted the routing in the session whose database it saved, and OpenRCX left every wire
   re-encoded (joined paths, patches dropped). A round that keeps wires then kept those: R19's GDS lost 16 M2 segments
   and drew 41,836 DRC markers. The extraction now runs in a session whose database is not saved.
