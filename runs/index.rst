@@ -242,6 +242,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers; 1 short and 9 DRC markers at sign-off
      - 136,020 + 3
      - 
+   * - R21 (R20's second ECO round routed again: the check after the routing, then rounds; no sign-off)
+     - 3562b96, flows b693e69 to 2140854 from R20's second ECO round (R17's routing below it)
+     - the second round's detailed routing: 26, 26 and 43 misses between routed and kept nets after routing rounds 1 to 3 (the router's own rule check); stopped with misses left
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers in each round; 26 to 43 misses of the router's own rule check
+     - 136,020 + 3
+     - 
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -1,0 +1,84 @@
+R21: the second ECO round's routing, checked, in rounds
+======================================================
+
+RTL 3562b96 (the freeze). R21 is not a clean run and has no sign-off. It starts from run R20's databases up to the
+second ECO round's repair (``6_2_eco2.odb``: R17's routing after its first ECO round, then the second round of flow
+cc3d1ce, ``runs/r19_second_eco_round.rst``) and runs the second round's detailed routing again with the flow as it
+was changed on 27 December 2026 (commits b693e69 to 2140854), in a clone of the flow at each commit. Its build
+folder held R20's databases with hard links, and the content stamps were written anew from the clone's scripts, so
+make began at ``flow/eco2_route.tcl``.
+
+Cause of R20's misses
+---------------------
+
+R20's router reported no marker, yet sign-off found a short, 9 DRC markers and 4 failed routing items, all between
+the 27 nets that the round routed and kept nets. Three findings, from probes on R20's routed database:
+
+- **The router reads the design once in a session.** ``drt::check_drc`` on a database to which one net's wire had
+  been added found that net's shorts only when it was the session's first check; after a first check it reported
+  none (``flow/eco_route_check_bad.tcl``). The same holds for ``detailed_route``: R20's stage logged ``Reading
+  design`` once, before its first pass, and not before its second. So the kept shapes that the second pass loaded
+  around the slew net's detour, where its first-pass wire had left the loaded area, never reached the router, and
+  the short on ``net10021`` stood.
+- **Routed wires leave the loaded area.** Kept shapes are loaded as special wiring in bins of 1 um within 1 um of
+  the global routes of the nets to route. The router left that area with 24 shapes in R21's first round and 33 in
+  its second, near kept shapes that it never saw.
+- **Kept shapes loaded as special wiring are not checked for every rule.** Most of R20's misses are corner spacing
+  and end-of-line keep-outs between a routed wire and a kept shape that lay inside the loaded area from the start.
+  Which of the router's checks leaves out special wiring, and how, was not traced in its source.
+
+The check
+---------
+
+b693e69, 2afb46e and c14c67c add a check after the routing (``flow/eco_route_check.tcl``): with every kept wire
+attached again as the ordinary wire that it is, the router's own rule check (``drt::check_drc``) runs on 10 um tiles
+that the routed nets' shapes reach within 1 um, in four sessions of their own side by side, each on the database as
+written for it. A marker with two sources or more, one of them a routed net, is a miss; a marker of one source, or of
+kept nets only, is listed and not acted on.
+
+On R20's routed database (26 routed nets, 53 tiles, 11 minutes in one session at 4 threads) it gave 400 markers: 28
+between a routed and another net, at every place of sign-off's routing list (the short, the V2 cut short, 18 corner
+spacings and the end-of-line keep-outs), 322 of one net on the lines of the 0.57 um grid of its tiles' cells, and
+50 between two kept nets, none of which sign-off's routing check reported. Its failing case (``make
+eco-route-check-bad``, an own check): the check passes the final database's first net as routed, and finds 153
+markers after another net's wire is added to it (run on R20's final database: 0, then 153).
+
+Rounds
+------
+
+2140854 makes the routing rounds, each in a session of its own (``flow/eco_route.tcl`` runs them,
+``flow/eco_route_round.tcl`` is one): hold the kept nets, route once, attach the kept wires, check; the nets at each
+miss, routed and kept alike, lose their wires and are routed in the next round, up to four. Two earlier forms failed
+on the way and are not in the flow: a second pass in the same session (R20's, blind as above), and kept nets given
+back for routing in the same session, which stopped the router on ``DRT-0218`` (guide not connected to design),
+since its design still had them as special nets without pins.
+
+R21's rounds (stage log, 6 router threads, the check in four sessions of 2 threads)::
+
+    eco_route: round 1, 137516 nets held, 179210 of their shapes in 1623 bins of 1.0 um loaded as special wiring, 27 nets to route
+    time_step: detailed_route_1 408.5 s, 14.0 GiB now, 17.4 GiB peak
+    eco_route: round 1 left 0 router markers
+    eco_route: round 1 routed 24 shapes within 1.0 um of kept shapes that were not loaded
+    time_step: check_1 215.6 s, 13.8 GiB now, 17.4 GiB peak
+    eco_route: round 1 check found 26 markers between routed and other nets, 372 others
+    eco_route: round 1, 30 nets at the misses lose their wires for the next round
+    eco_route: round 2, 137513 nets held, 270173 of their shapes in 2145 bins of 1.0 um loaded as special wiring, 30 nets to route
+    time_step: detailed_route_2 538.2 s, 12.9 GiB now, 17.9 GiB peak
+    eco_route: round 2 left 0 router markers
+    eco_route: round 2 routed 33 shapes within 1.0 um of kept shapes that were not loaded
+    eco_route: round 2 check found 26 markers between routed and other nets, 388 others
+    eco_route: round 2, 30 nets at the misses lose their wires for the next round
+
+ROUNDS_3_4
+
+Each round takes 13 to 17 minutes. The misses move and do not fall: round 2's lie beside the nets that round 1 gave
+back (``_043703_`` now shorts four kept nets on M2 and M3 near (89, 110) um, off its global route), and the router
+again reports none of them.
+
+What went unchecked
+-------------------
+
+- Which rules the router leaves out against special wiring was found by its results only, not in its source.
+- The check runs the router's own rule engine, as sign-off's routing check does; it is not the DRC deck, and its
+  tiles report markers of their own on their cells' grid lines, which the check lists and does not act on. A real
+  miss of one net alone, or between two kept nets, would pass it.

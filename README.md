@@ -19,14 +19,18 @@ The design is **not signed off**, and release 1.0 has not been made. RTL freeze:
 The latest sign-off is run R19 ([runs/r19_second_eco_round.rst](runs/r19_second_eco_round.rst)), signed at commit
 69bb94b: R17's routing after its first ECO round, then the flow's second ECO round routed beside the kept wires, so
 not a clean run, in 201 minutes with the views. Its verdict is **SIGNOFF FAIL** (26 passed; failed: routing, drc,
-lvs). Setup, hold and slew pass at every corner in both modes, and the timing
-models' check passes. The drc, lvs and routing checks fail because the ECO's extraction had rewritten every kept wire (16 M2
-segments lost in the GDS, 41,836 DRC markers). Commit cc3d1ce extracts in a session of its own. Run R20 repeats R19
-with it and ran sign-off's drc, lvs, slack, electrical, parasitics, routing and corners checks only: the GDS now
-carries every wire, but the routed slew net shorts two kept nets on M2 and M3 where its detour runs, 9 DRC markers
-in three spacing rules lie beside the routed nets, and the routing check fails on the same places (slack, electrical,
-parasitics and corners pass). `signoff/pending` lists R20's drc, lvs and routing misses; the slack and electrical
-rows left it, since R19 passes both. The table gives R19's figures, and `runs/signoff.csv` has them all.
+lvs). Setup, hold and slew pass at every corner in both modes, and the timing models' check passes. The drc, lvs and
+routing misses lie between the second round's routed nets and kept wires: R19's because the ECO's extraction had
+rewritten every kept wire (fixed by cc3d1ce), R20's (sign-off's drc, lvs and routing checks only: 1 short, 9 DRC
+markers) because the router, which reported none, did not see or check the kept wires there. Run R21
+([runs/r21_eco_routing_rounds.rst](runs/r21_eco_routing_rounds.rst), flow 2140854, no sign-off) found why: the
+installed router reads the design once in a session, its wires leave the area whose kept wires it loads, and it does
+not check every rule against kept wires held as special wiring. The routing now runs in rounds, each in a session of
+its own and checked by the router's own rule check with every wire attached; on R21 the check found every miss that
+sign-off had found on R20, but the misses did not fall over the rounds (26, 26, 43). Since c98e60b the flow then drops
+the second ECO round and keeps the first round's clean routing, which R17 signed with a setup miss of 2.0 ps and one
+slew pin over the limit; no sign-off has run on the flow since that change. `signoff/pending` lists R20's drc, lvs and
+routing misses. The table gives R19's figures, and `runs/signoff.csv` has them all.
 
 | Target | Specification | Sign-off figure | Run |
 |---|---|---|---|
@@ -49,12 +53,14 @@ rows left it, since R19 passes both. The table gives R19's figures, and `runs/si
 
 ## Open items
 
-- **ECO routing beside the kept wires**: on R20 the slew net's new wire shorts two kept nets on its detour, and 9
-  DRC markers lie beside the routed nets, although the router left no marker. The router did not see those kept
-  shapes: the area whose kept shapes it loads, or the way it reads them, misses some. R17's whole re-route had none
-  of these. Until this is found, the second ECO round's routing is not clean.
-- **Signal slew**: closed on R19 with the slew net's driver sized to BUFx24, since its routed wire detours 35 um north
-  and back (35.0 fF); a buffer on the detour would fix the cause.
+- **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
+  routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
+  ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
+  setup -2.0 ps at SS on one endpoint, one slew pin at 340.6 ps).
+- **Signal slew**: closed on R19 only through the second ECO round, with the slew net's driver sized to BUFx24, since
+  its routed wire detours 35 um north and back (35.0 fF); a buffer on the detour would fix the cause. A threshold
+  swap alone, which needs no routing, brings the pin from 340.6 to 328.0 ps at SS (the flow's timing of R17's
+  extracted routing, SLVT for LVT): not enough.
 - **Clock tree**: skew 153.3 ps at SS on R17 (insertion 343.3 to 496.6 ps; R13 129.5 ps), against an aim of half R13's.
   The repair after the tree inserts 2,318 hold cells (R15, R16; R13 11,369). Port registers meet their window after
   the ECO moves them.
