@@ -223,6 +223,9 @@ area, and the second pass loaded the kept shapes around it and routed again to n
 short were still not loaded, or the router does not check a routed wire that it keeps against special wiring loaded
 after it. The DRC markers lie in the same part of the die (x 83 to 185 um, y 99 to 113 um) and at one place near the
 guard-period accumulators (111.8, 30.2); which nets they touch was not traced. Neither was fixed in this run.
+Run R21 (``runs/r21_eco_routing_rounds.rst``) traced both: the router reads the design once in a session, so the
+second pass never saw the kept shapes that it loaded, and it does not check every rule against kept wires held as
+special wiring; every marker pairs a routed net with a kept one.
 
 What went unchecked
 -------------------

@@ -1,5 +1,5 @@
 R21: the second ECO round's routing, checked, in rounds
-======================================================
+=======================================================
 
 RTL 3562b96 (the freeze). R21 is not a clean run and has no sign-off. It starts from run R20's databases up to the
 second ECO round's repair (``6_2_eco2.odb``: R17's routing after its first ECO round, then the second round of flow
@@ -69,11 +69,60 @@ R21's rounds (stage log, 6 router threads, the check in four sessions of 2 threa
     eco_route: round 2 check found 26 markers between routed and other nets, 388 others
     eco_route: round 2, 30 nets at the misses lose their wires for the next round
 
-ROUNDS_3_4
+    eco_route: round 3, 137513 nets held, 325167 of their shapes in 2710 bins of 1.0 um loaded as special wiring, 30 nets to route
+    time_step: detailed_route_3 877.7 s, 13.0 GiB now, 24.3 GiB peak
+    eco_route: round 3 left 0 router markers
+    eco_route: round 3 routed 60 shapes within 1.0 um of kept shapes that were not loaded
+    eco_route: round 3 check found 43 markers between routed and other nets, 440 others
+    eco_route: round 3, 48 nets at the misses lose their wires for the next round
 
-Each round takes 13 to 17 minutes. The misses move and do not fall: round 2's lie beside the nets that round 1 gave
-back (``_043703_`` now shorts four kept nets on M2 and M3 near (89, 110) um, off its global route), and the router
-again reports none of them.
+Round 4 (48 nets to route, 464,794 kept shapes loaded) was stopped by hand 4 minutes into its routing, at 40% of the
+router's first iteration and 30.5 GB, to free the machine for the trial below; the stage has no routed database.
+
++----------------------------------+---------+---------+---------+
+| Round                            | 1       | 2       | 3       |
++==================================+=========+=========+=========+
+| nets routed                      | 27      | 30      | 30      |
++----------------------------------+---------+---------+---------+
+| kept shapes loaded               | 179,210 | 270,173 | 325,167 |
++----------------------------------+---------+---------+---------+
+| router markers                   | 0       | 0       | 0       |
++----------------------------------+---------+---------+---------+
+| routed shapes beside unloaded    | 24      | 33      | 60      |
++----------------------------------+---------+---------+---------+
+| check: corner spacing            | 17      | 14      | 29      |
++----------------------------------+---------+---------+---------+
+| check: end-of-line               | 4       | 4       | 6       |
++----------------------------------+---------+---------+---------+
+| check: short or cut short        | 5       | 8       | 6       |
++----------------------------------+---------+---------+---------+
+| check: cut spacing               | 0       | 0       | 2       |
++----------------------------------+---------+---------+---------+
+| misses in all                    | 26      | 26      | 43      |
++----------------------------------+---------+---------+---------+
+| round's wall time (min)          | 13.1    | 16.7    | 22.6 *  |
++----------------------------------+---------+---------+---------+
+
+(* beside the single-step trial below.)
+
+The misses move and do not fall: round 2's lie beside the nets that round 1 gave back (``_043703_`` shorts four kept
+nets on M2 and M3 near (89, 110) um, off its global route), and each round's router reports none of them. Routing a
+net again beside fixed kept wires makes about as many new misses as it mends. Since c98e60b the flow therefore drops
+the second ECO round when misses remain after its last routing round, and keeps the first round's clean routing.
+
+Trials beside the run
+---------------------
+
+- Kept wires held as ordinary wires of fixed wire type, their global routes taken off and their pins left connected
+  (a copy of the round script, on R20's ``6_2_eco2.odb``): the router raised no guide error, but its pin access took
+  11 minutes at 6 threads for every pin of the block, and its first iteration had reached 26.7 GB at 10% of the die
+  after 4 minutes, as when every net is routed again (R16's trial). Stopped; not a way on this machine.
+- The router's single-step mode (``detailed_route -single_step_dr``) on R20's routed database, meant to repair only
+  at markers: its set-up took 18 minutes at 4 threads (pin access for every pin, and track assignment of 1.08
+  million wires for every net), and the step itself did not run (the trial script named it wrongly). Not pursued,
+  since the set-up alone costs what a round does.
+- A threshold swap of the slew net's driver, which needs no routing, in the flow's timing of R17's extracted routing
+  at slow: ``wire16734/A`` 340.6 ps with the LVT ``BUFx3``, 328.0 ps with SLVT, 363.5 ps with RVT, against 320 ps.
 
 What went unchecked
 -------------------
