@@ -30,6 +30,7 @@ set eco_round $::env(ECO_ROUND)
 source flow/eco_round.tcl
 source flow/eco_route_check.tcl
 set round $::env(ECO_ROUTE_ROUND)
+file mkdir $report_dir
 open_stage $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

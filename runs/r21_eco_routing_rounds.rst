@@ -121,6 +121,11 @@ Trials beside the run
   at markers: its set-up took 18 minutes at 4 threads (pin access for every pin, and track assignment of 1.08
   million wires for every net), and the step itself did not run (the trial script named it wrongly). Not pursued,
   since the set-up alone costs what a round does.
+- Held segments drawn longer at their ends (20 nm on M2 and M3, 40 nm on M4 to M7, along their length), so that the
+  router keeps its wires out of the held line ends' keep-outs and off their corners, with kept shapes loaded within
+  3 um of the global routes (a copy of the flow, round 1 on R20's ``6_2_eco2.odb``): the router now saw 258 markers
+  after its first iteration (none before) and came down to 3 shorts with kept nets on M2 and M3 by its seventh, then
+  held at 3 for six more iterations of about 2.5 minutes each; stopped after 30 minutes, before its check. Not taken.
 - A threshold swap of the slew net's driver, which needs no routing, in the flow's timing of R17's extracted routing
   at slow: ``wire16734/A`` 340.6 ps with the LVT ``BUFx3``, 328.0 ps with SLVT, 363.5 ps with RVT, against 320 ps.
 
