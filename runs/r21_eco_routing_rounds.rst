@@ -125,7 +125,9 @@ Trials beside the run
   router keeps its wires out of the held line ends' keep-outs and off their corners, with kept shapes loaded within
   3 um of the global routes (a copy of the flow, round 1 on R20's ``6_2_eco2.odb``): the router now saw 258 markers
   after its first iteration (none before) and came down to 3 shorts with kept nets on M2 and M3 by its seventh, then
-  held at 3 for six more iterations of about 2.5 minutes each; stopped after 30 minutes, before its check. Not taken.
+  held at 3 for six more iterations of about 2.5 minutes each; stopped after 30 minutes, before its check. Run again
+  with the router's iterations capped at 12 (beside a CI rehearsal), its check then found 27 misses (20 corner
+  spacings, 4 end-of-line, 2 shorts, 1 metal spacing), as many as without the longer ends. Not taken.
 - A threshold swap of the slew net's driver, which needs no routing, in the flow's timing of R17's extracted routing
   at slow: ``wire16734/A`` 340.6 ps with the LVT ``BUFx3``, 328.0 ps with SLVT, 363.5 ps with RVT, against 320 ps.
 
