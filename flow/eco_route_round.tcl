@@ -153,8 +153,9 @@ proc take_guides {net} {
   return $guides
 }
 proc restore_guides {net guides} {
-  # Made in reverse, since each new guide goes to the head of the net's list: the router reads them in their order,
-  # and a list reversed left pins not covered by any guide (DRT-0215, then DRT-0218; run R21's second round)
+  # Made in reverse, since each new guide goes to the head of the net's list, so that the net gets its guides back in
+  # their order. (R21's DRT-0215 and DRT-0218 on kept nets routed in a second pass came from the router's design read
+  # once per session, not from the order: a reversed list routed without either in a session of its own.)
   foreach guide [lreverse $guides] {
     lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
     set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
