@@ -88,8 +88,7 @@ The test command, which continuous integration runs, is:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the four-state reset
 simulation, the pivot loop and clock gate checks with their failing cases, the flow through global placement and
 scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's failing case.
-From a clean checkout with an empty `HOME` it took 43 minutes (2,553 s) on the tree of commit cc3d1ce, beside R19's
-sign-off run.
+From a clean checkout with an empty `HOME` it took 33 minutes (2,006 s) on the tree of commit 176a0d0.
 
 | Command | What it does |
 |---|---|
