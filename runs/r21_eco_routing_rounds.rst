@@ -43,6 +43,23 @@ spacings and the end-of-line keep-outs), 322 of one net on the lines of the 0.57
 eco-route-check-bad``, an own check): the check passes the final database's first net as routed, and finds 153
 markers after another net's wire is added to it (run on R20's final database: 0, then 153).
 
+From that check's session (``flow/eco_route_check_run.tcl`` on R20's ``6_2_eco2_route.odb``, the 26 nets that the
+round rewired) and the misses it gave, among them::
+
+    time_step: check_drc_r20_53 12.8 s, 2.9 GiB now, 3.2 GiB peak
+    eco_route_check_run: 400 markers in the tiles around 26 routed nets
+    Short M2 net:_021081_ net:net10021 102.9910 133.4880 103.4870 133.5060
+    Short M2 net:net10021 {net:u_core.g_operand\[1\].beam_a\[9\]} 104.6110 134.1360 104.9270 134.1540
+    Cut Short V2 net:net10021 {net:u_core.g_operand\[1\].beam_a\[9\]} 104.6160 134.1360 104.6340 134.1540
+    misses 28 others 372
+
+and from its failing case on R20's ``final.odb``::
+
+    eco_route_check_bad: _000000_ checked, then shorted with _000116_
+    eco_route_check_bad: 0 markers between _000000_ and other sources as routed
+    eco_route_check_bad: 153 markers between _000000_ and other sources with _000116_'s wire added
+    eco_route_check_bad: the check found the short, as it must
+
 Rounds
 ------
 

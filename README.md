@@ -10,7 +10,8 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 ![Layout of run R20 by unit](runs/r20_layout.png)
 
 *Run R20's final layout, cells coloured by unit, macros outlined and named, pins marked by port group on the die edge
-(`make picture`, `scripts/layout_map_png.py`).*
+(`make picture`, `scripts/layout_map_png.py`). R20 is the latest run with a final database: R21 re-routed only
+the second ECO round's nets and was stopped before fill.*
 
 ## Status
 
