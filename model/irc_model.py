@@ -429,6 +429,7 @@ class IrcModel:
         self.estimates_open = False
         self.estimate_count = 0
         self.weights_valid = False
+        self.weights_rb = 0
         self.data_last = False
         self.data_index = 0
 
@@ -507,6 +508,7 @@ class IrcModel:
             self.clamp_count = min(COUNT_MAX, self.clamp_count + result["clamps"])
             results.append(result)
         self.weights_valid = True
+        self.weights_rb = max(self.weights_rb, num_rb)
         self.estimates_open = False
         self.solves += 1
         self.solve_log.append(dict(config=dict(cfg), results=results))
@@ -572,7 +574,7 @@ class IrcModel:
         self.data_index += 1
         self.data_last = bool(last)
         r = s // RB_SUBCARRIERS
-        if not self.weights_valid or r >= self.applied["num_rb"]:
+        if not self.weights_valid or r >= self.applied["num_rb"] or r >= self.weights_rb:
             self.flags |= FLAG_DATA_NO_WEIGHTS
             value = 0
         else:

@@ -53,12 +53,14 @@ module irc_core #(
   logic         layers_pending;
   logic         take;
   logic         weights_valid;
+  logic [7:0]   weights_rb;
   logic [255:0] bcast_data;
   logic         guard_start;
   logic [3:0]   guard_subband;
   logic         est_write;
   logic [9:0]   est_word;
   logic         est_slot_start;
+  logic         est_accept;
   logic [9:0]   est_count;
   logic         data_start;
   logic         data_zero;
@@ -96,12 +98,14 @@ module irc_core #(
     .layers_pending_any   (layers_pending),
     .take                 (take),
     .weights_valid        (weights_valid),
+    .weights_rb           (weights_rb),
     .bcast_data           (bcast_data),
     .guard_start          (guard_start),
     .guard_subband        (guard_subband),
     .est_write            (est_write),
     .est_word             (est_word),
     .est_slot_start       (est_slot_start),
+    .est_accept           (est_accept),
     .est_count            (est_count),
     .data_start           (data_start),
     .data_zero            (data_zero),
@@ -388,6 +392,7 @@ module irc_core #(
     .test_se       (test_se),
     .data_phase    (phase == PHASE_DATA),
     .weights_valid (weights_valid),
+    .weights_rb    (weights_rb),
     .num_rb        (num_rb),
     .data_rb       (data_rb),
     .start         (data_start),
@@ -563,10 +568,12 @@ module irc_core #(
     .rdata       (ws_rdata),
     .valid_clear (est_slot_start),
     .valid_set   (solve_done),
-    .valid       (weights_valid)
+    .num_rb      (num_rb),
+    .valid       (weights_valid),
+    .valid_rb    (weights_rb)
   );
 
-  // Count cycles from the last estimate beat to the end of the solve
+  // Count cycles from the acceptance of the last estimate beat at the port to the end of the solve
   logic [16:0] solve_counter;
   logic        solve_counting;
 
@@ -576,7 +583,7 @@ module irc_core #(
       solve_counting <= 1'b0;
       status_solve_cycles <= 17'd0;
     end else begin
-      if (take && head_tag == 2'd1) begin
+      if (est_accept) begin
         solve_counter <= 17'd1;
         solve_counting <= 1'b1;
       end else if (solve_counting && solve_counter != 17'h1FFFF) begin

@@ -9,6 +9,7 @@ module irc_data_engine #(
 
   input  logic                data_phase,
   input  logic                weights_valid,
+  input  logic [7:0]          weights_rb,
   input  logic [7:0]          num_rb,
   input  logic [7:0]          data_rb,
   input  logic                start,
@@ -188,7 +189,7 @@ module irc_data_engine #(
 
   // Fetch the weight words one cycle ahead of their use
   assign next_base = {data_rb, 2'd0} + {2'd0, data_rb};
-  assign next_ok = weights_valid & (data_rb < num_rb);
+  assign next_ok = weights_valid & (data_rb < num_rb) & (data_rb < weights_rb);
 
   // Leave the start of a subcarrier out of the read address. No table has a read at step 0, so a start
   // only holds the read enable low.

@@ -27,6 +27,7 @@ module irc_front (
   input  logic         take,
 
   input  logic         weights_valid,
+  input  logic [7:0]   weights_rb,
 
   output logic [255:0] bcast_data,
   output logic         guard_start,
@@ -34,6 +35,7 @@ module irc_front (
   output logic         est_write,
   output logic [9:0]   est_word,
   output logic         est_slot_start,
+  output logic         est_accept,
   output logic [9:0]   est_count,
   output logic         data_start,
   output logic         data_zero,
@@ -121,9 +123,10 @@ module irc_front (
     end
   end
 
-  // Count data beats whose layer beat has not left. An estimate beat waits in the buffer until the count is
-  // zero, so it never overwrites weights that a data beat still uses.
-  assign layers_pending_next = layers_pending + {2'd0, accept_in & (smp_tag == TAG_DATA)} - {2'd0, layer_out};
+  // Count data beats taken whose layer beat has not left. An estimate beat waits in the buffer until the count is
+  // zero, so it never overwrites weights that a data beat still uses. A data beat queued behind the estimate beat
+  // is not counted, because it cannot leave before the estimate beat is taken.
+  assign layers_pending_next = layers_pending + {2'd0, take_data} - {2'd0, layer_out};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,8 +139,9 @@ module irc_front (
   end
 
   // Input skid buffer with a registered ready. Ready stays low while a marked beat waits, so the next
-  // phase is not accepted while the last one drains, folds or solves.
-  assign smp_ready = ready_q;
+  // phase is not accepted while the last one drains, folds or solves. The synchronized reset also holds it low at
+  // the edge at which that reset acts.
+  assign smp_ready = ready_q & rst_n;
   assign accept_in = smp_valid & smp_ready;
   assign head_free = ~head_valid | take;
   assign skid_valid_next = skid_valid ? ~head_free : (accept_in & ~head_free);
@@ -335,7 +339,7 @@ module irc_front (
     end
   end
 
-  assign data_zero = ~weights_valid | (data_rb >= num_rb);
+  assign data_zero = ~weights_valid | (data_rb >= num_rb) | (data_rb >= weights_rb);
   assign data_last = head_last;
   assign data_start = take_data;
   assign flag_data_no_weights = take_data & data_zero;
@@ -401,6 +405,7 @@ module irc_front (
   end
 
   assign flag_reserved_tag = take & (head_tag == TAG_RESERVED);
+  assign est_accept = accept_in & (smp_tag == TAG_EST);
 
   // Check only after the first reset, because every register holds an arbitrary value until then
   logic reset_seen = 1'b0;

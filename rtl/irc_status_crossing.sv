@@ -28,6 +28,8 @@ module irc_status_crossing (
   logic        req_seen;
   logic        core_running;
   logic        capture;
+  logic        ahb_reset_released;
+  logic        ahb_running;
 
   // Synchronize the AHB side into clk
   irc_sync u_ack_sync (
@@ -36,14 +38,27 @@ module irc_status_crossing (
     .q   (ack_seen)
   );
 
+  // Register the AHB reset in hclk before it crosses, since the port's input budget leaves no time for a path
+  // from the pin into the core
+  always_ff @(posedge hclk) begin
+    ahb_reset_released <= ahb_hresetn;
+  end
+
+  irc_sync u_ahb_reset_sync (
+    .clk (clk),
+    .d   (ahb_reset_released),
+    .q   (ahb_running)
+  );
+
   assign idle = ~req & ~ack_seen;
 
-  // Request whenever the handshake is idle
+  // Request whenever the handshake is idle. Drop the request while the AHB side is in reset, so that the status is
+  // sampled again and no word held from before that reset is captured after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
     end else begin
-      req <= idle | (req & ~ack_seen);
+      req <= ahb_running & (idle | (req & ~ack_seen));
     end
   end
 

@@ -13,7 +13,9 @@ module irc_weight_store (
 
   input  logic         valid_clear,
   input  logic         valid_set,
-  output logic         valid
+  input  logic [7:0]   num_rb,
+  output logic         valid,
+  output logic [7:0]   valid_rb
 );
 
   logic [255:0] macro_rdata [3];
@@ -55,6 +57,15 @@ module irc_weight_store (
       valid <= 1'b0;
     end else if (valid_set) begin
       valid <= 1'b1;
+    end
+  end
+
+  // Keep the largest NUM_RB solved since reset, below which every RB's words have been written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_rb <= 8'd0;
+    end else if (valid_set && num_rb > valid_rb) begin
+      valid_rb <= num_rb;
     end
   end
 

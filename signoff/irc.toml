@@ -162,8 +162,8 @@ reason = "each request and acknowledge is a level that changes once a transfer a
 # Each domain's reset seen from the other
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_crossing.ahb_reset_released_reg"]
-reason = "the AHB reset is registered on hclk and reaches the core through a two-stage synchronizer, which cancels a configuration transfer in flight"
+from = ["u_cfg_crossing.ahb_reset_released_reg", "u_status_crossing.ahb_reset_released_reg"]
+reason = "the AHB reset is registered on hclk and reaches the core side of each handshake through a two-stage synchronizer, which cancels a configuration transfer in flight and drops the status request"
 
 [[crossing]]
 scheme = "synchroniser"
