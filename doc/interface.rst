@@ -143,7 +143,8 @@ Sample stream
 -------------
 
 A beat moves when ``smp_valid`` and ``smp_ready`` are high at a rising edge of ``clk``. ``smp_data``, ``smp_tag`` and
-``smp_last`` must be stable while ``smp_valid`` is high and ``smp_ready`` low. The block takes one beat of a phase as
+``smp_last`` must be stable while ``smp_valid`` is high and ``smp_ready`` low. ``smp_valid`` may fall before the beat
+is taken. The block takes one beat of a phase as
 fast as its lanes allow (one guard sample every 12 cycles and one data sample every 11 cycles at three lanes, channel
 estimates every cycle), and holds ``smp_ready`` low while a phase change, a fold or a solve is in progress. A slot is
 sent as:
@@ -154,9 +155,9 @@ sent as:
    last beat has ``smp_last``.
 3. Data samples (tag 2), one symbol of up to 12 NUM_RB subcarriers at a time, each symbol ended by ``smp_last``.
 
-The first beat of a new phase is taken into the input buffer and held there while the pipelines drain and while a
-fold or solve runs, and ``smp_ready`` stays low until the block takes that beat. So the first estimate beat of a slot
-waits in the buffer while the fold runs, and the first data beat waits while the solve runs. ``smp_ready`` depends
+The first beat of a new phase is taken into the input buffer and held there while the pipelines drain, while a fold
+runs, and while a solve runs that this beat starts. After an estimate beat with ``smp_last``, ``smp_ready`` stays low
+until the solve has ended. ``smp_ready`` depends
 only on registers, never on ``smp_valid`` or ``smp_tag`` in the same cycle. A
 solve at NUM_RB = 137 takes at most 80,000 cycles. The status register SOLVE_CYCLES gives the last one.
 
@@ -165,8 +166,9 @@ Layer stream
 
 Every accepted data beat gives exactly one layer beat, in order. Layer l of a beat is the MMSE estimate of layer l
 scaled by 2^OUT_SHIFT, rounded to nearest even and saturated to s16. ``lyr_valid`` stays high until ``lyr_ready`` is
-high. While ``lyr_ready`` is low the block stops taking data beats once its output buffer is full, and no beat is lost.
-Beats of other tags give no layer beat.
+high. ``lyr_data`` and ``lyr_last`` do not change while ``lyr_valid`` is high and ``lyr_ready`` low. While
+``lyr_ready`` is low the block stops taking data beats once its output buffer is full, and no beat is lost. Beats of
+other tags give no layer beat.
 
 Pass-through
 ------------
@@ -196,7 +198,7 @@ not used. Unmapped addresses read as zero and ignore writes.
      - RO
      - 31:0
      - 0x4952_4301
-     - block identifier
+     - block identifier, constant, in every reset
    * - 0x004
      - NUM_RB
      - RW
@@ -232,13 +234,14 @@ not used. Unmapped addresses read as zero and ignore writes.
      - RO
      - 8, 2:0
      - 0
-     - bit 8 core configured, bits 2:0 core phase
+     - bit 8 core configured, set once the core has received a configuration after ``rst_n``; only ``rst_n`` clears
+       it. Bits 2:0 core phase
    * - 0x024
      - SOLVE_CYCLES
      - RO
      - 16:0
      - 0
-     - cycles of the last slot's solve
+     - cycles of the last slot's solve, stops at 131,071
    * - 0x028
      - FLAGS
      - RO
@@ -258,9 +261,9 @@ not used. Unmapped addresses read as zero and ignore writes.
      - 0
      - clamped pivots and clamped output exponents
 
-A read-write register reads back exactly the bits written, even when the core will clamp the value. Status registers
-are copies that the core refreshes continuously over the status crossing. A status value reaches the AHB side within
-about 12 ``hclk`` cycles of changing in the core.
+A read-write register reads back exactly the bits written, even when the core will clamp the value. Bits outside a
+register's field read as zero and ignore writes. Status registers are copies that the core refreshes continuously over
+the status crossing. A status value reaches the AHB side within 12 ``hclk`` cycles of changing in the core.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +284,9 @@ about 12 ``hclk`` cycles of changing in the core.
      - data
    * - 6
      - waiting for the configuration after a core reset
+
+The phase stays at that of the last beat processed until a beat of another phase is next and the pipelines have
+drained. It is idle after reset, a fold or a solve until then.
 
 Configuration transfer
 ----------------------
@@ -341,6 +347,8 @@ Resets at the ports
      - 1 and OKAY
      - 1 and OKAY
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ahb_hresetn`` for at least 8 ``hclk`` cycles. A transfer
-in the first ``hclk`` cycle after ``ahb_hresetn`` rises is taken. A beat offered in the first ``clk`` cycle after the
-core reset ends waits until the configuration has arrived, which takes about 10 ``clk`` cycles plus 4 ``hclk`` cycles.
+``smp_ready`` is low from the second ``clk`` edge after the first that samples ``rst_n`` low, and ``lyr_valid`` from the
+third. A beat taken or a layer beat in flight before then is lost. ``rst_n`` must stay low for at least 16 ``clk``
+cycles and ``ahb_hresetn`` for at least 8 ``hclk`` cycles. A transfer in the first ``hclk`` cycle after ``ahb_hresetn``
+rises is taken. A beat offered in the first ``clk`` cycle after the core reset ends waits until the configuration has
+arrived, which takes at most 10 ``clk`` cycles plus 4 ``hclk`` cycles.

@@ -149,7 +149,7 @@ from 0 to 8:
   R = sat32(R_old + rne(M - R_old, k)), otherwise R = M. The new subband is valid.
 
 Then the new copy becomes the current copy, every N[sb] and every lane-regfile valid flag is cleared. The update
-converges to the normalized guard-period covariance M with a gain of one, at any k.
+converges to within 2^(k-1) of M, with a gain of one, at any k.
 
 Matrix formation
 ~~~~~~~~~~~~~~~~
@@ -234,8 +234,9 @@ Data combining
 
 A data sample carries y_0 to y_7. Its subcarrier index s counts the data beats since the start of the symbol (the first
 data beat after a beat of another tag, or after a data beat with ``smp_last``), and its RB is r = floor(s / 12). If
-the weight store holds no valid weights, or r >= NUM_RB, the beat gives four zero layers and sets flag
-DATA_NO_WEIGHTS. Otherwise, for each layer l:
+the weight store holds no valid weights, or r >= NUM_RB, or no solve since the core's reset has covered RB r, the beat
+gives four zero layers and sets flag DATA_NO_WEIGHTS. The RBs covered are those below the largest NUM_RB solved since
+the core's reset. Otherwise, for each layer l:
 
 * x_l = sum over b of y_b conj(w[b][l])
 * layer l = sat16(rne(x_l, E))
@@ -367,10 +368,11 @@ Configuration and status
 ------------------------
 
 The configuration (NUM_RB, FORGET_K, DIAG_LOAD, OUT_SHIFT) is written over AHB and sent to the core as a whole. The
-core keeps the last configuration it received as pending, and applies it at the start of a slot: at the first guard
-beat after a beat of another tag, or at the first estimate beat after a beat that is neither a guard beat nor an
-estimate beat. The applied values hold through that slot's accumulation, fold, solve and data. The core clamps NUM_RB
-to 1 to 137 and FORGET_K to 1 to 8 when it applies them, and a clamp sets flag CONFIG_CLAMP.
+core keeps the last configuration it received as pending, and applies it at every slot start, so CONFIG_CLAMP is set
+again at each slot start while a field is out of range. A slot starts at the first guard beat after a beat of another
+tag, or at the first estimate beat after a beat that is neither a guard beat nor an estimate beat. The applied
+values hold through that slot's accumulation, fold, solve and data. The core clamps NUM_RB to 1 to 137 and FORGET_K
+to 1 to 8 when it applies them, and a clamp sets flag CONFIG_CLAMP.
 
 After its reset the core waits for a complete configuration from the AHB side before it accepts a beat
 (``smp_ready`` stays low), so a slot never starts on reset values while the registers hold others.
@@ -389,20 +391,21 @@ After its reset the core waits for a complete configuration from the AHB side be
      - a slot's estimates end with a count other than 4 NUM_RB; beats beyond 4 NUM_RB are dropped
    * - DATA_NO_WEIGHTS
      - 2
-     - a data beat finds no valid weights, or its RB is at or above NUM_RB
+     - a data beat finds no valid weights, or its RB is at or above NUM_RB, or no solve since the core's reset has
+       covered its RB
    * - CONFIG_CLAMP
      - 3
      - an applied configuration field was out of range
    * - SOLVE_OVERRUN
      - 4
-     - a solve takes more than 80,000 cycles
+     - a slot's SOLVE_CYCLES count exceeds 80,000
    * - GUARD_LENGTH
      - 5
      - a guard sample lies at or beyond subcarrier 12 NUM_RB
 
 The flags are sticky. SOLVE_CYCLES holds the last slot's count of cycles from the acceptance of its last estimate beat
-to the end of the solve. SAT_COUNT and CLAMP_COUNT saturate at 65,535. A write of 1 to CLEAR clears the flags and both
-counts.
+at the port (``smp_valid`` and ``smp_ready`` high at a rising edge) to the end of the solve. SAT_COUNT and
+CLAMP_COUNT saturate at 65,535. A write of 1 to CLEAR clears the flags and both counts.
 
 Clocks, resets and modes
 ------------------------
@@ -464,7 +467,8 @@ that reset is held open while the core's synchronized reset is asserted, so the 
      - both of the above
 
 Both minimum lengths cover the two synchronizer stages of the other domain, which must see the reset to cancel a
-handshake in flight.
+handshake in flight. While ``ahb_hresetn`` is asserted, the core side sees it through its own synchronizer, drops its
+status request and samples the status again, so the AHB side never captures a status word held from before the reset.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -526,7 +530,8 @@ Performance
      - Definition
    * - ``re_cycles``
      - at most 11 (3 lanes)
-     - mean cycles between accepted data beats over a slot's data phase, with both streams free of stalls
+     - mean cycles between accepted data beats, over the data beats of a slot after its first, with both streams free
+       of stalls
    * - ``solve_cycles``
      - at most 80,000
      - cycles from the last estimate beat to the slot's weights complete, for NUM_RB = 137

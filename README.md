@@ -46,9 +46,11 @@ routing misses. The table gives R19's figures, and `runs/signoff.csv` has them a
 | `re_cycles` | at most 11 | 10.995 | R19 |
 | `solve_cycles` | at most 80,000 | 57,146 | R19 |
 | `passthru_latency` | exactly 2 | 2 | R19 |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes (R13: 1,096 loops, 13 to 16 cycles) | R19, R13 |
 | Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items (R17: 99.55% of lines, 98.83% of branches) | R19 |
 | Mutants | 85% caught | 29 of 30, control 20 of 20 | R19 |
 | SLVT share | at most 25% of cells | 0.27% (371 of 136,020) on R17; R19 changed one more cell's threshold | R19 |
+| Slice placement | every slice-placed register within 1 um of its map position on the routed design | slice check passes (R13: all 4,658 registers within 1 um) | R19, R13 |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R19 |
 | Power | | power check passes (R17: 97.0 mW at TT over the workload) | R19 |
 
