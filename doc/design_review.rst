@@ -126,12 +126,16 @@ Second review
        there. A project run, ``make shift-gated-sta``, times both with ``test_se`` free and the stock views.
      - handled in the flow; see the README for the routed figures
    * - SR-3
-     - The pre-formed Cholesky product underflows when it is narrowed to 24 bits with one exponent an RB, so a weak
-       interference block drives a pivot negative.
+     - Four strong layers over a weak interference block. An update with a reciprocal Y2_j that is good to about
+       2^-14 factors A with pivot j off by that fraction, tens of units at a pivot near 2^22, and the error drives
+       the weak pivots negative. A product narrowed to 24 bits with one exponent an RB would also underflow there.
      - high
-     - The product is shifted by 24 - z_j, from the pivot's own normalization, before it is narrowed, and scaled by
-       Y2_j after.
-     - ``cholesky_range``; the model's self-test of the case
+     - The pivot unit forms Y2_j from S0 and the seed's residual E to first and second order, within one unit of
+       round(2^45 / n). The product is shifted by 24 - z_j, from the pivot's own normalization, before it is
+       narrowed, and scaled by Y2_j after.
+     - ``cholesky_range``; the model's self-test of Y2 against round(2^45 / n), of two weak blocks under strong
+       layers against a floating-point LDL^H, and of four slots with a weak interferer against the floating-point
+       MMSE-IRC
    * - SR-4
      - After a core reset a slot can start on reset values before the configuration has been sent again.
      - medium

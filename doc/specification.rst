@@ -115,7 +115,7 @@ Formats
    * - Solve entries (A, T, Z, W)
      - 2 x s24, one exponent an RB
    * - Pivot mantissas
-     - Y and Y0 u2.14 (16 bits), Y2 u2.21 (24 bits), shift z even, 0 to 22
+     - Y0 and S0 u2.14 (16 bits), Ek s20 and Esq u11 (e and e^2 at 2^-26), Y2 u2.21 (23 bits), shift z even, 0 to 22
    * - Weight
      - 2 x s16, with one 5-bit output exponent E an RB
    * - Layer output
@@ -179,11 +179,17 @@ For a pivot d = Re a_jj:
 3. The seed index is 128 + bits 22 to 16 of n if n >= 2^23, and bits 21 to 15 of n otherwise.
 4. Y0 = SEED[index]. SEED[i] = floor(2^14 / sqrt(f) + 0.5), with f = (128 + i + 0.5) / 512 for i < 128 and
    f = (i + 0.5) / 256 for i >= 128. The table is written by ``scripts/gen_rsqrt_seed.py``.
-5. S0 = rne(Y0 Y0, 14), T0 = rne(n S0, 24), U0 = 3 x 2^14 - T0, Y1 = rne(Y0 U0, 15), Y = min(Y1, 2^15).
-6. Y2 = min(rne(Y Y, 7), 2^23 - 1).
+5. S0 = rne(Y0 Y0, 14), which the seed table holds in place of Y0, and E = 2^38 - n S0, which is exact.
+6. Ek = rne(E, 12), Eh = rne(Ek, 8) and Esq = rne(Eh Eh, 10).
+7. Y2 = min(rne(S0 (2^26 + Ek + Esq), 19), 2^23 - 1).
 
-Y approximates 2^14 / sqrt(n / 2^24), so 1/sqrt(d) is about Y 2^(z/2 - 26) and 1/d about Y2 2^(z - 45). The solve uses
-only z and Y2.
+Write e = E 2^-38 for the seed's residual, so that n S0 = 2^38 (1 - e). The Newton step of the reciprocal square root
+is Y1 = Y0 (1 + e/2), and the solve needs only its square, S0 (1 + e + e^2/4). The unit forms that square from S0 and e
+instead of rounding and squaring Y1, and it completes the second-order term to e^2, because
+2^45 / n = 2^7 S0 / (1 - e) = 2^7 S0 (1 + e + e^2 + ...). Ek and Esq hold e and e^2 at 2^-26, and the error left is
+about e^3. |E| is at most 2^30 (|e| <= 2^-8) for every n, which the seed table's generator checks. Y2 lies within one
+unit of round(2^45 / n) for every n in [2^22, 2^24), so 1/d is Y2 2^(z - 45) to a relative error below 2.6e-7. The
+solve uses only z and Y2.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -310,14 +316,16 @@ lane result. Its steps are:
      - 1
    * - Seed read
      - 1
-   * - S0, T0, Y1 on narrow multipliers
-     - 6
-   * - Square (Y2)
-     - 1
+   * - E and Ek on the pivot multiplier
+     - 3
+   * - Eh, Esq and Ek + Esq
+     - 3
+   * - Y2 on the pivot multiplier
+     - 3
    * - Scale |a_j+1,j|^2 by Y2
-     - 4
+     - 3
    * - Subtract, write back
-     - 2
+     - 1
    * - Total
      - 16
 

@@ -190,12 +190,12 @@ def pivot(d):
         index = (n >> 15) & 0x7F
     Y0 = SEED[index]
     S0 = rne(Y0 * Y0, 14)
-    T0 = rne(n * S0, 24)
-    U0 = 3 * (1 << 14) - T0
-    Y1 = rne(Y0 * U0, 15)
-    Y = min(Y1, 1 << 15)
-    Y2 = min(rne(Y * Y, 7), (1 << 23) - 1)
-    return dict(z=z, Y0=Y0, Y=Y, Y2=Y2, clamped=clamped, n=n, index=index, d=d)
+    E = (1 << 38) - n * S0
+    Ek = rne(E, 12)
+    Eh = rne(Ek, 8)
+    Esq = rne(Eh * Eh, 10)
+    Y2 = min(rne(S0 * ((1 << 26) + Ek + Esq), 19), (1 << 23) - 1)
+    return dict(z=z, Y0=Y0, S0=S0, Ek=Ek, Esq=Esq, Y2=Y2, clamped=clamped, n=n, index=index, d=d)
 
 
 # Solve of one RB

@@ -4,6 +4,8 @@ Usage: python3 model/selftest.py [--inject-gain]   (--inject-gain uses the super
 """
 
 import argparse
+import cmath
+import math
 import os
 import random
 import sys
@@ -17,6 +19,12 @@ import irc_model as m
 
 WEIGHT_ERROR_LIMIT = 1e-2
 SINR_LOSS_LIMIT_DB = 0.1
+WEAK_PIVOT_LIMIT = 0.2
+WEAK_FORGET_K = 8
+WEAK_DIAG_LOAD = 8
+WEAK_OUT_SHIFT = 14
+WEAK_LAYER_RMS_LIMIT = 2e-3
+WEAK_LAYER_WORST_LIMIT = 64
 
 results = []
 
@@ -44,15 +52,33 @@ def check_rounding():
 
 # Pivot unit
 
+def seed_interval_ends():
+    """Both ends of every seed interval, as pivots below 2^23."""
+    values = []
+    for i in range(256):
+        if i < 128:
+            low, high = (1 << 22) + (i << 15), (1 << 22) + ((i + 1) << 15)
+        else:
+            low, high = (1 << 23) + ((i - 128) << 16), (1 << 23) + ((i - 127) << 16)
+        values += [low >> 2, (high - 1) >> 2] if i >= 128 else [low, high - 1]
+    return values
+
+
 def check_pivot():
     rng = random.Random(21)
-    values = list(range(1, 4096)) + [rng.randrange(1, 2 ** 23) for _ in range(50000)] + [2 ** 23 - 1, 2 ** 22]
-    worst = 0.0
+    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 23) for _ in range(50000)] + seed_interval_ends() +
+              [2 ** 23 - 1, 2 ** 22])
+    worst = 0
+    worst_relative = 0.0
     for d in values:
         p = m.pivot(d)
-        worst = max(worst, abs(p["Y2"] * 2.0 ** (p["z"] - 45) * d - 1))
+        exact = ((1 << 46) // p["n"] + 1) >> 1
+        worst = max(worst, abs(p["Y2"] - exact))
+        worst_relative = max(worst_relative, abs(p["Y2"] * 2.0 ** (p["z"] - 45) * d - 1))
     clamped = m.pivot(0)["clamped"] and m.pivot(-5)["clamped"] and not m.pivot(1)["clamped"]
-    report("pivot", worst < 2e-4 and clamped, "worst relative error of 1/d %.2e over %d pivots" % (worst, len(values)))
+    report("pivot", worst <= 1 and clamped,
+           "largest |Y2 - round(2^45 / n)| %d, worst relative error of 1/d %.2e over %d pivots"
+           % (worst, worst_relative, len(values)))
 
 
 # Weights and layers against float MMSE
@@ -206,6 +232,115 @@ def check_cholesky_range():
               " ".join("%.1f" % v for v in figures["sinr_float_db"])))
 
 
+# Weak pivots under strong layers
+
+def weak_block_case(amplitude, interference, noise):
+    """Four layers on odd beam frequencies, H[i][l] = amplitude e^(j 2 pi i (2l + 1) / 16), and one interferer on an
+    even one, g_i = interference e^(j (2 pi 3i / 8 + 0.3)), so the interference lies where H has no power. Every part
+    of H and g is rounded, and C[e(i, j)] = round((g_i conj(g_j) + noise [i = j]) / 64)."""
+    H = [[None] * m.NUM_LAYERS for _ in range(m.NUM_BEAMS)]
+    for i in range(m.NUM_BEAMS):
+        for l in range(m.NUM_LAYERS):
+            value = amplitude * cmath.exp(2j * math.pi * i * (2 * l + 1) / 16)
+            H[i][l] = (round(value.real), round(value.imag))
+    gains = [interference * cmath.exp(1j * (2 * math.pi * 3 * i / 8 + 0.3)) for i in range(m.NUM_BEAMS)]
+    gains = [complex(round(value.real), round(value.imag)) for value in gains]
+    C = [None] * m.NUM_ENTRIES
+    for i, j in m.ENTRY_PAIRS:
+        value = (gains[i] * gains[j].conjugate() + (noise if i == j else 0)) / 64
+        C[m.entry_index(i, j)] = (round(value.real), round(value.imag))
+    return H, C
+
+
+def check_weak_block(name, amplitude, interference, noise, diag_load):
+    H, C = weak_block_case(amplitude, interference, noise)
+    result = m.solve_rb(H, C, diag_load, 12)
+    pivots = [result["factor"][j, j][0] for j in range(m.NUM_BEAMS)]
+    a = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
+    for (i, j), (re, im) in result["a"].items():
+        a[i, j] = complex(re, im)
+        a[j, i] = complex(re, -im)
+    float_pivots = numpy.abs(numpy.diag(numpy.linalg.cholesky(a))) ** 2
+    deviation = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
+    report(name, result["clamps"] == 0 and min(pivots) > 0 and deviation < WEAK_PIVOT_LIMIT,
+           "pivots %s (float LDL^H %s, largest deviation %.0f%%), e_r %d, clamps %d"
+           % (pivots, [round(float(f), 1) for f in float_pivots], 100 * deviation, result["e"], result["clamps"]))
+
+
+def check_weak_blocks():
+    check_weak_block("weak block under strong layers", 3000, 40, 10, 1)
+
+    # Run the stronger block at the reset DIAG_LOAD of 256, because at 1 its float pivots fall to 9 to 53, within the
+    # rounding of the factorization's updates, and two still clamp with an exact reciprocal
+    check_weak_block("weak block under stronger layers", 14000, 200, 100, 256)
+
+
+def weak_block_slots(seed):
+    """Four slots of 16 RBs with a weak interferer, and the float MMSE-IRC layers of every data beat."""
+    rng = random.Random(seed)
+    stream = g.Stream()
+    stream.reset("both_reset")
+    stream.config(num_rb=16, forget_k=WEAK_FORGET_K, diag_load=WEAK_DIAG_LOAD, out_shift=WEAK_OUT_SHIFT)
+    gains = numpy.array([complex(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(m.NUM_BEAMS)])
+
+    def qpsk(count):
+        return numpy.array([complex(rng.choice((1, -1)), rng.choice((1, -1))) for _ in range(count)])
+
+    def noise():
+        return numpy.array([complex(rng.randint(-12, 12), rng.randint(-12, 12)) for _ in range(m.NUM_BEAMS)])
+
+    def parts(y):
+        return [(int(round(c.real)), int(round(c.imag))) for c in y]
+
+    R = None
+    reference = []
+    for _ in range(4):
+        # Two guard symbols, folded with the block's forgetting
+        M = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
+        for _ in range(2):
+            for sc in range(192):
+                y = gains * qpsk(1)[0] + noise()
+                M += numpy.outer(y, y.conj())
+                stream.beat(parts(y), m.TAG_GUARD, sc == 191)
+        M /= 384
+        R = M if R is None else R + (M - R) / 2 ** WEAK_FORGET_K
+
+        # Estimates and the float weights
+        weights = []
+        channels = []
+        for r in range(16):
+            H = numpy.array([[complex(rng.randint(-3500, 3500), rng.randint(-3500, 3500)) for _ in range(m.NUM_LAYERS)]
+                             for _ in range(m.NUM_BEAMS)])
+            channels.append(H)
+            for l in range(m.NUM_LAYERS):
+                stream.beat(parts(H[:, l]), m.TAG_ESTIMATE, r == 15 and l == 3)
+            A = H @ H.conj().T + R + 64 * WEAK_DIAG_LOAD * numpy.eye(m.NUM_BEAMS)
+            weights.append(numpy.linalg.solve(A, H))
+
+        # One data symbol
+        for sc in range(192):
+            r = sc // m.RB_SUBCARRIERS
+            y = channels[r] @ qpsk(m.NUM_LAYERS) + gains * qpsk(1)[0] + noise()
+            stream.beat(parts(y), m.TAG_DATA, sc == 191)
+            reference.append(2 ** WEAK_OUT_SHIFT * (weights[r].conj().T @ y))
+    stream.end()
+    return stream, numpy.array(reference)
+
+
+def check_weak_block_slots():
+    stream, reference = weak_block_slots(41)
+    model = m.IrcModel()
+    _, registers = model.run(stream.commands)
+    fixed = numpy.array([[complex(*c) for c in m.unpack_layers(value)] for value, _, _ in model.outputs])
+    error = fixed - reference
+    rms = float(numpy.sqrt(numpy.sum(abs(error) ** 2) / numpy.sum(abs(reference) ** 2)))
+    worst = float(max(abs(error.real).max(), abs(error.imag).max()))
+    report("weak interferer, four slots", registers["CLAMP_COUNT"] == 0 and rms <= WEAK_LAYER_RMS_LIMIT and
+           worst <= WEAK_LAYER_WORST_LIMIT,
+           "%d layer beats against the float MMSE-IRC: relative rms error %.2e, worst %.1f LSB, CLAMP_COUNT %d"
+           % (len(fixed), rms, worst, registers["CLAMP_COUNT"]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject-gain", action="store_true")
@@ -217,6 +352,8 @@ def main():
     check_manyfold(args.inject_gain)
     check_subbands()
     check_cholesky_range()
+    check_weak_blocks()
+    check_weak_block_slots()
     failed = results.count(False)
     print("%s: %d checks, %d failed" % ("PASS" if not failed else "FAIL", len(results), failed))
     sys.exit(1 if failed else 0)

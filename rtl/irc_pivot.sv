@@ -1,4 +1,4 @@
-// Pivot unit: reciprocal square root, its square and the next pivot's update
+// Pivot unit: reciprocal of the pivot and the next pivot's update
 
 module irc_pivot (
   input  logic               clk,
@@ -121,54 +121,46 @@ module irc_pivot (
 
   assign shift_valid = stage[1];
 
-  // Read the seed and its square
+  // Read the squared seed
   logic [7:0]  seed_index;
-  logic [15:0] seed;
   logic [15:0] square;
 
   assign seed_index = n_1[23] ? {1'b1, n_1[22:16]} : {1'b0, n_1[21:15]};
 
   irc_rsqrt_seed u_seed (
     .index  (seed_index),
-    .seed   (seed),
     .square (square)
   );
 
   logic [23:0] n_2;
-  logic [15:0] y0;
-  logic [15:0] s0_2;
+  logic [15:0] s0;
 
   always_ff @(posedge clk) begin
     n_2 <= n_1;
-    s0_2 <= square;
     if (stage[1]) begin
-      y0 <= seed;
+      s0 <= square;
     end
   end
 
-  // One multiplier serves the four products of a loop, three cycles apart: T0 = rne(n S0, 24) from
-  // cycle 3, Y1 = rne(Y0 U0, 15) from cycle 6, Y2 from cycle 9 and u = rne(q Y2, 21) from cycle 12
-  logic [22:0] q;
-  logic [7:0]  delta;
-  logic [15:0] y;
-  logic [24:0] multiplicand;
-  logic [23:0] multiplier;
-  logic [35:0] digits;
-  logic [49:0] rows [4];
+  // One multiplier serves the three products of a loop: E = 2^38 - n S0 from cycle 3, Y2 from cycle 9 and
+  // u = rne(q Y2, 21) from cycle 12
+  logic [22:0]        q;
+  logic signed [19:0] series;
+  logic [24:0]        multiplicand;
+  logic [23:0]        multiplier;
+  logic [35:0]        digits;
+  logic [49:0]        rows [4];
 
   always_comb begin
-    if (stage[5]) begin
-      multiplicand = {9'd0, y0};
-      multiplier = {{16{delta[7]}}, delta};
-    end else if (stage[8]) begin
-      multiplicand = {9'd0, y};
-      multiplier = {8'd0, y};
+    if (stage[8]) begin
+      multiplicand = {9'd0, s0};
+      multiplier = {{4{series[19]}}, series};
     end else if (stage[11]) begin
       multiplicand = {2'd0, q};
       multiplier = {1'b0, y2};
     end else begin
       multiplicand = {1'b0, n_2};
-      multiplier = {8'd0, s0_2};
+      multiplier = -{8'd0, s0};
     end
   end
 
@@ -185,7 +177,7 @@ module irc_pivot (
     .row3         (rows[3])
   );
 
-  // Add the rounding half, and Y0 2^15 for Y1 because U0 = 2^15 + delta
+  // Add the rounding half, and 2^38 for E or S0 2^26 for Y2
   logic [49:0] rows_a [4];
   logic [49:0] addend_a;
   logic [49:0] half_a;
@@ -194,43 +186,37 @@ module irc_pivot (
 
   always_ff @(posedge clk) begin
     rows_a <= rows;
-    if (stage[5]) begin
-      addend_a <= {18'd0, y0, 16'd0} >> 1;
-      half_a <= 50'd1 << 14;
-    end else if (stage[8]) begin
-      addend_a <= '0;
-      half_a <= 50'd1 << 6;
+    if (stage[8]) begin
+      addend_a <= {8'd0, s0, 26'd0};
+      half_a <= 50'd1 << 18;
     end else if (stage[11]) begin
       addend_a <= '0;
       half_a <= 50'd1 << 20;
     end else begin
-      addend_a <= '0;
-      half_a <= 50'd1 << 23;
+      addend_a <= 50'd1 << 38;
+      half_a <= 50'd1 << 11;
     end
     {carry_b, sum_b} <= reduce(rows_a, addend_a, half_a);
   end
 
   // Round each product at its own point
   logic [49:0] product;
-  logic [15:0] t0;
-  logic [49:0] y1;
+  logic [19:0] residual_full;
   logic [49:0] y2_full;
   logic [25:0] u_full;
   logic [25:0] u;
 
   assign product = sum_b + carry_b;
-  assign t0 = 16'(round_even(product, 24));
-  assign y1 = round_even(product, 15);
-  assign y2_full = round_even(product, 7);
+  assign residual_full = 20'(round_even(product, 12));
+  assign y2_full = round_even(product, 19);
   assign u_full = 26'(round_even(product, 21));
 
-  // T0 lies within 64 of 2^14 for every pivot, so U0 - 2^15 = 2^14 - T0 fits in eight bits
+  // E lies within 2^30 of zero for every pivot, so Ek = rne(E, 12) fits in 20 bits
+  logic signed [19:0] residual;
+
   always_ff @(posedge clk) begin
     if (stage[4]) begin
-      delta <= 8'(16'd16384 - t0);
-    end
-    if (stage[7]) begin
-      y <= (y1 > 50'd32768) ? 16'd32768 : y1[15:0];
+      residual <= residual_full;
     end
     if (stage[10]) begin
       y2 <= (y2_full > 50'd8388607) ? 23'd8388607 : y2_full[22:0];
@@ -240,6 +226,28 @@ module irc_pivot (
     end
     if (q_valid) begin
       q <= q_value;
+    end
+  end
+
+  // Square the top bits of Ek and add the square to Ek, one step a cycle. The magnitude is rounded instead of
+  // the signed value, which gives the same square because rne(-x, s) = -rne(x, s).
+  logic [19:0] residual_magnitude;
+  logic [10:0] residual_top;
+  logic [21:0] residual_product;
+  logic [10:0] residual_square;
+
+  assign residual_magnitude = residual[19] ? 20'(-residual) : residual;
+  assign residual_product = residual_top * residual_top;
+
+  always_ff @(posedge clk) begin
+    if (stage[5]) begin
+      residual_top <= 11'(round_even({30'd0, residual_magnitude} + (50'd1 << 7), 8));
+    end
+    if (stage[6]) begin
+      residual_square <= 11'(round_even({28'd0, residual_product} + (50'd1 << 9), 10));
+    end
+    if (stage[7]) begin
+      series <= residual + 20'(residual_square);
     end
   end
 

@@ -149,7 +149,12 @@ Function and verification
   after, since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for
   every flavour, on the synthesized netlist only.
 - With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the
-  model's self-test), while the layer outputs stay within 1e-5 in the metric of A.
+  model's self-test), while the weights stay within 3e-5 of it in the metric of A. Under four strong layers the weak
+  pivots of an interference block deviate by up to 14%, and over four slots with a weak interferer the layers stay
+  within 3.2e-4 rms and 22 LSB of the floating-point MMSE-IRC. Below that the factorization's own update rounding
+  limits it: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1 leave weak pivots of 9 to 53 units of
+  A in floating point, and two of them still clamp, as they do with an exact reciprocal. At the reset DIAG_LOAD of
+  256 none clamps (the model's self-test).
 - Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
 
 Code
