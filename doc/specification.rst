@@ -707,11 +707,15 @@ checks the stream protocols, the pass-through latency in every cycle and the res
      - the workload with random gaps on both streams
    * - ``+test=resets``, ``+test=reset_sweep``, ``+test=registers``
      - each reset alone and both together in mid-traffic at the minimum lengths, ``ahb_hresetn`` and ``rst_n`` in
-       every cycle of a configuration transfer, the first access after each reset, the register map
+       every cycle of a configuration transfer, the first access after each reset, the register map, the edges at
+       which ``smp_ready`` and ``lyr_valid`` fall after ``rst_n``, and the status registers read in every ``hclk``
+       cycle after an ``ahb_hresetn`` near the end of a solve
    * - ``+test=errors``, ``+test=numrb136``, ``+test=numrb129``, ``+test=manyfold``, ``+test=config_apply``,
        ``+test=cholesky_range``, ``+test=back_to_back``
-     - the model's cases for the error rules, the subband scaling, the fold's gain, the configuration apply point, the
-       factorization range and an estimate set that follows data at once
+     - the model's cases for the error rules, RBs that no solve since the core's reset has covered, the subband
+       scaling, the fold's gain, the configuration apply point and the factorization range, SOLVE_CYCLES while the
+       last estimate beat waits in the input buffer, an estimate set that follows data at once, and short estimate
+       sets mixed with data and guard beats after a finished set
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule

@@ -392,6 +392,52 @@ def case_back_to_back():
     return stream, scenes
 
 
+def case_weights_reset():
+    stream = Stream()
+    stream.reset("both_reset")
+    stream.config(num_rb=6)
+    scenes = [Scene(seed, num_rb) for seed, num_rb in ((19, 6), (20, 2), (21, 4), (22, 2), (23, 6), (24, 6))]
+    before, small, larger, smaller, after_small, after_smaller = scenes
+
+    # Keep one interferer, and give each data symbol the channels of the weights that serve it
+    for scene in scenes[1:]:
+        scene.signatures = before.signatures
+    after_small.H[0:2] = small.H
+    after_smaller.H[0:4] = smaller.H + larger.H[2:4]
+
+    send_estimates(stream, before)
+    stream.status()
+
+    # Core reset alone: the weight macros keep RBs 0 to 5 of the solve before it
+    stream.reset("core_reset")
+    stream.config(num_rb=2)
+    send_estimates(stream, small)
+    send_data(stream, small, 24)
+    stream.status()
+
+    # Data of RBs 2 to 5, which no solve since the reset has covered
+    stream.config(num_rb=6)
+    send_guard(stream, after_small, 12)
+    send_data(stream, after_small, 72)
+    stream.status()
+    stream.clear()
+
+    # A solve of 4 RBs, then one of 2: RBs 2 and 3 keep the larger solve's weights
+    stream.config(num_rb=4)
+    send_guard(stream, larger, 12)
+    send_estimates(stream, larger)
+    stream.config(num_rb=2)
+    send_guard(stream, smaller, 12)
+    send_estimates(stream, smaller)
+    send_data(stream, smaller, 24)
+    stream.status()
+    stream.config(num_rb=6)
+    send_guard(stream, after_smaller, 12)
+    send_data(stream, after_smaller, 72)
+    stream.status()
+    return stream, scenes
+
+
 CASES = {
     "workload": case_workload,
     "numrb136": case_numrb136,
@@ -403,6 +449,7 @@ CASES = {
     "cholesky_range": case_cholesky_range,
     "resets": case_resets,
     "back_to_back": case_back_to_back,
+    "weights_reset": case_weights_reset,
 }
 
 

@@ -45,6 +45,13 @@ module irc_tb;
   localparam int STALL_LIMIT = 150000;
   localparam int STATUS_LAG_CYCLES = 75;
   localparam int ACCEPT_HISTORY = 64;
+  localparam int SET_TIMEOUT_BASE = 3000;
+  localparam int SET_TIMEOUT_RB = 500;
+  localparam int HELD_RELEASE_CYCLES = 1000;
+  localparam int STATUS_READS = 40;
+  localparam int STATUS_SETTLE_READS = 24;
+  localparam int STATUS_RESET_ROUNDS = 6;
+  localparam int RESET_WATCH_EDGES = 8;
   localparam real HCLK_HALF = 1.25;
   localparam real HCLK_OFFSET = 0.7313;
 
@@ -1691,6 +1698,426 @@ module irc_tb;
     wait_quiet();
   endtask
 
+  // Offer one beat for at most limit cycles
+  task automatic send_beat_within(input logic [255:0] data, input logic [1:0] tag, input logic last, input int entry,
+                                  input int limit, output bit taken);
+    int accepted_before;
+    int waited;
+    align_clk();
+    smp_data <= data;
+    smp_tag <= tag;
+    smp_last <= last;
+    smp_valid <= 1'b1;
+    offer_index <= -1;
+    offer_entry <= entry;
+    offer_after_stall <= stalled;
+    stalled = 1'b0;
+    accepted_before = accept_count;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+    end while (accept_count == accepted_before && waited < limit);
+    taken = accept_count != accepted_before;
+    if (taken) begin
+      smp_valid <= 1'b0;
+      smp_data <= random_beat();
+    end
+  endtask
+
+  task automatic wait_outputs_within(input int limit, output bit done);
+    int waited;
+    waited = 0;
+    align_clk();
+    while (waiting_layers.size() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    done = waiting_layers.size() == 0;
+  endtask
+
+  // Report a block that has stopped, then clear it with rst_n so that the next check starts clean. The offered
+  // beat is withdrawn only while rst_n is low, since the source must hold it until it is taken.
+  task automatic recover_from_hang(input string what);
+    logic [31:0] status;
+    ahb_read(ADDR_STATUS, status);
+    error($sformatf("%s: the block stopped, smp_ready %0d, %0d layer beats outstanding, STATUS 0x%03h",
+                    what, smp_ready, waiting_layers.size(), status));
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES, 1'b0);
+      begin
+        wait (rst_n === 1'b0);
+        @(negedge clk);
+        smp_valid <= 1'b0;
+      end
+    join
+    wait_configured();
+  endtask
+
+  // A complete set of estimates is solved, then the pattern follows back to back: E an estimate beat, L one with
+  // smp_last, D a data beat, G a guard sample that ends its symbol. Every data beat is of RB 0, so it gives zero
+  // layers when the last set solved before it had fewer than four beats.
+  task automatic estimate_set_pattern(input int num_rb, input string pattern);
+    logic [31:0] flags;
+    logic [31:0] expected_flags;
+    logic [1:0] tag;
+    string label;
+    string failure;
+    int limit;
+    int set_count;
+    int data_count;
+    int zero_count;
+    int entry;
+    bit set_open;
+    bit set_closed;
+    bit rb0_missing;
+    bit taken;
+    bit done;
+
+    label = $sformatf("estimate sets %s at NUM_RB %0d", pattern, num_rb);
+    limit = SET_TIMEOUT_BASE + SET_TIMEOUT_RB * num_rb;
+
+    // Start a slot and solve a complete set
+    ahb_write(ADDR_NUM_RB, num_rb);
+    wait_configured();
+    send_beat(random_beat(), TAG_DATA, 1'b1, -1, ANY_LAYERS);
+    wait_quiet();
+    ahb_write(ADDR_CLEAR, 32'd1);
+    repeat (40) @(posedge hclk);
+    for (int i = 0; i < 4 * num_rb; i++) begin
+      send_beat(random_beat(), TAG_ESTIMATE, i == 4 * num_rb - 1, -1, NO_LAYERS);
+    end
+    wait_quiet();
+
+    // Send the pattern
+    expected_flags = 32'h0;
+    set_open = 1'b0;
+    set_count = 0;
+    rb0_missing = 1'b0;
+    data_count = 0;
+    zero_count = 0;
+    failure = "";
+    for (int i = 0; i < pattern.len() && failure == ""; i++) begin
+      entry = NO_LAYERS;
+      set_closed = 1'b0;
+      if (pattern[i] == "E" || pattern[i] == "L") begin
+        tag = TAG_ESTIMATE;
+        if (!set_open) set_count = 0;
+        set_open = 1'b1;
+        set_count = set_count + 1;
+        set_closed = pattern[i] == "L";
+      end else begin
+        tag = (pattern[i] == "D") ? TAG_DATA : TAG_GUARD;
+        set_closed = set_open;
+      end
+      if (set_closed) begin
+        set_open = 1'b0;
+        rb0_missing = set_count < 4;
+        if (set_count != 4 * num_rb) expected_flags = expected_flags | FLAG_ESTIMATE_COUNT;
+      end
+      if (tag == TAG_DATA) begin
+        entry = rb0_missing ? ZERO_LAYERS : ANY_LAYERS;
+        data_count = data_count + 1;
+        if (rb0_missing) zero_count = zero_count + 1;
+      end
+      send_beat_within(random_beat(), tag, pattern[i] == "L" || pattern[i] == "G", entry, limit, taken);
+      if (!taken) failure = $sformatf("%s: beat %0d (%s) not taken within %0d cycles", label, i, pattern.substr(i, i), limit);
+    end
+
+    // Every data beat must give its layer beat
+    if (failure == "") begin
+      wait_outputs_within(limit, done);
+      if (!done) failure = $sformatf("%s: layer beats missing %0d cycles after the last beat", label, limit);
+    end
+    if (failure != "") begin
+      recover_from_hang(failure);
+      return;
+    end
+
+    // Only the short sets may be flagged
+    wait_quiet();
+    repeat (16) @(posedge hclk);
+    ahb_read(ADDR_FLAGS, flags);
+    if (flags != expected_flags) begin
+      error($sformatf("%s: FLAGS 0x%02h, expected 0x%02h", label, flags, expected_flags));
+    end
+    $display("ESTIMATE_SETS %s: %0d layer beats, %0d of them zero, FLAGS 0x%02h, done at cycle %0d",
+             label, data_count, zero_count, flags, cycle);
+  endtask
+
+  task automatic test_estimate_sets();
+    int num_rb [9] = '{2, 1, 5, 2, 2, 2, 2, 2, 1};
+    string pattern [9] = '{"EDD", "EDD", "EDD", "LD", "EEDD", "EGED", "GEDD", "DEDED", "EEEED"};
+    configure_stream(0, 0, 0, 0);
+    for (int i = 0; i < 9; i++) begin
+      estimate_set_pattern(num_rb[i], pattern[i]);
+    end
+  endtask
+
+  // The slot's last estimate beat waits in the input buffer behind layer beats that lyr_ready holds back.
+  // smp_ready rises one or two edges after the solve phase ends, and the count may take in either end cycle,
+  // so SOLVE_CYCLES must lie from 4 below to 1 above the distance from the acceptance to that rise.
+  task automatic test_solve_cycles_held();
+    logic [31:0] value;
+    int accepted;
+    int rise;
+    int gap;
+
+    configure_stream(0, 0, 0, 0);
+    ahb_write(ADDR_NUM_RB, 32'd2);
+    wait_configured();
+    send_beat(random_beat(), TAG_DATA, 1'b1, -1, ANY_LAYERS);
+    for (int i = 0; i < 8; i++) begin
+      send_beat(random_beat(), TAG_ESTIMATE, i == 7, -1, NO_LAYERS);
+    end
+    wait_quiet();
+
+    // Hold the layer stream while two data beats go in
+    backpressure_percent = 100;
+    backpressure_left = 0;
+    repeat (2) @(negedge clk);
+    send_beat(random_beat(), TAG_DATA, 1'b0, -1, ANY_LAYERS);
+    send_beat(random_beat(), TAG_DATA, 1'b1, -1, ANY_LAYERS);
+    idle_cycles(50);
+
+    // Send the last estimate beat, and free the layer stream 1000 cycles after its acceptance
+    send_beat(random_beat(), TAG_ESTIMATE, 1'b1, -1, NO_LAYERS);
+    accepted = accept_history[accept_count % ACCEPT_HISTORY];
+    while (cycle < accepted + HELD_RELEASE_CYCLES) @(negedge clk);
+    backpressure_percent = 0;
+
+    // Find the edge at which smp_ready is high again
+    rise = -1;
+    while (rise < 0 && cycle < accepted + HELD_RELEASE_CYCLES + SET_TIMEOUT_BASE) begin
+      @(posedge clk);
+      if (smp_ready) rise = cycle;
+    end
+    if (rise < 0) begin
+      error($sformatf("held estimate beat: smp_ready still low %0d cycles after the estimate beat was accepted", cycle - accepted));
+      return;
+    end
+    gap = rise - accepted;
+    while (cycle - rise < 4 * STATUS_LAG_CYCLES) @(negedge clk);
+    ahb_read(ADDR_SOLVE_CYCLES, value);
+    $display("SOLVE_CYCLES held estimate beat accepted at cycle %0d, smp_ready high again %0d cycles later, SOLVE_CYCLES reads %0d",
+             accepted, gap, value);
+    if (int'(value) < gap - 4 || int'(value) > gap + 1) begin
+      error($sformatf("SOLVE_CYCLES reads %0d, but smp_ready rose %0d cycles after the last estimate beat was accepted", value, gap));
+    end
+  endtask
+
+  // Read one register in every hclk cycle, each address phase meeting the previous data phase
+  task automatic ahb_read_every_cycle(input logic [11:0] address, output logic [31:0] values [STATUS_READS]);
+    ahb_begin();
+    ahb_address(address, 1'b0, 3'd2);
+    ahb_hwdata <= $urandom;
+    for (int i = 0; i < STATUS_READS; i++) begin
+      @(negedge hclk);
+      values[i] = ahb_hrdata;
+      if (i == STATUS_READS - 1) ahb_idle();
+    end
+    progress_cycle = cycle;
+  endtask
+
+  // ahb_hresetn around the end of a solve, from before it (held across it) to after it. Once the reset is released,
+  // SOLVE_CYCLES may read zero until the status has crossed, then the new count, and never the count of the solve
+  // before. Solves of 1 and 3 RBs alternate, so that the two counts differ, and each solve's length at the ports
+  // places the reset in the next solve of its size.
+  task automatic test_status_after_ahb_reset();
+    logic [31:0] reads [STATUS_READS];
+    logic [31:0] old_count;
+    logic [31:0] new_count;
+    int reset_offset [STATUS_RESET_ROUNDS] = '{0, -10, -10, -4, 2, 6};
+    int ready_gap [4];
+    int num_rb;
+    int accepted;
+    int rise;
+    int reset_cycle;
+    int hold_cycles;
+    int stale_reads;
+    int first_new;
+
+    configure_stream(0, 0, 0, 0);
+    ready_gap[1] = -1;
+    ready_gap[3] = -1;
+    old_count = 0;
+    for (int round = -1; round < STATUS_RESET_ROUNDS && error_count == 0; round++) begin
+      num_rb = (round % 2 == 0) ? 3 : 1;
+      ahb_write(ADDR_NUM_RB, num_rb);
+      wait_configured();
+      send_beat(random_beat(), TAG_DATA, 1'b1, -1, ANY_LAYERS);
+      for (int i = 0; i < 4 * num_rb; i++) begin
+        send_beat(random_beat(), TAG_ESTIMATE, i == 4 * num_rb - 1, -1, NO_LAYERS);
+      end
+      accepted = accept_history[accept_count % ACCEPT_HISTORY];
+      rise = -1;
+      reset_cycle = -1;
+      hold_cycles = $urandom_range(70, 30);
+      fork
+        // Find the end of the solve at the ports
+        begin
+          while (rise < 0 && cycle < accepted + SET_TIMEOUT_BASE + SET_TIMEOUT_RB * num_rb) begin
+            @(posedge clk);
+            if (smp_ready) rise = cycle;
+          end
+        end
+
+        // Reset the AHB side at the offset from that end, or from its length in the last solve of this size
+        if (round >= 0) begin
+          if (ready_gap[num_rb] < 0 || reset_offset[round] >= 0) begin
+            wait (rise >= 0 || cycle >= accepted + SET_TIMEOUT_BASE + SET_TIMEOUT_RB * num_rb);
+            repeat (reset_offset[round]) @(posedge clk);
+          end else begin
+            while (cycle < accepted + ready_gap[num_rb] + reset_offset[round]) @(posedge clk);
+          end
+          reset_cycle = cycle;
+          ahb_reset_pulse(hold_cycles);
+          ahb_read_every_cycle(ADDR_SOLVE_CYCLES, reads);
+        end
+      join
+      if (rise < 0) begin
+        error($sformatf("status after ahb_hresetn: smp_ready still low %0d cycles after the last estimate beat", cycle - accepted));
+        return;
+      end
+      ready_gap[num_rb] = rise - accepted;
+      if (round < 0) begin
+        wait_quiet();
+        repeat (STATUS_LAG_CYCLES) @(negedge clk);
+        ahb_read(ADDR_SOLVE_CYCLES, old_count);
+        continue;
+      end
+
+      // Judge the reads against the counts of the last two solves
+      new_count = reads[STATUS_READS - 1];
+      if (new_count == 0 || new_count == old_count) begin
+        error($sformatf("status after ahb_hresetn: SOLVE_CYCLES reads %0d after a solve of %0d RBs and %0d before it, so a stale value cannot be told apart",
+                        new_count, num_rb, old_count));
+      end
+      stale_reads = 0;
+      first_new = -1;
+      for (int i = 0; i < STATUS_READS; i++) begin
+        if (reads[i] == new_count && first_new < 0) first_new = i;
+        if (reads[i] != 0 && reads[i] != new_count) begin
+          stale_reads = stale_reads + 1;
+          if (stale_reads == 1) begin
+            error($sformatf("status after ahb_hresetn %0d clk cycles from the end of the solve: SOLVE_CYCLES read %0d in hclk cycle %0d after the release, expected 0 or %0d (%0d before the solve)",
+                            reset_cycle - rise, reads[i], i + 1, new_count, old_count));
+          end
+        end
+        if (i >= STATUS_SETTLE_READS && reads[i] != new_count) begin
+          error($sformatf("status after ahb_hresetn %0d clk cycles from the end of the solve: SOLVE_CYCLES read %0d in hclk cycle %0d after the release, not yet %0d",
+                          reset_cycle - rise, reads[i], i + 1, new_count));
+          break;
+        end
+      end
+      $display("STATUS_RESET round %0d: ahb_hresetn %0d clk cycles from the rise of smp_ready, held %0d hclk cycles; SOLVE_CYCLES %0d before the solve, %0d after it, first read in hclk cycle %0d, %0d stale reads",
+               round, reset_cycle - rise, hold_cycles, old_count, new_count, first_new + 1, stale_reads);
+      old_count = new_count;
+    end
+  endtask
+
+  // rst_n falls between two rising edges of clk, and edge 1 is the first after the fall. The synchronized reset
+  // acts at edge 3, so no beat may be taken from edge 3 on, and no layer beat offered from edge 4 on.
+  task automatic reset_edge_check(input bit layers_in_flight, input int fall_permille);
+    bit ready_at [RESET_WATCH_EDGES + 1];
+    bit valid_at [RESET_WATCH_EDGES + 1];
+    bit stop_source;
+    bit armed;
+    int accepted_before;
+    int steady;
+    int waited;
+    string label;
+    string ready_text;
+    string valid_text;
+
+    label = layers_in_flight ? "data beats with layer beats held" : "estimate beats in every cycle";
+    backpressure_percent = layers_in_flight ? 100 : 0;
+    backpressure_left = 0;
+    stop_source = 1'b0;
+    armed = 1'b0;
+    fork
+      // Offer a beat in every cycle, a new one after each acceptance
+      begin
+        align_clk();
+        smp_data <= random_beat();
+        smp_tag <= layers_in_flight ? TAG_DATA : TAG_ESTIMATE;
+        smp_last <= 1'b0;
+        smp_valid <= 1'b1;
+        offer_index <= -1;
+        offer_entry <= layers_in_flight ? ANY_LAYERS : NO_LAYERS;
+        stalled = 1'b0;
+        while (!stop_source) begin
+          accepted_before = accept_count;
+          @(negedge clk);
+          if (accept_count != accepted_before) smp_data <= random_beat();
+        end
+        smp_valid <= 1'b0;
+        stalled = 1'b1;
+      end
+
+      // Wait for a steady stream or for held layer beats, then drop rst_n inside a cycle
+      begin
+        steady = 0;
+        waited = 0;
+        while (!armed && waited < SET_TIMEOUT_BASE) begin
+          @(posedge clk);
+          waited = waited + 1;
+          steady = smp_ready ? steady + 1 : 0;
+          if (layers_in_flight ? (lyr_valid && waiting_layers.size() >= 2) : steady >= 4) armed = 1'b1;
+        end
+        if (!armed) begin
+          error($sformatf("reset edges, %s: the stream never reached its state before the reset", label));
+        end
+        #(clk_period * fall_permille / 1000.0);
+        rst_n = 1'b0;
+        for (int k = 1; k <= RESET_WATCH_EDGES; k++) begin
+          @(posedge clk);
+          ready_at[k] = smp_ready;
+          valid_at[k] = lyr_valid;
+        end
+        stop_source = 1'b1;
+        repeat (CORE_RESET_CYCLES - RESET_WATCH_EDGES) @(posedge clk);
+        #(clk_period * $urandom_range(900, 100) / 1000.0);
+        rst_n = 1'b1;
+      end
+    join
+
+    // Judge each edge
+    ready_text = "";
+    valid_text = "";
+    for (int k = 1; k <= RESET_WATCH_EDGES; k++) begin
+      ready_text = {ready_text, $sformatf(" %0d", ready_at[k])};
+      valid_text = {valid_text, $sformatf(" %0d", valid_at[k])};
+    end
+    $display("RESET_EDGES %s, rst_n falls %0d/1000 into a cycle: smp_ready at edges 1 to %0d:%s, lyr_valid:%s",
+             label, fall_permille, RESET_WATCH_EDGES, ready_text, valid_text);
+    for (int k = 3; k <= RESET_WATCH_EDGES; k++) begin
+      if (ready_at[k]) begin
+        error($sformatf("reset edges, %s: smp_ready high at edge %0d after rst_n fell, when the core reset has acted", label, k));
+        break;
+      end
+    end
+    for (int k = 4; k <= RESET_WATCH_EDGES; k++) begin
+      if (valid_at[k]) begin
+        error($sformatf("reset edges, %s: lyr_valid high at edge %0d after rst_n fell, when the core reset has acted", label, k));
+        break;
+      end
+    end
+    backpressure_percent = 0;
+    stalled = 1'b1;
+    wait_configured();
+  endtask
+
+  task automatic test_reset_edges();
+    bit layers_in_flight [3] = '{1'b0, 1'b0, 1'b1};
+    int fall_permille [3] = '{250, 750, 500};
+    configure_stream(0, 0, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      reset_edge_check(layers_in_flight[i], fall_permille[i]);
+    end
+    idle_cycles(200);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1782,10 +2209,24 @@ module irc_tb;
         configure_stream(15, 8, 40, 24);
         run_case(case_name);
       end
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
+      "resets": begin
+        test_resets();
+        if (error_count == 0) test_reset_edges();
+      end
+      "reset_sweep": begin
+        test_reset_sweep();
+        if (error_count == 0) test_status_after_ahb_reset();
+      end
       "registers": test_registers();
-      "back_to_back": test_back_to_back();
+      "errors": begin
+        configure_stream(5, 4, 20, 8);
+        run_case(case_name);
+        if (error_count == 0) run_case("weights_reset");
+      end
+      "back_to_back": begin
+        test_back_to_back();
+        if (error_count == 0) test_estimate_sets();
+      end
       "numrb129": test_surplus_estimates();
       "numrb136": begin
         configure_stream(5, 4, 20, 8);
@@ -1801,6 +2242,7 @@ module irc_tb;
         configure_stream(5, 4, 20, 8);
         run_case(case_name);
         if (error_count == 0) test_held_beat();
+        if (error_count == 0) test_solve_cycles_held();
       end
       default: begin
         configure_stream(5, 4, 20, 8);
