@@ -187,17 +187,22 @@ def review_matrix(leakage):
     return H, C
 
 
+def float_ldl_pivots(result):
+    """Pivots of a floating-point LDL^H of the solve's matrix A."""
+    a = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
+    for (i, j), (re, im) in result["a"].items():
+        a[i, j] = complex(re, im)
+        a[j, i] = complex(re, -im)
+    return numpy.abs(numpy.diag(numpy.linalg.cholesky(a))) ** 2
+
+
 def check_constructed(name, leakage, pivot_limit):
     H, C = review_matrix(leakage)
     result = m.solve_rb(H, C, 0, 12)
     result["H"] = H
     a_diag = [result["a"][i, i][0] for i in range(m.NUM_BEAMS)]
     pivots = [result["factor"][j, j][0] for j in range(m.NUM_BEAMS)]
-    a = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
-    for (i, j), (re, im) in result["a"].items():
-        a[i, j] = complex(re, im)
-        a[j, i] = complex(re, -im)
-    float_pivots = numpy.abs(numpy.diag(numpy.linalg.cholesky(a))) ** 2
+    float_pivots = float_ldl_pivots(result)
     pivot_error = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
     error = m.output_error(result)
     passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 6 and pivot_error < pivot_limit and
@@ -256,11 +261,7 @@ def check_weak_block(name, amplitude, interference, noise, diag_load):
     H, C = weak_block_case(amplitude, interference, noise)
     result = m.solve_rb(H, C, diag_load, 12)
     pivots = [result["factor"][j, j][0] for j in range(m.NUM_BEAMS)]
-    a = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
-    for (i, j), (re, im) in result["a"].items():
-        a[i, j] = complex(re, im)
-        a[j, i] = complex(re, -im)
-    float_pivots = numpy.abs(numpy.diag(numpy.linalg.cholesky(a))) ** 2
+    float_pivots = float_ldl_pivots(result)
     deviation = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
     report(name, result["clamps"] == 0 and min(pivots) > 0 and deviation < WEAK_PIVOT_LIMIT,
            "pivots %s (float LDL^H %s, largest deviation %.0f%%), e_r %d, clamps %d"
