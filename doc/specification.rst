@@ -714,8 +714,9 @@ checks the stream protocols, the pass-through latency in every cycle and the res
        ``+test=cholesky_range``, ``+test=back_to_back``
      - the model's cases for the error rules, RBs that no solve since the core's reset has covered, the subband
        scaling, the fold's gain, the configuration apply point and the factorization range, SOLVE_CYCLES while the
-       last estimate beat waits in the input buffer, an estimate set that follows data at once, and short estimate
-       sets mixed with data and guard beats after a finished set
+       last estimate beat waits in the input buffer and when a data or guard beat ends a set without ``smp_last``
+       after an idle source, an estimate set that follows data at once, and short estimate sets mixed with data and
+       guard beats after a finished set
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule

@@ -48,6 +48,7 @@ module irc_tb;
   localparam int SET_TIMEOUT_BASE = 3000;
   localparam int SET_TIMEOUT_RB = 500;
   localparam int HELD_RELEASE_CYCLES = 1000;
+  localparam int SOLVE_IDLE_CYCLES = 2000;
   localparam int STATUS_READS = 40;
   localparam int STATUS_SETTLE_READS = 24;
   localparam int STATUS_RESET_ROUNDS = 6;
@@ -1906,6 +1907,68 @@ module irc_tb;
     end
   endtask
 
+  // A set of estimates without smp_last ends at the next beat of tag 0 or 2, here after the source has been idle
+  // for longer than the solve takes. That beat starts the solve, so the solve ends after its acceptance, and
+  // smp_ready rises only once the solve has ended. SOLVE_CYCLES must therefore lie from the distance between the
+  // two acceptances to 1 above the distance to that rise, the 1 for a count that takes in both end cycles.
+  task automatic test_solve_cycles_idle();
+    logic [1:0] closing_tag [2] = '{TAG_DATA, TAG_GUARD};
+    string closing_name [2] = '{"data", "guard"};
+    logic [31:0] value;
+    int accepted;
+    int closed;
+    int rise;
+    bit ready_fell;
+
+    // Start a slot at NUM_RB 2
+    configure_stream(0, 0, 0, 0);
+    ahb_write(ADDR_NUM_RB, 32'd2);
+    wait_configured();
+    send_beat(random_beat(), TAG_DATA, 1'b1, -1, ANY_LAYERS);
+    wait_quiet();
+
+    for (int round = 0; round < 2; round++) begin
+      // Send a whole set without smp_last, then idle
+      for (int i = 0; i < 8; i++) begin
+        send_beat(random_beat(), TAG_ESTIMATE, 1'b0, -1, NO_LAYERS);
+      end
+      accepted = accept_history[accept_count % ACCEPT_HISTORY];
+      idle_cycles(SOLVE_IDLE_CYCLES);
+
+      // Close the set with one beat of another tag
+      send_beat(random_beat(), closing_tag[round], 1'b1, -1, closing_tag[round] == TAG_DATA ? ANY_LAYERS : NO_LAYERS);
+      closed = accept_history[accept_count % ACCEPT_HISTORY];
+
+      // Find the edge at which smp_ready is high again after the solve
+      rise = -1;
+      ready_fell = 1'b0;
+      while (rise < 0 && cycle < closed + SET_TIMEOUT_BASE + 2 * SET_TIMEOUT_RB) begin
+        @(posedge clk);
+        if (!smp_ready) begin
+          ready_fell = 1'b1;
+        end else if (ready_fell) begin
+          rise = cycle;
+        end
+      end
+      if (rise < 0) begin
+        error($sformatf("estimates closed by a %s beat: smp_ready %s within %0d cycles of that beat",
+                        closing_name[round], ready_fell ? "fell but did not rise again" : "never fell", cycle - closed));
+        return;
+      end
+
+      // Read the count once the status has crossed
+      while (cycle - rise < 4 * STATUS_LAG_CYCLES) @(negedge clk);
+      ahb_read(ADDR_SOLVE_CYCLES, value);
+      $display("SOLVE_CYCLES estimates closed by a %s beat %0d cycles after the last estimate beat, smp_ready high again %0d cycles after it, SOLVE_CYCLES reads %0d",
+               closing_name[round], closed - accepted, rise - accepted, value);
+      if (int'(value) < closed - accepted || int'(value) > rise - accepted + 1) begin
+        error($sformatf("SOLVE_CYCLES reads %0d, outside %0d to %0d: the last estimate beat was accepted %0d cycles before the %s beat and %0d before smp_ready rose",
+                        value, closed - accepted, rise - accepted + 1, closed - accepted, closing_name[round], rise - accepted));
+      end
+      wait_quiet();
+    end
+  endtask
+
   // Read one register in every hclk cycle, each address phase meeting the previous data phase
   task automatic ahb_read_every_cycle(input logic [11:0] address, output logic [31:0] values [STATUS_READS]);
     ahb_begin();
@@ -2243,6 +2306,7 @@ module irc_tb;
         run_case(case_name);
         if (error_count == 0) test_held_beat();
         if (error_count == 0) test_solve_cycles_held();
+        if (error_count == 0) test_solve_cycles_idle();
       end
       default: begin
         configure_stream(5, 4, 20, 8);
