@@ -290,6 +290,29 @@ pivot-loop-bad: pivot-loop
 	fi
 	@echo "pivot_loop rejected the late write-back, as it must"
 
+# Every bench run again with the design at four lanes, which the sign-off bench may not set
+.PHONY: bench-lanes4 bench-lanes4-bad
+test: bench-lanes4 bench-lanes4-bad
+
+bench-lanes4:
+	@echo "== scripts/bench_lanes.py at 4 lanes"
+	python3 scripts/bench_lanes.py --lanes 4 --work $(BUILD)/bench_lanes4
+
+# The runs at four lanes must fail on the front end with data beats counted from the port again, in back_to_back alone
+bench-lanes4-bad:
+	@echo "== scripts/bench_lanes.py at 4 lanes, data beats counted from their acceptance at the port"
+	@mkdir -p $(BUILD)/bench_lanes4_bad
+	@if python3 scripts/bench_lanes.py --lanes 4 --work $(BUILD)/bench_lanes4_bad --replace rtl/irc_front.sv \
+	  "layers_pending + {2'd0, take_data} - {2'd0, layer_out};" \
+	  "layers_pending + {2'd0, accept_in & (smp_tag == TAG_DATA)} - {2'd0, layer_out};" \
+	  | tee $(BUILD)/bench_lanes4_bad/bench_lanes.log; then \
+	  echo "bench_lanes passed the front end that hangs on a one-beat estimate set"; exit 1; \
+	fi
+	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 4 lanes: test=back_to_back$$' $(BUILD)/bench_lanes4_bad/bench_lanes.log; then \
+	  echo "bench_lanes failed, but not on back_to_back alone"; exit 1; \
+	fi
+	@echo "bench_lanes rejected the front end that hangs, as it must"
+
 # SLVT share of the standard cells, on the final database unless SLVT_ODB names another
 SLVT_ODB ?= $(BUILD)/final.odb
 slvt-share:

@@ -44,6 +44,9 @@ holds every result and is not committed. Each stage writes its wall time and pea
      - four-state reset simulation of the RTL and of the synthesized netlist
    * - ``make pivot-loop``
      - every pivot loop of the workload's full solve, at most 18 cycles
+   * - ``make bench-lanes4``
+     - every bench run again with the design at four lanes, which the sign-off bench may not set; its failing case
+       counts data beats from the port again and must fail ``back_to_back`` alone
    * - ``make clock-gates``
      - the edges that each phase clock gate passes, on every bench run (specification, section Clock gating)
    * - ``make slvt-share``
