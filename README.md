@@ -10,30 +10,32 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 ![Layout of run R20 by unit](runs/r20_layout.png)
 
 *Run R20's final layout, cells coloured by unit, macros outlined and named, pins marked by port group on the die edge
-(`make picture`, `scripts/layout_map_png.py`). R20 is the latest run with a final database: R21 re-routed only
+(`make picture`, `scripts/layout_map_png.py`), of RTL 3562b96. R20 is the latest run with a final database: R21 re-routed only
 the second ECO round's nets and was stopped before fill.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. RTL freeze: commit 3562b96.
+The design is **not signed off**, and release 1.0 has not been made. RTL freeze: commit 8345f0c.
 
-The latest sign-off is run R19 ([runs/r19_second_eco_round.rst](runs/r19_second_eco_round.rst)), signed at commit
-69bb94b: R17's routing after its first ECO round, then the flow's second ECO round routed beside the kept wires, so
-not a clean run, in 201 minutes with the views. Its verdict is **SIGNOFF FAIL** (26 passed; failed: routing, drc,
-lvs). Setup, hold and slew pass at every corner in both modes, and the timing models' check passes. The drc, lvs and
-routing misses lie between the second round's routed nets and kept wires: R19's because the ECO's extraction had
-rewritten every kept wire (fixed by cc3d1ce), R20's (sign-off's drc, lvs and routing checks only: 1 short, 9 DRC
-markers) because the router, which reported none, did not see or check the kept wires there. Run R21
-([runs/r21_eco_routing_rounds.rst](runs/r21_eco_routing_rounds.rst), flow 2140854, no sign-off) found why: the
-installed router reads the design once in a session, its wires leave the area whose kept wires it loads, and it does
-not check every rule against kept wires held as special wiring. The routing now runs in rounds, each in a session of
-its own and checked by the router's own rule check with every wire attached; on R21 the check found every miss that
-sign-off had found on R20, but the misses did not fall over the rounds (26, 26, 43). Since c98e60b the flow then drops
-the second ECO round and keeps the first round's clean routing, which R17 signed with a setup miss of 2.0 ps and one
-slew pin over the limit; no sign-off has run on the flow since that change. `signoff/pending` lists R20's drc, lvs and
-routing misses. The table gives R19's figures, and `runs/signoff.csv` has them all.
+Six defects found at the ports changed the RTL after the earlier freeze (3562b96): a stream hang on a one-beat
+estimate set ended by a data beat, data combined with weight words that no solve since reset had written, the pivot
+unit's reciprocal (design review case SR-3), SOLVE_CYCLES leaving out the time that the last estimate beat waits in
+the input buffer, the status crossing under the AHB reset, and `smp_ready` at the edge at which the core's reset
+acts. Each mend has a test at the ports (or in the model's self-test, for the arithmetic) that failed before it.
+On the current tree the testbench, coverage and mutant checks pass, with the figures that the table marks as at
+efaf626.
 
-| Target | Specification | Sign-off figure | Run |
+Run R22 ([runs/r22_rtl_mends.rst](runs/r22_rtl_mends.rst)) lays out this RTL from an empty build folder with
+`make signoff`. It has not reached sign-off yet, so **no layout of the current RTL is signed off**: the table's
+layout figures come from run R19 (signed at 69bb94b, RTL 3562b96, verdict **SIGNOFF FAIL**: routing, drc, lvs),
+whose netlist predates the mends. R19 was R17's routing after its first ECO round, then the second ECO round routed
+beside the kept wires. Its drc, lvs and routing misses lay between that round's routed nets and kept wires, which the
+installed router does not see or check in full (run R21,
+[runs/r21_eco_routing_rounds.rst](runs/r21_eco_routing_rounds.rst)); since c98e60b the flow drops the second ECO
+round when its routing misses remain and keeps the first round's clean routing. `signoff/pending` lists R20's drc,
+lvs and routing misses. `runs/signoff.csv` has R19's figures.
+
+| Target | Specification | Figure | Run |
 |---|---|---|---|
 | Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS) | R19 |
 | Setup, AHB clock | 2500 ps | met at SS, TT and FF | R19 |
@@ -43,19 +45,23 @@ routing misses. The table gives R19's figures, and `runs/signoff.csv` has them a
 | Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets) | R19, R20 |
 | DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short | R19, R20 |
 | Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS) | R19 |
-| `re_cycles` | at most 11 | 10.995 | R19 |
-| `solve_cycles` | at most 80,000 | 57,146 | R19 |
-| `passthru_latency` | exactly 2 | 2 | R19 |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes (R13: 1,096 loops, 13 to 16 cycles) | R19, R13 |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items (R17: 99.55% of lines, 98.83% of branches) | R19 |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | R19 |
+| `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R19 |
+| `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R19 |
+| `passthru_latency` | exactly 2 | 2 | efaf626 (bench), R19 |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 8345f0c (`make pivot-loop`); R13 and R19 passed on the RTL before |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.92% of branches | ff2a3d0 (`make function`) |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | efaf626 (mutants check) |
 | SLVT share | at most 25% of cells | 0.27% (371 of 136,020) on R17; R19 changed one more cell's threshold | R19 |
-| Slice placement | every slice-placed register within 1 um of its map position on the routed design | slice check passes (R13: all 4,658 registers within 1 um) | R19, R13 |
+| Slice placement | every slice-placed register within 1 um of its map position on the routed design | slice check passes on R19's routed design (R13: all 4,658 registers within 1 um); R22's detailed placement: all 4,658 within 1 um | R19, R13, R22 |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R19 |
 | Power | | power check passes (R17: 97.0 mW at TT over the workload) | R19 |
 
 ## Open items
 
+- **Layout of the current RTL**: run R22 lays out the RTL of 8345f0c, with the six mends, from the start. Until it
+  has been signed, the layout figures above describe R19's netlist of RTL 3562b96, and `views/` holds R19's
+  abstract and timing models, which do not have the status crossing's new synchronizer or the pivot unit's new
+  registers.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -89,8 +95,9 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the four-state reset
-simulation, the pivot loop and clock gate checks with their failing cases, the flow through global placement and
-scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's failing case.
+simulation, the pivot loop, clock gate and four-lane bench checks with their failing cases, the flow through global
+placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
+failing case.
 From a clean checkout with an empty `HOME` it took 33 minutes (2,006 s) on the tree of commit 176a0d0.
 
 | Command | What it does |
@@ -111,3 +118,9 @@ own checks one by one among them.
 
 Open items stand in `signoff/pending`, and the locked limits in `signoff/irc.limits.toml`.
 [doc/design_review.rst](doc/design_review.rst) keeps the review findings and the tests that cover them.
+
+Probe scripts of earlier runs stay in `scripts/`, outside the build and continuous integration, and run on the
+databases of RTL 3562b96 at the commits named: `route_drift.tcl` (run R15's tree and routing steps, cbab492),
+`eco_route_incremental.tcl` (R16's trial of the ECO's routing, f5c6758), and `mirror_repro.sh`, `mirror_repro.tcl`
+and `compare_placement.py` (the reproducibility study, 2ea94fb). The flow's ECO stages are not tied to a layout and
+serve the current one.
