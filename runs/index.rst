@@ -253,6 +253,18 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers in each round; 26 to 43 misses of the router's own rule check
      - 136,020 + 3
      - 
+   * - R22 (the RTL after its six mends, laid out from the start with ``make signoff``; stopped before the ECO's
+       routing, and the router's database signed in part without an ECO)
+     - 8345f0c, flow 6905a1e
+     - the first ECO round's repair; the routing without an ECO through the final report and a part of sign-off
+     - +21.0 at global routing; -19.7 on the extracted routing without an ECO, +27.7 after the ECO's repair
+     - -60.5 on the extracted routing without an ECO
+     - +696.2 at global routing
+     - -9.3 ps at fast on the extracted routing without an ECO (67 endpoints), +18.0 after the ECO's repair
+     - 0
+     - 0 router markers after 10 passes
+     - 121,732 core cells at detailed placement; 6,002 added by the ECO
+     - 29,348 at placement
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -57,3 +57,93 @@ capacity (1,428,925 um). Its repair leaves +21.0 ps of setup (R16: +3.9 ps).
 
 The globally routed design by unit (``scripts/layout_map_png.py`` on a DEF written from ``6_1_global_route.odb``).
 The floorplan is the frozen one of the earlier runs, and the units lie where they lay in R20.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` at 12 threads on jemalloc, alone on the machine but for the CI rehearsals of f3453fa and
+f01aae9 (from the stage log)::
+
+    markers after each pass: 49,488, 10,121, 8,388, 719, 127, 37, 4, 1, 1, 0
+    [INFO DRT-0267] cpu time = 12:06:07, elapsed time = 01:07:39, memory = 5942.55 (MB), peak = 40787.91 (MB)
+    Total wire length = 1218440 um.
+    Total number of vias = 1523835.
+    [INFO ANT-0002] Found 0 net violations.
+    time_step: detailed_route 4251.9 s, 5.9 GiB now, 39.8 GiB peak
+
+The first pass took 16.3 minutes, the whole stage 71 minutes (R17's whole routing after its ECO: 164 minutes at the
+same threads). The machine's memory log (``free`` every 30 s) read at most 41,336 MiB in use, at 21:28:58 UTC in
+the second pass.
+
+The first ECO round
+-------------------
+
+``flow/eco.tcl`` on the extracted routing (433 s wall, 5.7 GB peak)::
+
+    eco_before core_clk setup WNS -19.7 ps TNS -60.5 ps over 4 endpoints
+    eco: hold -9.3 ps, 217 slew and 0 capacitance misses, worst port register 92.6 ps from the mean
+    eco: 35 port registers moved to leaves nearer the mean arrival
+    [INFO RSZ-0034] Found 115 slew violations.
+    [INFO RSZ-0038] Inserted 112 buffers in 111 nets.
+    [INFO RSZ-0046] Found 5963 endpoints with hold violations.
+    eco: 6002 cells added, 11853 nets touched
+    eco_after core_clk setup WNS 27.7 ps TNS 0.0 ps over 0 endpoints
+    worst slack min 18.0
+    eco: wires of 5851 changed nets taken off
+
+As on R17, the hold repair at the ECO's 18 ps margin adds most of the cells, and the change leaves 11,899 nets
+without wires, so the ECO's routing takes every wire up and routes every net again (R17: 172 minutes, 41.9 GB). That
+routing was started and stopped at once, so that the machine's memory could serve the sign-off of the routing as it
+came from the router (below); ``6_2_eco.odb`` is kept for it.
+
+The routing without an ECO
+--------------------------
+
+To judge the routed layout of the new RTL before the ECO, the build folder was copied with hard links
+(``/var/cache/irc-build/r22s``), ``6_2_detail_route.odb`` copied to the second ECO round's output, and make run for
+``final.gds`` with that file assumed old (``make -o build/irc/6_2_eco2_route.odb``), so fill, the final report and
+the GDS ran on the router's database. The final report on the extracted routing (fill 19 s, final report 210 s)::
+
+    corner check     wns_ps       tns_ps    failing
+    slow   setup      -19.7        -60.5          4
+    slow   hold        15.7          0.0          0
+    fast   setup      243.2          0.0          0
+    fast   hold        -9.3       -389.8         67
+
+    max slew
+    _144378_/A2                           320.00  515.75 -195.75 (VIOLATED)
+
+The figures equal the ECO's own before its repair. The worst slew pins are the 28 loads of ``net13175``, driven by
+the placement repair's ``place13465`` (BUFx5) at x 80.9 um, while its loads in lane 1 lie at x 132 to 148 um, so
+one buffer drives about 60 um of wire to 27 gates; the ECO's repair_design takes that class.
+
+Sign-off of that routing, in part (``signoff run signoff/irc.toml -D build=build/irc --out build/irc/signoff_part
+--only slack,electrical,parasitics,corners,drc,lvs,crossings,rtl -j 8``, 1,588 s), from its log::
+
+    PASS  crossings    8 of 8 items passed, 168 s
+    FAIL  lvs          7 of 8 items passed, 440 s
+            fail pending/*: nothing fails under the pending row irc:lvs: remove the row
+    FAIL  electrical   7 of 13 items passed, 889 s
+            fail slew/func/SS: 168 pins over; worst _144378_/A2 0.4959 ns (at most 0.32), _144422_/A2 0.4958 ns (at most 0.32)
+            fail slew/func/FF: 214 pins over; worst _144378_/A2 0.5158 ns (at most 0.32), _144422_/A2 0.5157 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 891 s
+    FAIL  slack        33 of 36 items passed, 894 s
+            fail setup/func/SS: -0.019677 ns (at least 0), u_core.u_compute.u_lanes.g_lane[2].u_lane.shift_4[1]_reg/QN to u_core.u_compute.u_lanes.g_lane[2].u_lane.acc0_re[11]_reg/D; 4 of 33398 endpoints miss, by 0.06047 ns in all
+            fail hold/func/FF: -0.009305 ns (at least 0), u_core.u_guard_acc.g_rmw[2].sum3[11]_reg/QN to u_core.u_guard_acc.g_rmw[2].u_regfile.u_regfile/wdata_in[11]; 66 of 33389 endpoints miss, by 0.3894 ns in all
+    PASS  corners      11 of 11 items passed, 894 s
+    FAIL  drc          3 of 4 items passed, 1051 s
+            fail pending/*: nothing fails under the pending row irc:drc: remove the row
+    PASS  rtl          7 of 7 items passed, 1588 s
+    SIGNOFF FAIL irc (not signed off): 4 passed; failed: drc, lvs, slack, electrical; not run: lock, design, ...
+
+The layout of the new RTL is clean in drc and lvs: each fails only on the pending row of R20's misses, which the
+sign-off configuration still held, so the rows are removed. Its crossings pass with the status crossing's new
+synchronizer, and the final netlist matches the RTL of 8345f0c. Setup, hold and slew miss as the ECO's figures
+before its repair said. Routing, clocks, power, ir, rebuilt and the other checks were not run. The run's figures are
+not recorded in ``runs/signoff.csv``, which keeps R19's.
+
+What follows
+------------
+
+The ECO's routing of every net was started again at 22:48 UTC from ``6_2_eco.odb``, with the rest of
+``make signoff`` behind it. The remainder of the run is not part of this record.

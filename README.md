@@ -26,24 +26,32 @@ On the current tree the testbench, coverage and mutant checks pass, with the fig
 efaf626.
 
 Run R22 ([runs/r22_rtl_mends.rst](runs/r22_rtl_mends.rst)) lays out this RTL from an empty build folder with
-`make signoff`. It has not reached sign-off yet, so **no layout of the current RTL is signed off**: the table's
-layout figures come from run R19 (signed at 69bb94b, RTL 3562b96, verdict **SIGNOFF FAIL**: routing, drc, lvs),
-whose netlist predates the mends. R19 was R17's routing after its first ECO round, then the second ECO round routed
+`make signoff`. It has not been signed, so **no layout of the current RTL is signed off**. The table gives the
+layout figures of run R19 (signed at 69bb94b, RTL 3562b96, verdict **SIGNOFF FAIL**: routing, drc, lvs), whose
+netlist predates the mends, beside R22's. R19 was R17's routing after its first ECO round, then the second ECO round routed
 beside the kept wires. Its drc, lvs and routing misses lay between that round's routed nets and kept wires, which the
 installed router does not see or check in full (run R21,
 [runs/r21_eco_routing_rounds.rst](runs/r21_eco_routing_rounds.rst)); since c98e60b the flow drops the second ECO
-round when its routing misses remain and keeps the first round's clean routing. `signoff/pending` lists R20's drc,
-lvs and routing misses. `runs/signoff.csv` has R19's figures.
+round when its routing misses remain and keeps the first round's clean routing. `runs/signoff.csv` has R19's
+figures.
+
+R22 reached the first ECO round's repair (setup +27.7 ps and hold +18.0 ps on the extracted routing, 6,002 cells
+added). Its router's database, signed in part without an ECO (drc, lvs, crossings, rtl, slack, electrical, parasitics
+and corners), is clean in drc and lvs, passes crossings, rtl, parasitics and corners, and fails slack and slew as
+expected before an ECO. `signoff/pending` is empty: R20's drc and lvs rows no longer failed there, and its routing
+row, of the second ECO round's routing on the old netlist, is removed with them. Sign-off's routing, clocks, power,
+ir, rebuilt and remaining checks have not run on R22.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS) | R19 |
+| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R19 met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS). R22's routing without an ECO: -19.7 ps at SS, 4 endpoints (the ECO's repair reads +27.7 ps) | R19, R22 |
 | Setup, AHB clock | 2500 ps | met at SS, TT and FF | R19 |
-| Hold | no violation | met at SS, TT and FF in both modes (worst +4.7 ps at FF) | R19 |
-| Signal slew | at most 320 ps | met; worst 302.7 ps at SS (`wire16734/A`) | R19 |
+| Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints (+18.0 ps after the ECO's repair) | R19, R22 |
+| Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps, which the ECO's repair takes (0 left) | R19, R22 |
 | Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | clocks check passes, 16 of 16 items | R19 |
 | Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets) | R19, R20 |
-| DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short | R19, R20 |
+| DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short. R22's routing without an ECO: clean, every item but R20's pending rows, which no longer failed and are removed | R19, R20, R22 |
+| Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R22 (final netlist of RTL 8345f0c, without an ECO): crossings 8 of 8 items, rtl 7 of 7 | R22 |
 | Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS) | R19 |
 | `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R19 |
 | `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R19 |
@@ -116,7 +124,7 @@ own checks one by one among them.
 
 ## Records
 
-Open items stand in `signoff/pending`, and the locked limits in `signoff/irc.limits.toml`.
+Open items stand in the list above (`signoff/pending` is empty), and the locked limits in `signoff/irc.limits.toml`.
 [doc/design_review.rst](doc/design_review.rst) keeps the review findings and the tests that cover them.
 
 Probe scripts of earlier runs stay in `scripts/`, outside the build and continuous integration, and run on the
