@@ -66,10 +66,14 @@ ir, rebuilt and remaining checks have not run on R22.
 
 ## Open items
 
-- **Layout of the current RTL**: run R22 lays out the RTL of 8345f0c, with the six mends, from the start. Until it
-  has been signed, the layout figures above describe R19's netlist of RTL 3562b96, and `views/` holds R19's
-  abstract and timing models, which do not have the status crossing's new synchronizer or the pivot unit's new
-  registers.
+- **Layout of the current RTL**: run R22 lays out the RTL of 8345f0c, with the six mends, from the start. It has
+  reached the first ECO round's repair, and its routing before the ECO is clean in drc and lvs. The ECO's routing,
+  the second round and a whole sign-off are still to run. Until then `views/` holds R19's abstract and timing
+  models, which do not have the status crossing's new synchronizer or the pivot unit's new registers, so sign-off's
+  rebuilt check will fail until `make views` is run on R22's final database.
+- **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
+  still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
+  the factorization's own update rounding is that large; the reset DIAG_LOAD of 256 clamps none.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -81,9 +85,10 @@ ir, rebuilt and remaining checks have not run on R22.
 - **Clock tree**: skew 153.3 ps at SS on R17 (insertion 343.3 to 496.6 ps; R13 129.5 ps), against an aim of half R13's.
   The repair after the tree inserts 2,318 hold cells (R15, R16; R13 11,369). Port registers meet their window after
   the ECO moves them.
-- **Run time**: one `make signoff` from a clean checkout takes about nine hours here, against an aim of five. Its
-  pieces on R17 and R19: first ECO round 22 minutes and its whole routing 172 minutes at a 41.9 GB router peak, the
-  second round 14 minutes and its routing 21 minutes at 16.7 GB, sign-off about 150 minutes.
+- **Run time**: one `make signoff` from a clean checkout took about nine hours on R17 and R19, against an aim of
+  five. Its pieces there: first ECO round 22 minutes and its whole routing 172 minutes at a 41.9 GB router peak, the
+  second round 14 minutes and its routing 21 minutes at 16.7 GB, sign-off about 150 minutes. R22, on this machine,
+  reached the ECO's repair in 2 hours 32 minutes (placement repair 28 minutes, detailed routing 71 minutes).
 - **Reproducibility**: the tree's repair is not bit-reproducible, a fault of the installed OpenROAD
   ([runs/reproducibility.rst](runs/reproducibility.rst)).
 - **Release 1.0**: not made. It needs one clean `make signoff` at the release commit with SIGNOFF PASS.
