@@ -160,6 +160,11 @@ Function and verification
 Code
 ----
 
+- ``duplicates --change --base 6905a1e`` lists the status crossing's register and synchronizer of the AHB reset
+  beside the configuration crossing's (eight lines each). They stay apart, since each crossing's core side uses its
+  own, as the crossing check lists them, and merging them would change the netlist that run R22 lays out. It also
+  lists two same-shape sequences of slots in the model's weights_reset case and declaration blocks of the new bench
+  tasks, which are the cases' steps and not shared logic.
 - ``duplicates`` lists the clock report's and the gated shift timing's shared session setup (about 25 lines each),
   the clock tree stage's two passes over the register clock pins (8 lines), the list of physical-only cells that the
   final report and the scan shift simulation both build (8 lines), the ECO's leaf-buffer creation beside the tree
