@@ -111,7 +111,8 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate and four-lane bench checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 33 minutes (2,006 s) on the tree of commit 176a0d0.
+From a clean checkout with an empty `HOME` it took 27 minutes (1,632 s) on the tree of commit 74940a6, beside a
+detailed routing.
 
 | Command | What it does |
 |---|---|
