@@ -65,7 +65,9 @@ if {![dict size $to_route]} {
   check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
   write_checkpoint $::env(ECO_ROUTE_OUT)
   write_status "done 0 0"
-  return
+
+  # End the session here, since OpenROAD refuses a return outside a procedure
+  exit 0
 }
 
 # A large change is routed as before 7b4de30: every wire taken up and every net routed again inside its global route, at
@@ -93,7 +95,7 @@ if {[dict size $to_route] > $eco_route_changed_limit} {
   check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
   write_checkpoint $::env(ECO_ROUTE_OUT)
   write_status "done 0 0"
-  return
+  exit 0
 }
 set_thread_count $eco_route_threads
 
@@ -379,7 +381,7 @@ if {![llength $misses] && ![llength $markers] && !$unwired} {
   check_antennas -report_file $report_dir/${eco_prefix}_route_antennas.rpt
   write_checkpoint $::env(ECO_ROUTE_OUT)
   write_status "done [dict size $to_route] 0"
-  return
+  exit 0
 }
 
 # Nets at the misses and at the router's markers lose their wires for the next round
