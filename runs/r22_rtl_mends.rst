@@ -142,8 +142,23 @@ synchronizer, and the final netlist matches the RTL of 8345f0c. Setup, hold and 
 before its repair said. Routing, clocks, power, ir, rebuilt and the other checks were not run. The run's figures are
 not recorded in ``runs/signoff.csv``, which keeps R19's.
 
-What follows
-------------
+The ECO's routing
+-----------------
 
 The ECO's routing of every net was started again at 22:48 UTC from ``6_2_eco.odb``, with the rest of
-``make signoff`` behind it. The remainder of the run is not part of this record.
+``make signoff`` behind it (``flow/eco_route.tcl``, 12 threads; a CI rehearsal of 74940a6 shared the machine in its
+first 27 minutes)::
+
+    eco_route: 11899 nets without wires, 125935 nets with wires
+    eco_route: more than 200 nets without wires: every net is routed again
+    markers after each pass: 50,738, 10,521, 8,789, 487, 70, 9, 8, 8, 0
+    [INFO DRT-0267] cpu time = 12:24:10, elapsed time = 01:10:41, memory = 8093.25 (MB), peak = 41816.80 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    checkpoint build/irc/eco_route_round_1.odb
+    Error: eco_route_round.tcl, 97 invoked "return" outside of a proc.
+
+The round wrote its database and its status (``done 0 0``) and then stopped on a top-level ``return``, which
+OpenROAD refuses outside a procedure, so the driver failed the stage. None of the round's three ends had run before
+(R21's rounds never finished clean). 74ab4ca ends the session with ``exit 0`` there. R22 went on from the round's
+database by hand: it was renamed to ``6_2_eco_route.odb``, as the driver does, the stamp of the round's script was
+written from its new content, and make was started again at 00:07 UTC, at the second ECO round.
