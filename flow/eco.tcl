@@ -141,6 +141,9 @@ puts [format "eco: hold %.1f ps, %d slew and %d capacitance misses, worst port r
   $hold_before $slew_misses $cap_misses $worst_port]
 set light_done 0
 if {$light} {
+  # Give the resizer its wire RC first, which it reads even for threshold swaps (else RSZ-0089)
+  set_wire_rc -signal -resistance $eco_wire_res -capacitance $eco_wire_cap
+  set_wire_rc -clock -layer $place_wire_rc_layer_clock
   timed repair_timing_vt_swap {
     repair_timing -setup -sequence vt_swap -setup_margin $eco_light_setup_margin -skip_last_gasp
   }
