@@ -162,3 +162,25 @@ OpenROAD refuses outside a procedure, so the driver failed the stage. None of th
 (R21's rounds never finished clean). 74ab4ca ends the session with ``exit 0`` there. R22 went on from the round's
 database by hand: it was renamed to ``6_2_eco_route.odb``, as the driver does, the stamp of the round's script was
 written from its new content, and make was started again at 00:07 UTC, at the second ECO round.
+
+The second ECO round
+--------------------
+
+On the first round's routing the second round found every target met (``flow/eco2.tcl``)::
+
+    eco2_before core_clk setup WNS 9.5 ps TNS 0.0 ps over 0 endpoints
+    eco: 0 port registers beyond 45.0 ps of the mean
+    eco: hold 5.6 ps, 0 slew and 0 capacitance misses, worst port register 41.7 ps from the mean
+    [ERROR RSZ-0089] Could not find a resistance value for any corner. Cannot evaluate max wire length for buffer. Check over your `set_wire_rc` configuration
+
+Setup lay below the round's 10 ps margin, so it took the light path of threshold swaps alone, which stopped on the
+resizer's missing wire RC. 53be409 sets the wire RC first on that path; R22's stamp of ``flow/eco.tcl`` was written
+from the new content by hand, since the first round, which does not take that path, is unchanged. Run again::
+
+    eco: after threshold swaps, setup 9.5 ps and hold 5.6 ps
+    eco: threshold swaps alone: no port register moved, no cell added
+    eco: 0 threshold swaps written to build/irc/eco2_swaps.tsv for flow/eco_swaps.tcl
+    eco_route: every net has its wires, the routing is kept
+    eco_route: round 1 done, 0 nets routed, 0 nets to route again
+
+The round changed nothing, so the final database is the first round's routing.
