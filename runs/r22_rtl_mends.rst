@@ -184,3 +184,25 @@ from the new content by hand, since the first round, which does not take that pa
     eco_route: round 1 done, 0 nets routed, 0 nets to route again
 
 The round changed nothing, so the final database is the first round's routing.
+
+The final database
+------------------
+
+Fill (22 s) and the final report on the extracted routing (311 s, ``flow/final_report.tcl``)::
+
+    corner check     wns_ps       tns_ps    failing
+    slow   setup        9.5          0.0          0
+    slow   hold        19.5          0.0          0
+    fast   setup      232.3          0.0          0
+    fast   hold         5.6          0.0          0
+
+The report lists no slew, capacitance or fanout pin over its limit. Setup lost 18.2 ps from the ECO's +27.7 ps in
+the whole re-route (R17: 26.8 ps, over its 25 ps margin), hold 12.4 ps from +18.0 ps.
+
+.. image:: r22_layout.png
+
+The final layout by unit (``scripts/layout_map_png.py`` on ``final.def``).
+
+The hand-off views and ``make signoff``'s sign-off followed at 00:30 UTC. Since ``views/`` still held R19's models,
+the sign-off was stopped as it started, ``make views`` copied R22's views into the run's checkout, and
+``make signoff SIGNOFF_ARGS=--record`` was started again. Its verdict is not part of this record.

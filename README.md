@@ -7,11 +7,10 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); chip integration takes it by [doc/integration.rst](doc/integration.rst).
 
-![Layout of run R20 by unit](runs/r20_layout.png)
+![Layout of run R22 by unit](runs/r22_layout.png)
 
-*Run R20's final layout, cells coloured by unit, macros outlined and named, pins marked by port group on the die edge
-(`make picture`, `scripts/layout_map_png.py`), of RTL 3562b96. R20 is the latest run with a final database: R21 re-routed only
-the second ECO round's nets and was stopped before fill.*
+*Run R22's final layout, of RTL 8345f0c, cells coloured by unit, macros outlined and named, pins marked by port
+group on the die edge (`scripts/layout_map_png.py` on its final DEF, as `make picture` draws it).*
 
 ## Status
 
@@ -35,19 +34,21 @@ installed router does not see or check in full (run R21,
 round when its routing misses remain and keeps the first round's clean routing. `runs/signoff.csv` has R19's
 figures.
 
-R22 reached the first ECO round's repair (setup +27.7 ps and hold +18.0 ps on the extracted routing, 6,002 cells
-added). Its router's database, signed in part without an ECO (drc, lvs, crossings, rtl, slack, electrical, parasitics
-and corners), is clean in drc and lvs, passes crossings, rtl, parasitics and corners, and fails slack and slew as
-expected before an ECO. `signoff/pending` is empty: R20's drc and lvs rows no longer failed there, and its routing
+R22 has run to its final database: the first ECO round routed every net again with no marker left, the second round
+found every target met and changed nothing, and the flow's final timing on the extracted routing reads setup +9.5 ps
+at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had not ended when this was written.
+The router's database before the ECO, signed in part (drc, lvs, crossings, rtl, slack, electrical, parasitics and
+corners), is clean in drc and lvs, passes crossings, rtl, parasitics and corners, and fails slack and slew as expected
+before an ECO. `signoff/pending` is empty: R20's drc and lvs rows no longer failed there, and its routing
 row, of the second ECO round's routing on the old netlist, is removed with them. Sign-off's routing, clocks, power,
-ir, rebuilt and remaining checks have not run on R22.
+ir, rebuilt and remaining checks have not yet given a verdict on R22.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R19 met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS). R22's routing without an ECO: -19.7 ps at SS, 4 endpoints (the ECO's repair reads +27.7 ps) | R19, R22 |
+| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R19 met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS). R22's routing without an ECO: -19.7 ps at SS, 4 endpoints; R22's final database in the flow's final timing: +9.5 ps at slow, +232.3 ps at fast | R19, R22 |
 | Setup, AHB clock | 2500 ps | met at SS, TT and FF | R19 |
-| Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints (+18.0 ps after the ECO's repair) | R19, R22 |
-| Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps, which the ECO's repair takes (0 left) | R19, R22 |
+| Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints; R22's final database in the flow's final timing: +5.6 ps at fast, +19.5 ps at slow | R19, R22 |
+| Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps; R22's final database: no pin over in the flow's final timing | R19, R22 |
 | Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | clocks check passes, 16 of 16 items | R19 |
 | Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets) | R19, R20 |
 | DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short. R22's routing without an ECO: clean, every item but R20's pending rows, which no longer failed and are removed | R19, R20, R22 |
@@ -66,11 +67,11 @@ ir, rebuilt and remaining checks have not run on R22.
 
 ## Open items
 
-- **Layout of the current RTL**: run R22 lays out the RTL of 8345f0c, with the six mends, from the start. It has
-  reached the first ECO round's repair, and its routing before the ECO is clean in drc and lvs. The ECO's routing,
-  the second round and a whole sign-off are still to run. Until then `views/` holds R19's abstract and timing
-  models, which do not have the status crossing's new synchronizer or the pivot unit's new registers, so sign-off's
-  rebuilt check will fail until `make views` is run on R22's final database.
+- **Sign-off of the current RTL's layout**: run R22 laid out the RTL of 8345f0c, with the six mends, to its final
+  database (flow final timing: setup +9.5 ps at slow, hold +5.6 ps at fast, no slew miss). Its whole sign-off has not
+  yet given a verdict. `views/` holds R19's abstract and timing models, which do not have the status crossing's new
+  synchronizer or the pivot unit's new registers, so sign-off's rebuilt check fails until `make views` is run on
+  R22's final database and the views are committed.
 - **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
   still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
   the factorization's own update rounding is that large; the reset DIAG_LOAD of 256 clamps none.
