@@ -69,9 +69,8 @@ ir, rebuilt and remaining checks have not yet given a verdict on R22.
 
 - **Sign-off of the current RTL's layout**: run R22 laid out the RTL of 8345f0c, with the six mends, to its final
   database (flow final timing: setup +9.5 ps at slow, hold +5.6 ps at fast, no slew miss). Its whole sign-off has not
-  yet given a verdict. `views/` holds R19's abstract and timing models, which do not have the status crossing's new
-  synchronizer or the pivot unit's new registers, so sign-off's rebuilt check fails until `make views` is run on
-  R22's final database and the views are committed.
+  yet given a verdict. `views/` holds the timing models of R22's final database (`make views`); its abstract came
+  out the same as R19's.
 - **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
   still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
   the factorization's own update rounding is that large; the reset DIAG_LOAD of 256 clamps none.
