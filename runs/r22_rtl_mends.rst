@@ -203,6 +203,6 @@ the whole re-route (R17: 26.8 ps, over its 25 ps margin), hold 12.4 ps from +18.
 
 The final layout by unit (``scripts/layout_map_png.py`` on ``final.def``).
 
-The hand-off views and ``make signoff``'s sign-off followed at 00:30 UTC. Since ``views/`` still held R19's models,
+The hand-off views and ``make signoff``'s sign-off followed, at 00:46 UTC. Since ``views/`` still held R19's models,
 the sign-off was stopped as it started, ``make views`` copied R22's views into the run's checkout, and
 ``make signoff SIGNOFF_ARGS=--record`` was started again. Its verdict is not part of this record.

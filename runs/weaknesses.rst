@@ -97,7 +97,8 @@ Routing and run time
 - A threshold swap keeps every wire valid, but the installed OpenROAD's global router takes the swapped cells' nets'
   wires off when its incremental mode is started, and stops on signal 11 in ``addDirtyNet`` when it is not (R16's
   record). The ECO therefore applies a swap-only repair in a session of its own (``flow/eco_swaps.tcl``); that round
-  has run only on R15's routing with its hold, slew and port conditions set aside, and no run has met them yet.
+  ran on R15's routing with its hold, slew and port conditions set aside, and on R22's second ECO round, which met
+  them and needed no swap (after 53be409, since the round first stopped on the resizer's missing wire RC).
 - The ECO's hold margin (18 ps, the drift that R13's whole re-route gave) made its repair insert 167 delay chains of
   6,198 BUFx2 cells on R15's routing, for 5,824 endpoints within the margin; so large an edit needs the whole re-route
   whose drift the margin covers. On R16's routing it inserted 6,239 BUFx2 for 6,248 endpoints (R17; the tool's
