@@ -205,4 +205,32 @@ The final layout by unit (``scripts/layout_map_png.py`` on ``final.def``).
 
 The hand-off views and ``make signoff``'s sign-off followed, at 00:46 UTC. Since ``views/`` still held R19's models,
 the sign-off was stopped as it started, ``make views`` copied R22's views into the run's checkout, and
-``make signoff SIGNOFF_ARGS=--record`` was started again. Its verdict is not part of this record.
+``make signoff SIGNOFF_ARGS=--record`` was started again at 00:46:55 UTC. At 02:20 UTC its routing check and last
+checks had not ended, so the run has no verdict yet. The checks that had ended, from its log::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  placement    4 of 4 items passed, 178 s
+    PASS  grid         7 of 7 items passed, 356 s
+    PASS  lvs          7 of 7 items passed, 546 s
+    PASS  crossings    8 of 8 items passed, 1043 s
+    PASS  gatesim      24 of 24 items passed, 1118 s
+    PASS  mutants      2 of 2 items passed, 1238 s
+    PASS  drc          3 of 3 items passed, 1528 s
+    PASS  rtl          7 of 7 items passed, 2235 s
+    PASS  electrical   13 of 13 items passed, 2424 s
+    PASS  slack        36 of 36 items passed, 2426 s
+    PASS  corners      11 of 11 items passed, 2426 s
+    PASS  macros       15 of 15 items passed, 2427 s
+    FAIL  clocks       14 of 16 items passed, 4478 s
+            fail slew/func/TT: 80.969 ps (at most 60), u_core.u_front.head_data[206]_reg/CLK; 22 of 16279 pins over
+            fail slew/shift/TT: 80.969 ps (at most 60), u_core.u_front.head_data[206]_reg/CLK; 22 of 16279 pins over
+    PASS  sdc          23 of 23 items passed, 4480 s
+    PASS  power        4 of 4 items passed, 4643 s
+    PASS  ir           2 of 2 items passed, 5094 s
+
+(lock, design, bench, size, structure, coverage, parasitics, exceptions and constrained pass as well; frozen and
+antenna are not applicable.) Setup, hold and slew pass at every corner in both modes, and drc and lvs are clean on
+the final layout. The clocks check fails on the clock-pin slew at TT: 22 clock pins, the worst on the front end's
+head register, which the gated head clock drives, are over 60 ps there. Its cause was not traced in this run, and the
+sign-off cannot pass until it is fixed.

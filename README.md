@@ -36,7 +36,10 @@ figures.
 
 R22 has run to its final database: the first ECO round routed every net again with no marker left, the second round
 found every target met and changed nothing, and the flow's final timing on the extracted routing reads setup +9.5 ps
-at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had not ended when this was written.
+at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had no verdict at 02:20 UTC, when its
+routing check was still running: every check that had ended passed (slack, electrical, drc, lvs, rtl, crossings,
+rebuilt and the rest) except clocks, which fails on the clock-pin slew at TT (22 of 16,279 pins over 60 ps, the worst
+80.969 ps on the front end's head register).
 The router's database before the ECO, signed in part (drc, lvs, crossings, rtl, slack, electrical, parasitics and
 corners), is clean in drc and lvs, passes crossings, rtl, parasitics and corners, and fails slack and slew as expected
 before an ECO. `signoff/pending` is empty: R20's drc and lvs rows no longer failed there, and its routing
@@ -68,8 +71,9 @@ ir, rebuilt and remaining checks have not yet given a verdict on R22.
 ## Open items
 
 - **Sign-off of the current RTL's layout**: run R22 laid out the RTL of 8345f0c, with the six mends, to its final
-  database (flow final timing: setup +9.5 ps at slow, hold +5.6 ps at fast, no slew miss). Its whole sign-off has not
-  yet given a verdict. `views/` holds the timing models of R22's final database (`make views`); its abstract came
+  database (flow final timing: setup +9.5 ps at slow, hold +5.6 ps at fast, no slew miss). Its sign-off fails the
+  clocks check on the clock-pin slew at TT (22 pins over 60 ps, worst 80.969 ps, on the gated head clock of the
+  front end), whose cause is not yet traced; its routing check had not ended. `views/` holds the timing models of R22's final database (`make views`); its abstract came
   out the same as R19's.
 - **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
   still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
