@@ -205,7 +205,7 @@ The final layout by unit (``scripts/layout_map_png.py`` on ``final.def``).
 
 The hand-off views and ``make signoff``'s sign-off followed, at 00:46 UTC. Since ``views/`` still held R19's models,
 the sign-off was stopped as it started, ``make views`` copied R22's views into the run's checkout, and
-``make signoff SIGNOFF_ARGS=--record`` was started again at 00:46:55 UTC. At 02:20 UTC its routing check and last
+``make signoff SIGNOFF_ARGS=--record`` was started again at 00:46:55 UTC. At 02:18 UTC its routing check and last
 checks had not ended, so the run has no verdict yet. The checks that had ended, from its log::
 
     PASS  rebuilt      3 of 3 items passed, 1 s

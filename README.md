@@ -36,7 +36,7 @@ figures.
 
 R22 has run to its final database: the first ECO round routed every net again with no marker left, the second round
 found every target met and changed nothing, and the flow's final timing on the extracted routing reads setup +9.5 ps
-at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had no verdict at 02:20 UTC, when its
+at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had no verdict at 02:18 UTC, when its
 routing check was still running: every check that had ended passed (slack, electrical, drc, lvs, rtl, crossings,
 rebuilt and the rest) except clocks, which fails on the clock-pin slew at TT (22 of 16,279 pins over 60 ps, the worst
 80.969 ps on the front end's head register).
