@@ -253,18 +253,18 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers in each round; 26 to 43 misses of the router's own rule check
      - 136,020 + 3
      - 
-   * - R22 (the RTL after its six mends, laid out from the start with ``make signoff``; stopped before the ECO's
-       routing, and the router's database signed in part without an ECO)
-     - 8345f0c, flow 6905a1e
-     - the first ECO round's repair; the routing without an ECO through the final report and a part of sign-off
-     - +21.0 at global routing; -19.7 on the extracted routing without an ECO, +27.7 after the ECO's repair
-     - -60.5 on the extracted routing without an ECO
-     - +696.2 at global routing
-     - -9.3 ps at fast on the extracted routing without an ECO (67 endpoints), +18.0 after the ECO's repair
+   * - R22 (the RTL after its six mends, laid out from the start with ``make signoff``; two flow ends fixed and gone on
+       from by hand; sign-off running at 02:18 UTC)
+     - 8345f0c, flow 6905a1e with 74ab4ca and 53be409
+     - final database and sign-off (routing check not ended): every ended check passes but clocks (clock-pin slew at TT, 22 pins); the router's database before the ECO also signed in part (drc, lvs clean)
+     - +9.5 at slow in the final timing (-19.7 before the ECO; +21.0 at global routing)
+     - 0.0
+     - +729.7 at the second ECO round
+     - +5.6 ps at fast in the final timing; sign-off slack 36 of 36
      - 0
-     - 0 router markers after 10 passes
+     - 0 router markers (initial routing and the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7
      - 121,732 core cells at detailed placement; 6,002 added by the ECO
-     - 29,348 at placement
+     - 29,348 at placement; 30,792 at the second ECO round
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

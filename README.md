@@ -36,27 +36,27 @@ figures.
 
 R22 has run to its final database: the first ECO round routed every net again with no marker left, the second round
 found every target met and changed nothing, and the flow's final timing on the extracted routing reads setup +9.5 ps
-at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off had no verdict at 02:18 UTC, when its
+at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off (`make signoff`, started 00:46 UTC on RTL 8345f0c with the flow as of 53be409) had no verdict at 02:18 UTC, when its
 routing check was still running: every check that had ended passed (slack, electrical, drc, lvs, rtl, crossings,
 rebuilt and the rest) except clocks, which fails on the clock-pin slew at TT (22 of 16,279 pins over 60 ps, the worst
 80.969 ps on the front end's head register).
 The router's database before the ECO, signed in part (drc, lvs, crossings, rtl, slack, electrical, parasitics and
 corners), is clean in drc and lvs, passes crossings, rtl, parasitics and corners, and fails slack and slew as expected
-before an ECO. `signoff/pending` is empty: R20's drc and lvs rows no longer failed there, and its routing
-row, of the second ECO round's routing on the old netlist, is removed with them. Sign-off's routing, clocks, power,
+before an ECO. R20's drc and lvs rows in `signoff/pending` no longer failed there and are removed, with its routing row of the old
+netlist; `signoff/pending` now holds R22's clocks miss. Sign-off's routing, clocks, power,
 ir, rebuilt and remaining checks have not yet given a verdict on R22.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R19 met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS). R22's routing without an ECO: -19.7 ps at SS, 4 endpoints; R22's final database in the flow's final timing: +9.5 ps at slow, +232.3 ps at fast | R19, R22 |
-| Setup, AHB clock | 2500 ps | met at SS, TT and FF | R19 |
-| Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints; R22's final database in the flow's final timing: +5.6 ps at fast, +19.5 ps at slow | R19, R22 |
-| Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps; R22's final database: no pin over in the flow's final timing | R19, R22 |
-| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | clocks check passes, 16 of 16 items | R19 |
-| Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets) | R19, R20 |
-| DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short. R22's routing without an ECO: clean, every item but R20's pending rows, which no longer failed and are removed | R19, R20, R22 |
-| Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R22 (final netlist of RTL 8345f0c, without an ECO): crossings 8 of 8 items, rtl 7 of 7 | R22 |
-| Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS) | R19 |
+| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R19 met: worst +17.5 ps at SS in `func` (+177.0 at TT, +245.3 at FF; `shift` +805.0 at SS). R22's routing without an ECO: -19.7 ps at SS, 4 endpoints; R22's final database: +9.5 ps at slow in the flow's final timing, slack check 36 of 36 at sign-off | R19, R22 (8345f0c) |
+| Setup, AHB clock | 2500 ps | met at SS, TT and FF (R19); slack check passes (R22) | R19, R22 (8345f0c) |
+| Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints; R22's final database: +5.6 ps at fast in the flow's final timing, slack check 36 of 36 at sign-off | R19, R22 (8345f0c) |
+| Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps; R22's final database: no pin over, electrical check 13 of 13 at sign-off | R19, R22 (8345f0c) |
+| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | R19: clocks check passes, 16 of 16 items. R22: fails, 14 of 16 (clock-pin slew at TT in both modes, 22 of 16,279 pins over, worst 80.969 ps at `u_core.u_front.head_data[206]_reg/CLK`; in `signoff/pending`) | R19, R22 (8345f0c) |
+| Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets). R22: 0 overflow and 0 router markers; sign-off's routing check had not ended at 02:18 UTC | R19, R20, R22 (8345f0c) |
+| DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short. R22's final layout: drc 3 of 3, lvs 7 of 7 items at sign-off | R19, R20, R22 (8345f0c) |
+| Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R22's final netlist: crossings 8 of 8 items, rtl 7 of 7, equiv 6 of 6 at sign-off | R22 (8345f0c) |
+| Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS; R22 passes 2 of 2) | R19, R22 (8345f0c) |
 | `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R19 |
 | `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R19 |
 | `passthru_latency` | exactly 2 | 2 | efaf626 (bench), R19 |
@@ -64,9 +64,9 @@ ir, rebuilt and remaining checks have not yet given a verdict on R22.
 | Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.92% of branches | ff2a3d0 (`make function`) |
 | Mutants | 85% caught | 29 of 30, control 20 of 20 | efaf626 (mutants check) |
 | SLVT share | at most 25% of cells | 0.27% (371 of 136,020) on R17; R19 changed one more cell's threshold | R19 |
-| Slice placement | every slice-placed register within 1 um of its map position on the routed design | slice check passes on R19's routed design (R13: all 4,658 registers within 1 um); R22's detailed placement: all 4,658 within 1 um | R19, R13, R22 |
+| Slice placement | every slice-placed register within 1 um of its map position on the routed design | slice check passes on R19's routed design (R13: all 4,658 registers within 1 um); R22's detailed placement: all 4,658 within 1 um | R19, R13, R22 (8345f0c) |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R19 |
-| Power | | power check passes (R17: 97.0 mW at TT over the workload) | R19 |
+| Power | | power check passes (R17: 97.0 mW at TT over the workload; R22 passes 4 of 4) | R19, R22 (8345f0c) |
 
 ## Open items
 
@@ -134,7 +134,7 @@ own checks one by one among them.
 
 ## Records
 
-Open items stand in the list above (`signoff/pending` is empty), and the locked limits in `signoff/irc.limits.toml`.
+Open items stand in the list above (`signoff/pending` holds R22's clocks miss), and the locked limits in `signoff/irc.limits.toml`.
 [doc/design_review.rst](doc/design_review.rst) keeps the review findings and the tests that cover them.
 
 Probe scripts of earlier runs stay in `scripts/`, outside the build and continuous integration, and run on the
