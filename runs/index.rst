@@ -254,9 +254,9 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 136,020 + 3
      - 
    * - R22 (the RTL after its six mends, laid out from the start with ``make signoff``; two flow ends fixed and gone on
-       from by hand; sign-off running at 02:18 UTC)
+       from by hand; SIGNOFF FAIL, clocks)
      - 8345f0c, flow 6905a1e with 74ab4ca and 53be409
-     - final database and sign-off (routing check not ended): every ended check passes but clocks (clock-pin slew at TT, 22 pins); the router's database before the ECO also signed in part (drc, lvs clean)
+     - final database and sign-off: SIGNOFF FAIL, 28 passed, failed: clocks (clock-pin slew at TT, 22 pins); the router's database before the ECO also signed in part (drc, lvs clean)
      - +9.5 at slow in the final timing (-19.7 before the ECO; +21.0 at global routing)
      - 0.0
      - +729.7 at the second ECO round

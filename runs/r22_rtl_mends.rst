@@ -205,8 +205,7 @@ The final layout by unit (``scripts/layout_map_png.py`` on ``final.def``).
 
 The hand-off views and ``make signoff``'s sign-off followed, at 00:46 UTC. Since ``views/`` still held R19's models,
 the sign-off was stopped as it started, ``make views`` copied R22's views into the run's checkout, and
-``make signoff SIGNOFF_ARGS=--record`` was started again at 00:46:55 UTC. At 02:18 UTC its routing check and last
-checks had not ended, so the run has no verdict yet. The checks that had ended, from its log::
+``make signoff SIGNOFF_ARGS=--record`` was started again at 00:46:55 UTC. It ended at 02:44 UTC. From its log::
 
     PASS  rebuilt      3 of 3 items passed, 1 s
     PASS  equiv        6 of 6 items passed, 98 s
@@ -228,6 +227,8 @@ checks had not ended, so the run has no verdict yet. The checks that had ended, 
     PASS  sdc          23 of 23 items passed, 4480 s
     PASS  power        4 of 4 items passed, 4643 s
     PASS  ir           2 of 2 items passed, 5094 s
+    PASS  routing      6 of 6 items passed, 5571 s
+    SIGNOFF FAIL irc (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
 
 (lock, design, bench, size, structure, coverage, parasitics, exceptions and constrained pass as well; frozen and
 antenna are not applicable.) Setup, hold and slew pass at every corner in both modes, and drc and lvs are clean on

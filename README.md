@@ -36,8 +36,7 @@ figures.
 
 R22 has run to its final database: the first ECO round routed every net again with no marker left, the second round
 found every target met and changed nothing, and the flow's final timing on the extracted routing reads setup +9.5 ps
-at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off (`make signoff`, started 00:46 UTC on RTL 8345f0c with the flow as of 53be409) had no verdict at 02:18 UTC, when its
-routing check was still running: every check that had ended passed (slack, electrical, drc, lvs, rtl, crossings,
+at slow and hold +5.6 ps at fast, with no slew pin over the limit. Its sign-off (`make signoff`, started 00:46 UTC on RTL 8345f0c with the flow as of 53be409) ended at 02:44 UTC with **SIGNOFF FAIL** (28 passed; failed: clocks): every other check passed, routing 6 of 6 among them (slack, electrical, drc, lvs, rtl, crossings,
 rebuilt and the rest) except clocks, which fails on the clock-pin slew at TT (22 of 16,279 pins over 60 ps, the worst
 80.969 ps on the front end's head register).
 The router's database before the ECO, signed in part (drc, lvs, crossings, rtl, slack, electrical, parasitics and
@@ -53,7 +52,7 @@ ir, rebuilt and remaining checks have not yet given a verdict on R22.
 | Hold | no violation | R19 met at SS, TT and FF in both modes (worst +4.7 ps at FF). R22 without an ECO: -9.3 ps at FF, 66 endpoints; R22's final database: +5.6 ps at fast in the flow's final timing, slack check 36 of 36 at sign-off | R19, R22 (8345f0c) |
 | Signal slew | at most 320 ps | R19 met; worst 302.7 ps at SS (`wire16734/A`). R22 without an ECO: 168 pins over at SS, worst 495.9 ps; R22's final database: no pin over, electrical check 13 of 13 at sign-off | R19, R22 (8345f0c) |
 | Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps | R19: clocks check passes, 16 of 16 items. R22: fails, 14 of 16 (clock-pin slew at TT in both modes, 22 of 16,279 pins over, worst 80.969 ps at `u_core.u_front.head_data[206]_reg/CLK`; in `signoff/pending`) | R19, R22 (8345f0c) |
-| Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets). R22: 0 overflow and 0 router markers; sign-off's routing check had not ended at 02:18 UTC | R19, R20, R22 (8345f0c) |
+| Routing | no overflow, no marker, no open or short | R19 fails on the re-encoded wires (corner spacing and shorts); R20 fails, 4 of 13 items (corner spacing, a V2 cut short and end-of-line keep-outs at the routed nets). R22: 0 overflow and 0 router markers; sign-off's routing check passes, 6 of 6 items | R19, R20, R22 (8345f0c) |
 | DRC, LVS | clean | R19 fails both (re-encoded wires); R20: 9 DRC markers (M2.S.6, M3.S.6, M4.S.2), 1 short. R22's final layout: drc 3 of 3, lvs 7 of 7 items at sign-off | R19, R20, R22 (8345f0c) |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R22's final netlist: crossings 8 of 8 items, rtl 7 of 7, equiv 6 of 6 at sign-off | R22 (8345f0c) |
 | Static IR drop | at most 2% per rail | ir check passes, 2 of 2 items (R17: 0.86% VDD, 0.84% VSS; R22 passes 2 of 2) | R19, R22 (8345f0c) |
@@ -73,7 +72,7 @@ ir, rebuilt and remaining checks have not yet given a verdict on R22.
 - **Sign-off of the current RTL's layout**: run R22 laid out the RTL of 8345f0c, with the six mends, to its final
   database (flow final timing: setup +9.5 ps at slow, hold +5.6 ps at fast, no slew miss). Its sign-off fails the
   clocks check on the clock-pin slew at TT (22 pins over 60 ps, worst 80.969 ps, on the gated head clock of the
-  front end), whose cause is not yet traced; its routing check had not ended. `views/` holds the timing models of R22's final database (`make views`); its abstract came
+  front end), whose cause is not yet traced; verdict SIGNOFF FAIL, 28 passed, failed: clocks. `views/` holds the timing models of R22's final database (`make views`); its abstract came
   out the same as R19's.
 - **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
   still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
