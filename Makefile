@@ -153,13 +153,14 @@ $(BUILD)/6_2_detail_route.odb: $(call inputs,flow/detail_route.tcl,$(BUILD)/6_1_
 # the router each take most of the machine's memory, so they run as stages of their own.
 eco: $(BUILD)/6_2_eco2_route.odb
 
-ECO_FILES := flow/eco.tcl flow/eco_round.tcl flow/eco_swaps.tcl flow/eco_extract.tcl \
+ECO_FILES := flow/eco.tcl flow/eco_round.tcl flow/eco_swaps.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/spef_drop_nets.py \
   $(shell grep -o 'flow/settings/[a-z_]*\.tcl' flow/eco.tcl flow/eco_extract.tcl | cut -d: -f2) $(FLOW_SDC) flow/corners.tcl
 ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_route_round.tcl flow/eco_round.tcl flow/eco_route_check.tcl \
   flow/eco_route_check_run.tcl $(shell grep -ho 'flow/settings/[a-z_]*\.tcl' flow/eco_route.tcl flow/eco_route_round.tcl | sort -u)
 
 $(BUILD)/6_2_eco.odb: $(call inputs,flow/eco.tcl,$(BUILD)/6_2_detail_route.odb $(ECO_FILES))
 	$(call openroad,flow/eco_extract.tcl)
+	$(call openroad,flow/eco_clock_slew.tcl)
 	$(call openroad,flow/eco.tcl)
 	$(call openroad,flow/eco_swaps.tcl)
 
@@ -169,8 +170,10 @@ $(BUILD)/6_2_eco_route.odb: private OPENROAD = $(ROUTER)
 $(BUILD)/6_2_eco_route.odb: $(call inputs,flow/eco_route.tcl,$(BUILD)/6_2_eco.odb $(ECO_ROUTE_FILES))
 	$(call openroad,flow/eco_route.tcl)
 
-$(BUILD)/6_2_eco2.odb: $(call inputs,flow/eco2.tcl,$(BUILD)/6_2_eco_route.odb flow/eco2_swaps.tcl flow/eco2_extract.tcl $(ECO_FILES))
+$(BUILD)/6_2_eco2.odb: $(call inputs,flow/eco2.tcl,$(BUILD)/6_2_eco_route.odb flow/eco2_swaps.tcl flow/eco2_extract.tcl \
+  flow/eco2_clock_slew.tcl $(ECO_FILES))
 	$(call openroad,flow/eco2_extract.tcl)
+	$(call openroad,flow/eco2_clock_slew.tcl)
 	$(call openroad,flow/eco2.tcl)
 	$(call openroad,flow/eco2_swaps.tcl)
 

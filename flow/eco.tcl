@@ -1,5 +1,5 @@
-# Timing ECO on the routed design: port registers onto leaves near the mean clock arrival, signal slew, setup and
-# hold, all judged on the extracted wires. The stage ends with the changed nets' global routes made again beside the
+# Timing ECO on the routed design: clock nets over the typical corner's clock-pin slew target split, port registers
+# onto leaves near the mean clock arrival, signal slew, setup and hold, all judged on the extracted wires. The stage ends with the changed nets' global routes made again beside the
 # others; the next stage routes every net in detail inside its global route. When threshold swaps alone close the
 # design, the stage writes them to a list instead, and flow/eco_swaps.tcl applies them to the routed database.
 
@@ -57,6 +57,19 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
+# Clock nets with a register clock pin over the typical corner's target, listed by flow/eco_clock_slew.tcl. They are
+# split below, after the port registers' moves.
+set splits_file $build_dir/${eco_prefix}_clock_splits.tsv
+if {![file exists $splits_file]} { error "eco: $splits_file, the list of flow/eco_clock_slew.tcl, is missing" }
+set clock_splits {}
+set stream [open $splits_file]
+foreach line [split [string trim [read $stream]] \n] {
+  if {$line eq ""} continue
+  lassign [split $line \t] net_name slew pin
+  if {![string is double -strict $slew] || $pin eq ""} { error "eco: cannot read '$line' in $splits_file" }
+  lappend clock_splits $net_name
+}
+close $stream
 
 # Port registers. Sign-off holds every register on a port path near its clock's mean arrival, and the routed tree
 # clocks some of them far from it (run R9: 67 of 1,226 beyond the limit at SS, up to 105.7 ps). Each register beyond
@@ -121,7 +134,7 @@ dict for {name inst} $port_registers {
 puts "eco: [llength $far] port registers beyond $eco_port_window ps of the mean"
 
 # A round without new cells comes first. When the extracted routing meets hold at every corner, has no slew or
-# capacitance miss, and clocks every port register within eco_light_port_limit of its clock's mean, only setup can
+# capacitance miss and no clock net to split, and clocks every port register within eco_light_port_limit of its clock's mean, only setup can
 # need repair, and threshold swaps alone can repair it. A swap keeps the cell's footprint and pins, so every wire stays
 # valid and the ECO's routing keeps the routing as it is; the margins that cover a re-route's drift then have nothing
 # to cover. The swaps are timed on the extracted wires alone, before any estimate, and are kept if setup is met after
@@ -136,7 +149,7 @@ set hold_before [sta::worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set light [expr {$hold_before >= $eco_light_hold_floor && $slew_misses == 0 && $cap_misses == 0 \
-  && $worst_port <= $eco_light_port_limit}]
+  && $worst_port <= $eco_light_port_limit && ![llength $clock_splits]}]
 puts [format "eco: hold %.1f ps, %d slew and %d capacitance misses, worst port register %.1f ps from the mean" \
   $hold_before $slew_misses $cap_misses $worst_port]
 set light_done 0
@@ -309,6 +322,83 @@ dict for {key insts} $groups {
 }
 puts "eco: $hung groups of port registers given leaf buffers of their own"
 
+# Split the listed clock nets. Their sinks are cut along the longer side of their span into parts at most
+# eco_clock_split_span wide; the net's driver moves to the first part's centre, and each other part gets a buffer of
+# the driver's kind at its centre, driven from the driver's input net. The split follows the port registers' moves,
+# which time the tree as routed (split first, in a trial on run R22's routing, the new leaves had no wires yet and read
+# 45 ps early, and the moves hung registers back on the split nets), and comes before the estimate, so that the
+# repairs time the new leaves on estimated wires.
+set split_touched {}
+set split_span [ord::microns_to_dbu $eco_clock_split_span]
+set split_buffers 0
+set split_nets 0
+foreach net_name $clock_splits {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "eco: clock net $net_name of $splits_file is not in the design" }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] || [llength $sinks] < 2 \
+    || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    puts "eco: clock net $net_name is not a buffer's net of two sinks or more, and is not split"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set parent [[$driver_inst findITerm A] getNet]
+  dict set split_touched [$net getName] 1
+  dict set split_touched [$parent getName] 1
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set parts [expr {max(2, int(ceil(double($dx + $dy) / $split_span)))}]
+  set low [tcl::mathfunc::min {*}[expr {$axis ? $ys : $xs}]]
+  set width [expr {double(max($dx, $dy)) / $parts + 1}]
+  set groups {}
+  foreach iterm $sinks {
+    dict lappend groups [expr {int(([lindex [[$iterm getInst] getLocation] $axis] - $low) / $width)}] $iterm
+  }
+  set first 1
+  foreach part [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $part]
+    set cx 0
+    set cy 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $members]}]
+    set cy [expr {$cy / [llength $members]}]
+    if {$first} {
+      set first 0
+      $driver_inst setLocation $cx $cy
+      foreach iterm $sinks {
+        if {$iterm ni $members} { $iterm disconnect }
+      }
+      continue
+    }
+    set name "clkbuf_${eco_prefix}_slew_$split_buffers"
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_${eco_prefix}_slew_$split_buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members { $iterm connect $output }
+    incr split_buffers
+  }
+  incr split_nets
+  puts [format "eco: clock net %s (%d sinks over %.1f um) split into %d parts" $net_name [llength $sinks] \
+    [ord::dbu_to_microns [expr {$dx + $dy}]] [dict size $groups]]
+}
+puts "eco: $split_nets of [llength $clock_splits] clock nets over the typical clock-pin slew target split,\
+  $split_buffers buffers added"
+
 # Nets that the repair makes or changes have no extracted wires. Left without an estimate, the resizer timed them with
 # no wire at all (EST-0027, run R10), and routing then made its new buffers' long nets up to 214 ps slow. So every net
 # is now estimated from its Steiner tree with a wire RC calibrated on extracted nets, the extracted wires then take
@@ -318,10 +408,17 @@ puts "eco: $hung groups of port registers given leaf buffers of their own"
 set_wire_rc -signal -resistance $eco_wire_res -capacitance $eco_wire_cap
 set_wire_rc -clock -layer $place_wire_rc_layer_clock
 estimate_parasitics -placement
-foreach corner [dict keys $signoff_corners] {
-  read_spef -corner $corner $spef
+# The split nets and their drivers' input nets keep their estimates: their extracted wires reach pins that they no
+# longer have, or miss the new buffers' inputs, which read no wire delay then
+set spef_read $spef
+if {[dict size $split_touched]} {
+  set spef_read $build_dir/${eco_prefix}_extracted_kept.spef
+  exec python3 flow/spef_drop_nets.py $spef $spef_read {*}[dict keys $split_touched] >@ stdout 2>@ stderr
 }
-file delete $spef
+foreach corner [dict keys $signoff_corners] {
+  read_spef -corner $corner $spef_read
+}
+file delete $spef $spef_read
 report_stage_timing ${eco_prefix}_moved
 
 # Drivers of the nets that still break the slew limit after repair_design go up in drive strength, within their

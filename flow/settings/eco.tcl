@@ -48,3 +48,12 @@ set eco_route_layer_adjustments {
 set eco_light_hold_floor 0.0
 set eco_light_port_limit 45.0
 set eco_light_setup_margin 2.0
+
+# Clock-pin slew at the typical corner (flow/eco_clock_slew.tcl, flow/eco.tcl). A clock net with a register clock pin
+# over the target, in ps, against sign-off's 60 ps, is split into parts whose registers span at most the given
+# distance, in um, in x plus y, each driven by a buffer of the net's driver's kind at its registers' centre. The
+# target leaves 10 ps for the change of every clock wire when the design is routed again after the ECO. Run R22's
+# worst net (34 registers over 50 um, the buffer 40 um from the farthest) gave 81 ps at its far end and 35 ps at the
+# buffer; a part of 20 um puts every register within about 10 um of its buffer.
+set eco_clock_slew_target 50.0
+set eco_clock_split_span 20.0

@@ -17,3 +17,7 @@ set eco_slew_margin 20
 # The kept clock wires do not move either, so a port register is moved only beyond this distance from its clock's
 # mean, in ps, against sign-off's 50.85 ps (the first round: 35 ps)
 set eco_port_window 45.0
+# A clock net is split only over this clock-pin slew at the typical corner, in ps, against sign-off's 60 ps: the
+# kept clock wires do not move after this round (the first round: 50 ps), and a split rules out the round of
+# threshold swaps alone, whose routing keeps every wire
+set eco_clock_slew_target 56.0
