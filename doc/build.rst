@@ -21,7 +21,7 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``make route``
      - global routing with repair, and detailed routing
    * - ``make eco``
-     - the timing ECO on the extracted routed design, in two rounds, each followed by its routing. A round applies threshold swaps alone, without routing, when they close a routing that meets hold, slew and the port window. Otherwise it moves port registers and repairs slew (with the drivers of nets still over the limit one drive strength up), setup and hold, and routes the nets that it changed globally. A change of at most 200 nets without wires is then routed in detail beside the kept wires (with the kept nets whose wires cross a changed cell), which are held as special wiring for the router and given back unchanged; that routing runs in rounds, each in a session of its own (``flow/eco_route_round.tcl``): it routes once, then the router's own rule check runs on the tiles that the routed nets reach with every wire attached (``flow/eco_route_check.tcl``), and the nets at each marker between a routed net and another net lose their wires for the next round, up to four. If misses remain after the second ECO round's last routing round, that round is dropped and the first round's routing stands. A larger change is routed whole, every wire taken up. The first round's margins cover a whole re-route (``flow/settings/eco.tcl``); the second round repairs the first round's routing with the smaller margins of ``flow/settings/eco2.tcl``
+     - the timing ECO on the extracted routed design, in two rounds, each followed by its routing. A round applies threshold swaps alone, without routing, when they close a routing that meets hold, slew, the port window and the clock-pin slew target. Otherwise it moves port registers, splits each clock net with a register clock pin over the typical corner's target (``flow/eco_clock_slew.tcl`` lists them, timed at TT alone on the extracted routing; 50 ps in the first round, 56 ps in the second, against sign-off's 60 ps) into parts of at most 20 um with a buffer each, and repairs slew (with the drivers of nets still over the limit one drive strength up), setup and hold, and routes the nets that it changed globally. A change of at most 200 nets without wires is then routed in detail beside the kept wires (with the kept nets whose wires cross a changed cell), which are held as special wiring for the router and given back unchanged; that routing runs in rounds, each in a session of its own (``flow/eco_route_round.tcl``): it routes once, then the router's own rule check runs on the tiles that the routed nets reach with every wire attached (``flow/eco_route_check.tcl``), and the nets at each marker between a routed net and another net lose their wires for the next round, up to four. If misses remain after the second ECO round's last routing round, that round is dropped and the first round's routing stands. A larger change is routed whole, every wire taken up. The first round's margins cover a whole re-route (``flow/settings/eco.tcl``); the second round repairs the first round's routing with the smaller margins of ``flow/settings/eco2.tcl``
    * - ``make final``
      - fill, the final database, DEF, netlist and SPEF (OpenRCX), and the GDS
    * - ``make handoff``

@@ -265,6 +265,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (initial routing and the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7
      - 121,732 core cells at detailed placement; 6,002 added by the ECO
      - 29,348 at placement; 30,792 at the second ECO round
+   * - R23 (R22 from its ECO on, with the ECO's split of clock nets over the clock-pin slew target at TT)
+     - 8345f0c, flow e83136f, from R22's detailed routing
+     - final database and sign-off: every item passes; the first sign-off ended SIGNOFF FAIL on R22's stale pending row alone (clock-pin slew 46.59 ps at TT)
+     - +9.7 at slow in the final timing; +9.653 at SS at sign-off
+     - 0.0
+     - 
+     - +6.0 ps at fast in the final timing; +5.486 ps at FF at sign-off
+     - 0
+     - 0 router markers (the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7, routing 6 of 6
+     - 137,005 standard cells in the final database; 6,683 added by the ECO
+     - 30,842 at the final report
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -234,4 +234,5 @@ the sign-off was stopped as it started, ``make views`` copied R22's views into t
 antenna are not applicable.) Setup, hold and slew pass at every corner in both modes, and drc and lvs are clean on
 the final layout. The clocks check fails on the clock-pin slew at TT: 22 clock pins, the worst on the front end's
 head register, which the gated head clock drives, are over 60 ps there. Its cause was not traced in this run, and the
-sign-off cannot pass until it is fixed.
+sign-off cannot pass until it is fixed. (Run R23 traced it and remade the layout from the ECO on:
+:doc:`r23_clock_slew`.)

@@ -62,6 +62,19 @@ Clock tree
   cells in that stage's legalization (-0.1 ps hold on the same input); the ECO's legalization already holds every
   unchanged cell. R16 routed that stage's result in detail: the worst hold on its extracted routing is -11.4 ps, and
   59 port registers lie more than 35 ps from the mean there (R15: 25).
+- Clock-pin slew at the typical corner is not timed before the ECO. The tree stage's port-register moves hang a
+  register on any leaf net whose buffer lies within 40 um (``cts_port_radius``), after the leaf split that keeps a
+  leaf's registers within a 40 um span, and do not check the span that the leaf then has. On R22 that left two leaf
+  nets of the front end's gated head clock with registers up to 40 um from their buffers: 81.0 and 59.1 ps at TT on
+  the final routing (sign-off's limit 60 ps, 22 pins over, clocks failing). Since e83136f the ECO times the routing at
+  TT and splits such nets (R23); the moves in the tree stage are unchanged, since a change there needs a run from the
+  tree.
+- The head clock's root net (``clknet_0_u_core.u_front.head_clk``) runs from one BUFx12f at the die's middle to leaf
+  buffers 120 um to either side along the north edge; on R22 the leaf buffers' inputs read up to 69 ps of slew at TT.
+  Sign-off's clock-pin slew counts register clock pins only, so it does not judge these inputs, and neither does the
+  ECO's split list.
+- Clock gates' clock pins are not counted either: on R22, ``u_core.u_gate_data/CLK`` read 64.5 ps and
+  ``u_core.u_gate_guard/CLK`` 60.5 ps at TT, on a net of the core clock whose buffer lies 95 um from the first gate.
 
 Routing and run time
 --------------------
@@ -181,3 +194,7 @@ Code
   environment variables they need. Since f5b1691 the ECO's routing, now inside a branch, has the same shape as the
   detailed routing stage's eight lines (routing layers, ``detailed_route`` with the same options, antenna check,
   checkpoint); they were left apart so that the routing stage's script, and so its stamp, stays as it was.
+- ``duplicates --change --base dbbfe0c`` lists the ECO's split of a clock net over the typical clock-pin slew target
+  (``flow/eco.tcl``, 32 lines) beside the tree stage's split of a long leaf net (``flow/cts.tcl``), from which it was
+  taken. They stay apart: a shared procedure would change the tree stage's script, and so remake every stage from
+  the tree on.
