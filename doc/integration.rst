@@ -6,9 +6,12 @@ carries four instances. Each serves half of a 100 MHz carrier (137 RBs), so the 
 programmed with NUM_RB = 136. This note gives what you need to place, power, connect, time and test an instance. The
 function and the register map are in the specification and the interface description.
 
-Every figure below comes from run R17, except where a figure names another run. R17 is not a clean run. It starts
-from R16's routed database, to which the ECO of the flow at commit 7db0da6 was applied. Every net was then routed
-again, and sign-off was run on the result. R17's sign-off verdict is SIGNOFF FAIL: setup misses by 2.0 ps at SS on one internal endpoint, one pin misses the signal slew limit, and the clocks check failed only on a pending row left from an earlier run. The views are therefore built from a design that is not signed off.
+The views in ``views/`` and ``make handoff``'s come from run R23's final database (RTL 8345f0c, flow e83136f),
+whose sign-off passed every check item. The figures below still come from run R17, on the RTL before the six port
+mends of 8345f0c, except where a figure names another run; they have not been computed again on R23. The pins, the
+outline and the abstract are the same in both. R17 is not a clean run: it starts from R16's routed database, to which
+the ECO of the flow at commit 7db0da6 was applied, and its sign-off verdict is SIGNOFF FAIL (setup 2.0 ps short at SS
+on one internal endpoint, one signal slew pin over).
 
 Views
 -----
@@ -29,38 +32,38 @@ that is signed off.
    * - Layout
      - ``gds/irc.gds``
      - the final stage's stream-out (``flow/gds.py``), copied
-     - R17
+     - R23
    * - Abstract
      - ``lef/irc.lef``, committed as ``views/irc.lef``
      - OpenROAD ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff_views.tcl``, with the obstructions
        cut back to M1 to M7 whole and the block's M8 straps as drawn
-     - R17, byte for byte the same as R13's because the pins and the outline are frozen, checked against the database
-       (``make handoff-lef``)
+     - R23, byte for byte the same as the R22 abstract committed before it, since the pins and the outline are frozen,
+       checked against the database (``make handoff-lef``)
    * - Timing models at SS and FF
      - ``lib/irc_ss.lib``, ``lib/irc_ff.lib``, committed in ``views/``
      - OpenROAD ``write_timing_model`` in ``flow/handoff_timing.tcl``, one session for each corner with that
        corner's libraries and parasitics alone, under ``constraints/irc_model.sdc``, with an early copy of each
        clock-to-output arc added by the same script
-     - R17, checked against a full timing of the routed block (``make handoff-liberty``), with the limits listed
-       below
+     - R23, checked against a full timing of the routed block (``make handoff-liberty``, passing at SS and FF), with
+       the limits listed below
    * - Scan-inserted netlist
      - ``netlist/irc.v`` (without taps, fill and decaps), ``netlist/irc_physical.v`` (with them and every supply
        connection)
      - the final stage's ``write_verilog``, and ``flow/handoff_views.tcl``
-     - R17, shifted through every chain (``make handoff-scan-shift``)
+     - R23, shifted through every chain (``make handoff-scan-shift``)
    * - Scan chains
      - ``netlist/irc_scan_chains.tsv``
      - ``flow/scan_chains.tsv``, the flow's chain file, each flop checked in the routed database
-     - R17
+     - R23
    * - Parasitics
      - ``spef/irc_ss.spef``, ``irc_tt.spef``, ``irc_ff.spef``
      - the final stage's OpenRCX extraction
-     - R17. The kit has one extraction rules set, so the three files hold the same parasitics
+     - R23. The kit has one extraction rules set, so the three files hold the same parasitics
    * - Constraints
      - ``sdc/irc_func_ss.sdc`` and so on, for ``func`` and ``shift`` at SS, TT and FF
      - the mode's SDC as OpenSTA holds it (``write_sdc`` in ``flow/handoff_timing.tcl``), with the port budgets
        resolved
-     - R17
+     - R23
    * - Slice script and map
      - ``slices/slices.tcl``, ``slices/slice_map.tsv``, with ``README.txt``
      - ``flow/slices.tcl`` and ``flow/slice_map.tsv`` as they stand
