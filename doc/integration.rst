@@ -7,11 +7,10 @@ programmed with NUM_RB = 136. This note gives what you need to place, power, con
 function and the register map are in the specification and the interface description.
 
 The views in ``views/`` and ``make handoff``'s come from run R23's final database (RTL 8345f0c, flow e83136f),
-whose sign-off passed every check item. The figures below still come from run R17, on the RTL before the six port
-mends of 8345f0c, except where a figure names another run; they have not been computed again on R23. The pins, the
-outline and the abstract are the same in both. R17 is not a clean run: it starts from R16's routed database, to which
-the ECO of the flow at commit 7db0da6 was applied, and its sign-off verdict is SIGNOFF FAIL (setup 2.0 ps short at SS
-on one internal endpoint, one signal slew pin over).
+whose sign-off passed every check item. Each figure below names the run that gave it: R23 for the views, the
+clocks, the port budgets' means, the model check, power, IR drop and scan, and R17 (the RTL before the six port
+mends, signed SIGNOFF FAIL) where a figure was not computed again. The pins, the outline and the abstract are the
+same in both.
 
 Views
 -----
@@ -77,7 +76,7 @@ Placement and pins
 ------------------
 
 The die is 289.278 um by 194.400 um, long side east to west. The signal pins are 0.024 um by 0.192 um, on M5 at the
-north and south edges and on M4 at the west and east edges (R17's abstract, as ``make handoff-lef`` reads it).
+north and south edges and on M4 at the west and east edges (R23's abstract, as ``make handoff-lef`` reads it).
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +126,11 @@ Power
 
 The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch, from 2.151 um to 192.249 um above the
 south edge. There are 13 VDD straps, the first 8.16 um from the west edge, and 14 VSS straps, the first 5.36 um from
-it (R17's abstract). Place the
+it (R23's abstract). Place the
 instance so that the top-level M9 straps fall on these pins, or join them over the block, because the block is fed
 only on M9.
 
-The static IR drop inside the block was 0.86% (5.99 mV) on VDD and 0.84% (5.91 mV) on VSS on R17 (sign-off's ir
+The static IR drop inside the block was 0.86% (5.99 mV) on VDD and 0.88% (6.19 mV) on VSS on R23 (sign-off's ir
 check, fed over the M9 pins, at 97.0 mW at TT over the workload), against the block's share of 2% per rail. The drop
 of the top-level grid down to the M9 pins adds to it, and must stay within the top level's own share. The IR figure
 rests on the estimated macro powers (6 mW for each 256x256, 4 mW for each 256x128 and 2 mW for each 128x64), so it is
@@ -148,12 +147,13 @@ Clocks and resets
      - Notes
    * - ``clk``
      - the 983.04 MHz core clock, 32 times the 30.72 MHz radio reference
-     - the SDC's period is 1017 ps. Insertion delay to the registers 297.1 ps to 494.9 ps at SS and 186.7 ps to
-       329.8 ps at FF (R17 models, from the pin), 1.6 fF at the pin
+     - the SDC's period is 1017 ps. Insertion delay of the rising edge to the registers 277.2 ps to 449.7 ps at SS
+       and 179.1 ps to 294.1 ps at FF (R23 models, from the pin; the falling edge up to 475.3 ps and 312.3 ps),
+       7.7 fF at the pin at SS
    * - ``hclk``
      - the 400 MHz AHB fabric clock, asynchronous to ``clk``
-     - insertion delay 59.2 ps to 76.8 ps at SS and 36.2 ps to 51.2 ps at FF (R17 models), 5.9 fF at the pin. All
-       crossings are inside the block
+     - insertion delay of the rising edge 58.8 ps to 76.7 ps at SS and 36.9 ps to 52.1 ps at FF (R23 models),
+       5.8 fF at the pin at SS. All crossings are inside the block
    * - ``rst_n``
      - the core reset, asynchronous, active low, at least 16 ``clk`` cycles
      - bounded by a 1.0 ns maximum delay from the pin to the synchronizer
@@ -173,8 +173,8 @@ budget before the next such edge. The sign-off SDC states this with a reference 
 through a script of the sign-off command. The hand-off SDC files stand alone. Each port delay is a number, the budget
 plus the mean arrival for an input and the budget less the mean arrival for an output. The mean was measured on the
 routed tree at each corner and mode with the ports' ``BUFx2_ASAP7_75t_R`` driver in place. The sign-off form counts
-from the register nearest the mean. On R17 it lay within 0.064 ps of the mean of ``core_clk`` and within 0.695 ps of
-the mean of ``ahb_clk``, which reaches only 166 registers, at every corner and mode (``mean_arrival.tsv`` lists each
+from the register nearest the mean. On R23 it lay within 0.036 ps of the mean of ``core_clk`` and within 0.028 ps of
+the mean of ``ahb_clk``, which reaches only 167 registers, at every corner and mode (``mean_arrival.tsv`` lists each
 reference register and its distance).
 
 .. list-table::
@@ -205,7 +205,7 @@ reference register and its distance).
      - 500 ps, and 4000 ps in ``shift``
      - 5 fF
 
-.. list-table:: Mean clock arrival at the registers, R17 (ps)
+.. list-table:: Mean clock arrival at the registers, R23 (ps)
    :header-rows: 1
 
    * - Mode
@@ -215,24 +215,24 @@ reference register and its distance).
      - FF
    * - ``func``
      - ``core_clk``
-     - 376.4
-     - 286.2
-     - 236.2
+     - 378.0
+     - 283.3
+     - 231.1
    * - ``func``
      - ``ahb_clk``
-     - 96.5
-     - 69.4
-     - 55.0
+     - 95.5
+     - 69.1
+     - 55.1
    * - ``shift``
      - ``core_clk``
-     - 382.9
-     - 291.9
-     - 240.8
+     - 389.2
+     - 292.6
+     - 238.7
    * - ``shift``
      - ``ahb_clk``
-     - 96.5
-     - 69.4
-     - 55.0
+     - 95.5
+     - 69.1
+     - 55.1
 
 In ``shift`` the mean of ``core_clk`` is higher because OpenSTA passes no edge through a clock gate whose test enable
 is held at 1, so only the registers outside the gated branches count.
@@ -256,15 +256,15 @@ the same table shifted by the earliest arrival less the latest, for each clock e
 same slew tables. With no mode set, both groups are active, so setup takes the late group
 and hold the early one. OpenSTA keeps only the first of two groups with the same related pin, timing type, condition
 and mode, so without the mode the early copy would be lost. The early delay is below the late one by up to 264.7 ps
-at SS (139.4 ps at FF) on ``ahb_hrdata``, whose read multiplexer has short and long paths, and by 13 to 30 ps at SS (6 to
-15 ps at FF) where one register drives the port, since the early analysis takes the Liberty's smaller pin
+at SS and 136.4 ps at FF (R23) on ``ahb_hrdata``, whose read multiplexer has short and long paths, and by 13 to 30 ps
+at SS (6 to 15 ps at FF, R17) where one register drives the port, since the early analysis takes the Liberty's smaller pin
 capacitances.
 
 ``make handoff-liberty`` times a top with the model as its one instance against a full timing of the routed block with
 its parasitics, at the same corner and the same resolved budgets, port by port, without derates on either side. The
-results on R17:
+results on R23:
 
-.. list-table:: Model slack less the routed block's slack, worst port of each group, R17 (ps, SS / FF)
+.. list-table:: Model slack less the routed block's slack, worst port of each group, R23 (ps, SS / FF)
    :header-rows: 1
 
    * - Ports
@@ -275,48 +275,48 @@ results on R17:
    * - ``smp_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.29 / +0.27
-     - -0.27 / -0.29
+     - +0.29 / +0.30
+     - -0.26 / -0.30
    * - ``lyr_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +2.72 / +2.18
-     - -2.22 / -2.17
+     - +2.66 / +2.12
+     - -2.14 / -1.85
    * - ``dl_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.26 / +0.23
-     - -0.25 / -0.27
+     - +0.28 / +0.25
+     - -0.26 / -0.29
    * - ``ahb_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.71 / +0.66
-     - -0.58 / -0.63
+     - +0.81 / +0.76
+     - -0.72 / -0.78
    * - ``scan_*``
      - 0.00 / 0.00
      - 0.00 / 0.00
-     - +0.29 / +0.26
-     - -0.21 / -0.28
+     - +0.30 / +0.27
+     - -0.22 / -0.28
    * - ``test_se``, ``test_mode``
      - 0.00 / 0.00
      - 0.00 / 0.00
      - no outputs
      - no outputs
 
-Setup and hold at every input agree within 0.01 ps, and setup and hold at every output within 3.0 ps, inside the
+Setup and hold at every input agree within 0.01 ps, and setup and hold at every output within 2.7 ps, inside the
 check's tolerance of 1 ps or 1% of the arc, so ``make handoff-liberty`` passes at SS and FF. The clock tree paths of
 ``clk`` and ``hclk`` equal the block's shortest and longest insertion delay to its registers within 0.01 ps. A
 positive difference means that the model is optimistic by that much. The ``lyr_*`` outputs, loaded with 10 fF, show
 the largest differences in both output columns, because the clock-to-output table is read there between its load
-points: the model's late delay is up to 2.7 ps short and its early delay up to 2.2 ps long. Before the early groups were added, hold at the outputs was optimistic by up to 30.1 ps at SS (15.0 ps
+points: the model's late delay is up to 2.7 ps short and its early delay up to 2.1 ps long. Before the early groups were added, hold at the outputs was optimistic by up to 30.1 ps at SS (15.0 ps
 at FF) where one register drives the port, and by up to 254.5 ps at SS (137.5 ps at FF) on ``ahb_hrdata``.
 
 Note these limits when you time the block by its models:
 
 - The models hold no on-chip variation. ``write_timing_model`` sets every derate aside while it writes, so the block's
   5% derate (10% on the macros) is missing from every arc. The check reports what the derates take from the block's
-  own port slack on R17. At SS they take up to 40.1 ps of setup (``smp_tag``) and 36.6 ps of hold (``test_se``), and
-  up to 30.1 ps of hold on the functional ports (``dl_in``). At FF they take up to 23.5 ps of setup and 23.1 ps of
+  own port slack on R23. At SS they take up to 35.8 ps of setup (``smp_tag``) and 36.1 ps of hold (``test_se``), and
+  up to 28.3 ps of hold on the functional ports (``dl_in``). At FF they take up to 21.5 ps of setup and 22.9 ps of
   hold. Keep that margin at the block's pins in your own budgets.
 - A tool that selects one mode of ``clock_to_output`` times both setup and hold with that mode's group alone. Leave
   the mode unset.
@@ -334,7 +334,7 @@ abutment, and the downlink precoder's bus then passes both with four cycles of l
 
 With both ``clk`` pins reached at the same time, no wire between the pins and the clock uncertainties of the block's
 SDC, the models of R13 give an abutted pair 591.1 ps of setup slack at SS and 105.4 ps of hold slack at FF on the
-worst bit. These two figures were not computed again on R17's models. R13's models held only the longest
+worst bit. These two figures were not computed again on R17's or R23's models. R13's models held only the longest
 clock-to-output, so that hold figure is optimistic by up to 10.8 ps at FF, and
 the skew between the two instances' ``clk`` pins comes off what remains, about 94 ps on R13, together with the on-chip
 variation of your clock tree. The figures carry no on-chip variation of the block and rest on the typical-only macro
@@ -375,7 +375,7 @@ In ``shift`` drive both clock ports with the 100 MHz tester clock, and hold ``te
 released and the macros' chip enables low. In functional operation hold both at 0. The flops have only an inverted
 output, so every flop inverts. A chain of even length gives out what was shifted in, and chains 7 and 14, of odd
 length, give it inverted. No chain changes clock, so there is no lockup latch. The scan data budget is 4000 ps in
-``shift``. A pattern shifted through all 16 chains of ``netlist/irc.v`` at 100 MHz passed on R17
+``shift``. A pattern shifted through all 16 chains of ``netlist/irc.v`` at 100 MHz passed on R23
 (``make handoff-scan-shift``).
 
 Slice script
@@ -384,7 +384,7 @@ Slice script
 The lanes' operand, product and accumulator registers, the 256-bit broadcast register and the pass-through registers
 are placed in bit-ordered slices by ``flow/slices.tcl`` from the map ``flow/slice_map.tsv`` (register bit, x and y in
 um from the block's origin). In the delivered layout every slice register lies within 1 um of its map position (4,658
-registers, R17), so a top level that places ``irc`` as a macro applies nothing. A flow that places the block's netlist
+registers, R23), so a top level that places ``irc`` as a macro applies nothing. A flow that places the block's netlist
 itself runs the script after its pin placement and before global placement. The script sources the repository's
 ``flow/common.tcl`` and ``flow/settings/slices.tcl`` (map, register patterns, placement status ``FIRM``), reads
 ``$build_dir/3_4_pins.odb`` and writes ``$build_dir/3_5_slices.odb``. Inside a larger die, add the instance's origin
