@@ -7,7 +7,7 @@ programmed with NUM_RB = 136. This note gives what you need to place, power, con
 function and the register map are in the specification and the interface description.
 
 The views in ``views/`` and ``make handoff``'s come from run R23's final database (RTL 8345f0c, flow e83136f),
-whose sign-off passed every check item. Each figure below names the run that gave it: R23 for the views, the
+whose sign-off ended SIGNOFF PASS. Each figure below names the run that gave it: R23 for the views, the
 clocks, the port budgets' means, the model check, power, IR drop and scan, and R17 (the RTL before the six port
 mends, signed SIGNOFF FAIL) where a figure was not computed again. The pins, the outline and the abstract are the
 same in both.

@@ -265,9 +265,9 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (initial routing and the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7
      - 121,732 core cells at detailed placement; 6,002 added by the ECO
      - 29,348 at placement; 30,792 at the second ECO round
-   * - R23 (R22 from its ECO on, with the ECO's split of clock nets over the clock-pin slew target at TT)
+   * - R23 (R22 from its ECO on, with the ECO's split of clock nets over the clock-pin slew target at TT; SIGNOFF PASS)
      - 8345f0c, flow e83136f, from R22's detailed routing
-     - final database and sign-off: every item passes; the first sign-off ended SIGNOFF FAIL on R22's stale pending row alone (clock-pin slew 46.59 ps at TT)
+     - final database and sign-off: SIGNOFF PASS, 29 passed (the first sign-off ended SIGNOFF FAIL on R22's stale pending row alone; clock-pin slew 46.59 ps at TT)
      - +9.7 at slow in the final timing; +9.653 at SS at sign-off
      - 0.0
      - 

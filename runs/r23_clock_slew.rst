@@ -158,3 +158,40 @@ still held. The own checks beside it passed. Items from ``build/irc/signoff/repo
 ce8e091 empties ``signoff/pending``, and the sign-off command was run again on the same build folder, without the
 own checks, which had passed: ``signoff run signoff/irc.toml -D build=build/irc --out build/irc/signoff -j 12
 --record`` from 07:37 UTC.
+
+The second sign-off ended at 09:30 UTC (6,775 s, 16.0 GB peak)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  mutants      2 of 2 items passed, 358 s
+    PASS  lvs          7 of 7 items passed, 794 s
+    PASS  crossings    8 of 8 items passed, 924 s
+    PASS  gatesim      24 of 24 items passed, 1071 s
+    PASS  placement    4 of 4 items passed, 1270 s
+    PASS  drc          3 of 3 items passed, 1555 s
+    PASS  rtl          7 of 7 items passed, 2305 s
+    PASS  grid         7 of 7 items passed, 2332 s
+    PASS  electrical   13 of 13 items passed, 3097 s
+    PASS  parasitics   3 of 3 items passed, 3101 s
+    PASS  slack        36 of 36 items passed, 3105 s
+    PASS  corners      11 of 11 items passed, 3105 s
+    PASS  power        4 of 4 items passed, 3259 s
+    PASS  macros       15 of 15 items passed, 4760 s
+    PASS  exceptions   3 of 3 items passed, 5725 s
+    PASS  clocks       16 of 16 items passed, 5726 s
+    PASS  constrained  19 of 19 items passed, 5726 s
+    PASS  sdc          23 of 23 items passed, 5727 s
+    PASS  ir           2 of 2 items passed, 5897 s
+    PASS  routing      6 of 6 items passed, 6743 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS irc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The 16 figures that it wrote to ``runs/signoff.csv`` equal the first sign-off's. The own checks were not run again
+beside it; they had passed beside the first, on the same build folder. R23 is made from R22's databases, so it is not
+the clean ``make signoff`` that a release needs.

@@ -14,7 +14,11 @@ marked by port group on the die edge (`scripts/layout_map_png.py` on its final D
 
 ## Status
 
-The design is **not yet signed off**, and release 1.0 has not been made. RTL freeze: commit 8345f0c.
+The layout of the current RTL is **signed off**: run R23's sign-off ended **SIGNOFF PASS** (29 passed; not
+applicable: frozen, antenna, levels, faults, record), on RTL 8345f0c laid out with flow e83136f, in a checkout of
+ce8e091 with R23's views in `views/` (committed in 5c27007). Release 1.0 has not been made: it needs a clean
+`make signoff` from an empty build folder at the release commit, and R23 was made from R22's databases. RTL freeze:
+commit 8345f0c.
 
 Six defects found at the ports changed the RTL after the earlier freeze (3562b96): a stream hang on a one-beat
 estimate set ended by a data beat, data combined with weight words that no solve since reset had written, the pivot
@@ -30,13 +34,14 @@ Run R22 ([runs/r22_rtl_mends.rst](runs/r22_rtl_mends.rst)) laid this RTL out fro
 port-register moves had hung up to 40 um from its buffer). Since e83136f the timing ECO times the extracted routing
 at TT and splits such clock nets. Run R23 ([runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)) is R22 remade by
 `make` from its ECO on (R22's databases up to its detailed routing kept; the content stamps showed only the ECO's
-script and settings changed): the first ECO round split two head-clock leaves, routed every net again with no
-marker, and the second round changed nothing. Its sign-off (`make signoff SIGNOFF_ARGS=--record`, 05:31 to
-07:25 UTC, flow e83136f) passed every item of every check, clock-pin slew at TT 46.59 ps among them, and ended
-**SIGNOFF FAIL** only because its checkout still held R22's clocks row in `signoff/pending` ("nothing fails under
-the pending row irc:clocks: remove the row"). ce8e091 removes the row; the sign-off command was started again on
-R23's build folder at 07:37 UTC and has not ended at the commit of this text. The table's figures of R23 are from
-its first sign-off.
+script and settings changed; no stage continued by hand): the first ECO round split two head-clock leaves, routed
+every net again with no marker, and the second round changed nothing. Its first sign-off (`make signoff
+SIGNOFF_ARGS=--record`, 05:31 to 07:25 UTC, own checks passed) passed every item and ended SIGNOFF FAIL only on R22's
+pending row, which its checkout still held ("nothing fails under the pending row irc:clocks: remove the row").
+ce8e091 empties `signoff/pending`, and the sign-off command run again on R23's build folder (`signoff run
+signoff/irc.toml -D build=build/irc --out build/irc/signoff -j 12 --record`, 07:37 to 09:30 UTC) ended SIGNOFF PASS,
+with the same figures in `runs/signoff.csv`. `views/` holds the timing models of R23's final database (`make views`;
+the abstract came out unchanged). The table's figures of R23 are from its sign-off.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
@@ -44,7 +49,7 @@ its first sign-off.
 | Setup, AHB clock | 2500 ps | met at SS, TT and FF (slack check passes) | R23 |
 | Hold | no violation | R23: +5.486 ps at FF in both modes at sign-off (`smp_data[156]` to `u_core.u_front.skid_data[156]_reg`); +6.0 ps at fast in the flow's final timing | R23 |
 | Signal slew | at most 320 ps | R23: no pin over at any corner, worst 307.5 ps at SS; electrical 13 of 13 items | R23 |
-| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps at TT | R23: every item passes, 16 of 16: clock-pin slew 46.59 ps at TT (`u_core.u_front.skid_data[156]_reg/CLK`, 0 of 16,279 pins over), port skew 38.2 ps at SS (0 of 1,242 port registers over); skew 134.8 ps at SS (`make clock-report`). The check failed only on R22's pending row, now removed. R22: 80.969 ps, 22 pins over | R23, R22 |
+| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps at TT | R23: every item passes, 16 of 16: clock-pin slew 46.59 ps at TT (`u_core.u_front.skid_data[156]_reg/CLK`, 0 of 16,279 pins over), port skew 38.2 ps at SS (0 of 1,242 port registers over); skew 134.8 ps at SS (`make clock-report`). R22: 80.969 ps, 22 pins over | R23, R22 |
 | Routing | no overflow, no marker, no open or short | R23: 0 router markers after the ECO's whole re-route; routing check 6 of 6 (no open among 138,539 signal nets, no short, no rule violation) | R23 |
 | DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 |
@@ -62,9 +67,6 @@ its first sign-off.
 
 ## Open items
 
-- **Sign-off verdict of R23**: R23's first sign-off passed every item and ended SIGNOFF FAIL on R22's stale pending
-  row alone; the second, with `signoff/pending` empty (ce8e091), had not ended at the commit of this text.
-  `views/` holds the timing models of R23's final database (`make views`); the abstract is unchanged.
 - **Clock-pin slew at TT, at its cause**: the tree stage's port-register moves can still hang registers far from a
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
@@ -90,7 +92,8 @@ its first sign-off.
   the sign-off command 105 minutes.
 - **Reproducibility**: the tree's repair is not bit-reproducible, a fault of the installed OpenROAD
   ([runs/reproducibility.rst](runs/reproducibility.rst)).
-- **Release 1.0**: not made. It needs one clean `make signoff` at the release commit with SIGNOFF PASS.
+- **Release 1.0**: not made. It needs one clean `make signoff` from an empty build folder at the release commit
+  with SIGNOFF PASS, then `signoff run --release`; R23 was made from R22's databases, so it does not serve.
 
 [runs/weaknesses.rst](runs/weaknesses.rst) gives the evidence for each and the smaller weaknesses;
 [runs/index.rst](runs/index.rst) lists every deciding run with its record.
@@ -110,7 +113,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate and four-lane bench checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 27 minutes (1,632 s) on the tree of commit 74940a6, beside a
+From a clean checkout with an empty `HOME` it took 28 minutes (1,689 s) on the tree of commit e83136f, beside a
 detailed routing.
 
 | Command | What it does |
