@@ -45,25 +45,25 @@ the abstract came out unchanged). The table's figures of R23 are from its sign-o
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
-| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R23: +9.653 ps at SS in `func` at sign-off (slack 36 of 36 items); +9.7 ps at slow in the flow's final timing. R22: +9.5 ps in the flow's final timing, slack 36 of 36 | R23 (8345f0c, flow e83136f), R22 |
-| Setup, AHB clock | 2500 ps | met at SS, TT and FF (slack check passes) | R23 |
-| Hold | no violation | R23: +5.486 ps at FF in both modes at sign-off (`smp_data[156]` to `u_core.u_front.skid_data[156]_reg`); +6.0 ps at fast in the flow's final timing | R23 |
-| Signal slew | at most 320 ps | R23: no pin over at any corner, worst 307.5 ps at SS; electrical 13 of 13 items | R23 |
-| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps at TT | R23: every item passes, 16 of 16: clock-pin slew 46.59 ps at TT (`u_core.u_front.skid_data[156]_reg/CLK`, 0 of 16,279 pins over), port skew 38.2 ps at SS (0 of 1,242 port registers over); skew 134.8 ps at SS (`make clock-report`). R22: 80.969 ps, 22 pins over | R23, R22 |
-| Routing | no overflow, no marker, no open or short | R23: 0 router markers after the ECO's whole re-route; routing check 6 of 6 (no open among 138,539 signal nets, no short, no rule violation) | R23 |
-| DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 |
-| Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 |
-| Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 |
-| `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R23 |
-| `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R23 |
-| `passthru_latency` | exactly 2 | 2 | efaf626 (bench), R23 |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 8345f0c (`make pivot-loop`), R23's own checks |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.92% of branches | ff2a3d0 (`make function`), R23 |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | efaf626 (mutants check), R23 |
-| SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 |
-| Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 |
-| Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 |
-| Power | | 97.0 mW at TT over the workload (power 4 of 4) | R23 |
+| Setup, core clock | 1017 ps at SS and FF, `func` and `shift` | R23: +9.653 ps at SS in `func` at sign-off (slack 36 of 36 items); +9.7 ps at slow in the flow's final timing. R22: +9.5 ps in the flow's final timing, slack 36 of 36 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091), R22 (RTL 8345f0c, flow 6905a1e with 74ab4ca and 53be409) |
+| Setup, AHB clock | 2500 ps | met at SS, TT and FF (slack check passes) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Hold | no violation | R23: +5.486 ps at FF in both modes at sign-off (`smp_data[156]` to `u_core.u_front.skid_data[156]_reg`); +6.0 ps at fast in the flow's final timing | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Signal slew | at most 320 ps | R23: no pin over at any corner, worst 307.5 ps at SS; electrical 13 of 13 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Clock tree | port registers within 50.85 ps of the mean; clock-pin slew at most 60 ps at TT | R23: every item passes, 16 of 16: clock-pin slew 46.59 ps at TT (`u_core.u_front.skid_data[156]_reg/CLK`, 0 of 16,279 pins over), port skew 38.2 ps at SS (0 of 1,242 port registers over); skew 134.8 ps at SS (`make clock-report`). R22: 80.969 ps, 22 pins over | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091), R22 (RTL 8345f0c, flow 6905a1e with 74ab4ca and 53be409) |
+| Routing | no overflow, no marker, no open or short | R23: 0 router markers after the ECO's whole re-route; routing check 6 of 6 (no open among 138,539 signal nets, no short, no rule violation) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| `passthru_latency` | exactly 2 | 2 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 8345f0c (`make pivot-loop`), R23's own checks (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.92% of branches | ff2a3d0 (`make function`), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | efaf626 (mutants check), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| Power | | 97.0 mW at TT over the workload (power 4 of 4) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 
 ## Open items
 
