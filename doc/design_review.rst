@@ -129,13 +129,17 @@ Second review
      - Four strong layers over a weak interference block. An update with a reciprocal Y2_j that is good to about
        2^-14 factors A with pivot j off by that fraction, tens of units at a pivot near 2^22, and the error drives
        the weak pivots negative. A product narrowed to 24 bits with one exponent an RB would also underflow there.
+       Even with an exact reciprocal, entries and q of 24 bits leave each update of a strong pivot off by up to 2.5
+       units, which at DIAG_LOAD 1 clamps weak pivots of a few units and ruins the layers.
      - high
      - The pivot unit forms Y2_j from S0 and the seed's residual E to first and second order, within one unit of
        round(2^45 / n). The product is shifted by 24 - z_j, from the pivot's own normalization, before it is
-       narrowed, and scaled by Y2_j after.
-     - ``cholesky_range``; the model's self-test of Y2 against round(2^45 / n), of two weak blocks under strong
-       layers against a floating-point LDL^H, and of four slots with a weak interferer against the floating-point
-       MMSE-IRC
+       narrowed, and scaled by Y2_j after. The solve entries, q and the lane operands are s26, with A formed so that
+       its largest diagonal lies in [2^24, 2^25), so the updates' rounding is a quarter of what it was against the
+       weak pivots.
+     - ``cholesky_range`` and ``weak_pivots``; the model's self-test of Y2 against round(2^45 / n), of three weak
+       blocks under strong layers against a floating-point LDL^H, of four slots with a weak interferer, and of eight
+       draws of four slots at DIAG_LOAD 1 against the floating-point MMSE-IRC
    * - SR-4
      - After a core reset a slot can start on reset values before the configuration has been sent again.
      - medium

@@ -438,6 +438,77 @@ def case_weights_reset():
     return stream, scenes
 
 
+WEAK_PIVOT_CONFIG = dict(num_rb=16, forget_k=8, diag_load=1, out_shift=14)
+
+
+class DrawScene:
+    """Scene of a case drawn beat by beat, with nothing clipped."""
+
+    def __init__(self):
+        self.clipped = [0]
+
+
+def weak_pivot_slots(seed):
+    """Four slots of strong channels over a weak interferer at DIAG_LOAD 1, with the float MMSE-IRC layers of every
+    data beat as (slot, layers)."""
+    import numpy
+    rng = random.Random(seed)
+    cfg = WEAK_PIVOT_CONFIG
+    stream = Stream()
+    stream.reset("both_reset")
+    stream.config(**cfg)
+    gains = numpy.array([complex(rng.randint(-200, 200), rng.randint(-200, 200)) for _ in range(m.NUM_BEAMS)])
+
+    def interferer():
+        return complex(rng.choice((1, -1)), rng.choice((1, -1)))
+
+    def noise():
+        return numpy.array([complex(rng.randint(-12, 12), rng.randint(-12, 12)) for _ in range(m.NUM_BEAMS)])
+
+    def parts(y):
+        return [(int(round(c.real)), int(round(c.imag))) for c in y]
+
+    R = None
+    reference = []
+    for slot_index in range(4):
+        # Two guard symbols, folded with the block's forgetting
+        M = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
+        for _ in range(2):
+            for sc in range(192):
+                y = gains * interferer() + noise()
+                M += numpy.outer(y, y.conj())
+                stream.beat(parts(y), m.TAG_GUARD, sc == 191)
+        M /= 384
+        R = M if R is None else R + (M - R) / 2 ** cfg["forget_k"]
+
+        # Estimates and the float weights
+        channels = []
+        weights = []
+        for r in range(cfg["num_rb"]):
+            H = numpy.array([[complex(rng.randint(-7000, 7000), rng.randint(-7000, 7000))
+                              for _ in range(m.NUM_LAYERS)] for _ in range(m.NUM_BEAMS)])
+            channels.append(H)
+            for l in range(m.NUM_LAYERS):
+                stream.beat(parts(H[:, l]), m.TAG_ESTIMATE, r == cfg["num_rb"] - 1 and l == m.NUM_LAYERS - 1)
+            A = H @ H.conj().T + R + 64 * cfg["diag_load"] * numpy.eye(m.NUM_BEAMS)
+            weights.append(numpy.linalg.solve(A, H))
+
+        # One data symbol
+        for sc in range(192):
+            r = sc // m.RB_SUBCARRIERS
+            s = numpy.array([rng.choice((1, -1, 1j, -1j)) for _ in range(m.NUM_LAYERS)])
+            y = channels[r] @ s + gains * interferer() + noise()
+            stream.beat(parts(y), m.TAG_DATA, sc == 191)
+            reference.append((slot_index, 2 ** cfg["out_shift"] * (weights[r].conj().T @ y)))
+    return stream, reference
+
+
+def case_weak_pivots():
+    stream, _ = weak_pivot_slots(0)
+    stream.status()
+    return stream, [DrawScene()]
+
+
 CASES = {
     "workload": case_workload,
     "numrb136": case_numrb136,
@@ -450,6 +521,7 @@ CASES = {
     "resets": case_resets,
     "back_to_back": case_back_to_back,
     "weights_reset": case_weights_reset,
+    "weak_pivots": case_weak_pivots,
 }
 
 

@@ -176,14 +176,18 @@ def fold_subband(G, N, old, old_valid, k, inject_gain=False):
 
 # Pivot unit
 
+SOLVE_BITS = 26  # solve entries (A, T, Z, W) and lane operands are s26
+PIVOT_SHIFT_MIN = -2  # a pivot of 2^24 or more is normalized by a right shift of two bits
+
+
 def pivot(d):
     clamped = d < 1
     if clamped:
         d = 1
-    z = 0
-    while (d << z) < (1 << 22):
+    z = PIVOT_SHIFT_MIN
+    while (d << z if z >= 0 else d >> -z) < (1 << 22):
         z += 2
-    n = d << z
+    n = d << z if z >= 0 else d >> -z
     if n >= (1 << 23):
         index = 128 + ((n >> 16) & 0x7F)
     else:
@@ -218,8 +222,8 @@ def form_matrix(H, C, diag_load):
                 re += 64 * diag_load
             F[i, j] = (re, im)
     largest = max(F[i, i][0] for i in range(NUM_BEAMS))
-    e = max(0, bitlen(largest) - 23)
-    a = {key: csat(crne(value, e), 24) for key, value in F.items()}
+    e = max(0, bitlen(largest) - (SOLVE_BITS - 1))
+    a = {key: csat(crne(value, e), SOLVE_BITS) for key, value in F.items()}
     return F, e, a
 
 
@@ -234,10 +238,10 @@ def factorize(a):
         for k in range(j + 1, NUM_BEAMS):
             for i in range(k, NUM_BEAMS):
                 p = cmul_conj(a[i, j], a[k, j])
-                q = csat(crne(p, 24 - z), 24)
+                q = csat(crne(p, 24 - z), SOLVE_BITS)
                 u = crne((q[0] * Y2, q[1] * Y2), 21)
                 old = a[i, k]
-                a[i, k] = csat((old[0] - u[0], old[1] - u[1]), 24)
+                a[i, k] = csat((old[0] - u[0], old[1] - u[1]), SOLVE_BITS)
     return a, pivots
 
 
@@ -248,14 +252,14 @@ def substitute(a, pivots, H):
     Wm = [[None] * NUM_LAYERS for _ in range(NUM_BEAMS)]
     for l in range(NUM_LAYERS):
         for i in range(NUM_BEAMS):
-            re = H[i][l][0] << 6
-            im = H[i][l][1] << 6
+            re = H[i][l][0] << 8
+            im = H[i][l][1] << 8
             for k in range(i):
                 t = crne(cmul(a[i, k], Zm[k][l]), 24 - z[k])
                 re -= t[0]
                 im -= t[1]
-            T = csat((re, im), 24)
-            Zm[i][l] = csat(crne((T[0] * Y2[i], T[1] * Y2[i]), 21), 24)
+            T = csat((re, im), SOLVE_BITS)
+            Zm[i][l] = csat(crne((T[0] * Y2[i], T[1] * Y2[i]), 21), SOLVE_BITS)
         for i in reversed(range(NUM_BEAMS)):
             re = 0
             im = 0
@@ -263,9 +267,9 @@ def substitute(a, pivots, H):
                 t = crne(cmul_conj(Wm[k][l], a[k, i]), 24 - z[k])
                 re += t[0]
                 im += t[1]
-            S = csat((re, im), 24)
+            S = csat((re, im), SOLVE_BITS)
             v = crne((S[0] * Y2[i], S[1] * Y2[i]), 21)
-            Wm[i][l] = csat((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), 24)
+            Wm[i][l] = csat((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), SOLVE_BITS)
     return Zm, Wm
 
 
@@ -298,11 +302,12 @@ def solve_rb(H, C, diag_load, out_shift):
     Zm, Wm = substitute(a, pivots, H)
     z = [pv["z"] for pv in pivots]
     clamps = sum(1 for pv in pivots if pv["clamped"])
-    Wc = [[(Wm[i][l][0] << z[i], Wm[i][l][1] << z[i]) for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
+    Wc = [[(Wm[i][l][0] << (z[i] + 2), Wm[i][l][1] << (z[i] + 2)) for l in range(NUM_LAYERS)]
+          for i in range(NUM_BEAMS)]
     b = max(signed_bitlen(part) for row in Wc for c in row for part in c)
     sh = max(0, b - 15)
     w = [[csat(crne(Wc[i][l], sh), 16) for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
-    X = 30 + e - sh - out_shift
+    X = 34 + e - sh - out_shift
     E = min(max(X, 0), 31)
     if E != X:
         clamps += 1
@@ -352,7 +357,7 @@ def float_weights(result):
     A = full_matrix(result["F"])
     H = numpy.array([[complex(*result["H"][i][l]) for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)])
     reference = numpy.linalg.solve(A, H)
-    scale = 2.0 ** (result["sh"] - 30 - result["e"])
+    scale = 2.0 ** (result["sh"] - 34 - result["e"])
     fixed = numpy.array([[complex(*result["w"][i][l]) * scale for l in range(NUM_LAYERS)]
                          for i in range(NUM_BEAMS)])
     return fixed, reference

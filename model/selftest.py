@@ -25,6 +25,7 @@ WEAK_DIAG_LOAD = 8
 WEAK_OUT_SHIFT = 14
 WEAK_LAYER_RMS_LIMIT = 2e-3
 WEAK_LAYER_WORST_LIMIT = 64
+WEAK_PIVOT_DRAWS = 8
 
 results = []
 
@@ -66,8 +67,8 @@ def seed_interval_ends():
 
 def check_pivot():
     rng = random.Random(21)
-    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 23) for _ in range(50000)] + seed_interval_ends() +
-              [2 ** 23 - 1, 2 ** 22])
+    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 25) for _ in range(50000)] + seed_interval_ends() +
+              [2 ** 25 - 1, 2 ** 24 + 3, 2 ** 24, 2 ** 23 - 1, 2 ** 22])
     worst = 0
     worst_relative = 0.0
     for d in values:
@@ -205,7 +206,7 @@ def check_constructed(name, leakage, pivot_limit):
     float_pivots = float_ldl_pivots(result)
     pivot_error = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
     error = m.output_error(result)
-    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 6 and pivot_error < pivot_limit and
+    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 4 and pivot_error < pivot_limit and
               error < WEIGHT_ERROR_LIMIT)
     report(name, passed,
            "A diagonal %s, pivots %s (float %s, largest deviation %.0f%%), z %s, clamps %d, "
@@ -270,10 +271,8 @@ def check_weak_block(name, amplitude, interference, noise, diag_load):
 
 def check_weak_blocks():
     check_weak_block("weak block under strong layers", 3000, 40, 10, 1)
-
-    # Run the stronger block at the reset DIAG_LOAD of 256, because at 1 its float pivots fall to 9 to 53, within the
-    # rounding of the factorization's updates, and two still clamp with an exact reciprocal
-    check_weak_block("weak block under stronger layers", 14000, 200, 100, 256)
+    check_weak_block("weak block under stronger layers", 14000, 200, 100, 1)
+    check_weak_block("weak block under stronger layers, reset DIAG_LOAD", 14000, 200, 100, 256)
 
 
 def weak_block_slots(seed):
@@ -342,6 +341,27 @@ def check_weak_block_slots():
            % (len(fixed), rms, worst, registers["CLAMP_COUNT"]))
 
 
+def check_weak_pivot_slots():
+    for seed in range(WEAK_PIVOT_DRAWS):
+        stream, reference = g.weak_pivot_slots(seed)
+        stream.end()
+        model = m.IrcModel()
+        _, registers = model.run(stream.commands)
+        float_pivots = [min(float_ldl_pivots(result)) for solve in model.solve_log for result in solve["results"]
+                        if result is not None]
+        fixed = numpy.array([[complex(*c) for c in m.unpack_layers(value)] for value, _, _ in model.outputs])
+        kept = [n for n, (slot_index, _) in enumerate(reference) if slot_index >= 1]
+        error = fixed[kept] - numpy.array([reference[n][1] for n in kept])
+        rms = float(numpy.sqrt(numpy.sum(abs(error) ** 2) / numpy.sum(abs(numpy.array([reference[n][1] for n in kept])) ** 2)))
+        worst = float(max(abs(error.real).max(), abs(error.imag).max()))
+        report("weak pivots at DIAG_LOAD 1, draw %d" % seed,
+               min(float_pivots) > 0 and registers["CLAMP_COUNT"] == 0 and registers["SAT_COUNT"] == 0 and
+               rms <= WEAK_LAYER_RMS_LIMIT and worst <= WEAK_LAYER_WORST_LIMIT,
+               "slots 2 to 4 against the float MMSE-IRC: relative rms error %.2e, worst %.1f LSB, CLAMP_COUNT %d, "
+               "SAT_COUNT %d, smallest float LDL^H pivot %.1f"
+               % (rms, worst, registers["CLAMP_COUNT"], registers["SAT_COUNT"], min(float_pivots)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject-gain", action="store_true")
@@ -355,6 +375,7 @@ def main():
     check_cholesky_range()
     check_weak_blocks()
     check_weak_block_slots()
+    check_weak_pivot_slots()
     failed = results.count(False)
     print("%s: %d checks, %d failed" % ("PASS" if not failed else "FAIL", len(results), failed))
     sys.exit(1 if failed else 0)

@@ -2,29 +2,29 @@
 
 module irc_cmul (
   input  logic               clk,
-  input  logic signed [23:0] a_re,
-  input  logic signed [23:0] a_im,
-  input  logic signed [23:0] b_re,
-  input  logic signed [23:0] b_im,
+  input  logic signed [25:0] a_re,
+  input  logic signed [25:0] a_im,
+  input  logic signed [25:0] b_re,
+  input  logic signed [25:0] b_im,
   input  logic               conj,
   input  logic               neg,
   input  logic [4:0]         half_shift,
   input  logic               flush,
-  input  logic [49:0]        flush_re,
-  input  logic [49:0]        flush_im,
-  output logic [49:0]        re_x,
-  output logic [49:0]        re_y,
-  output logic [49:0]        im_x,
-  output logic [49:0]        im_y
+  input  logic [53:0]        flush_re,
+  input  logic [53:0]        flush_im,
+  output logic [53:0]        re_x,
+  output logic [53:0]        re_y,
+  output logic [53:0]        im_x,
+  output logic [53:0]        im_y
 );
 
-  // Booth digits of a signed 24-bit multiplier, optionally negated
-  function automatic logic [35:0] booth(input logic [23:0] x, input logic flip);
-    logic [11:0] digit_neg;
-    logic [11:0] digit_one;
-    logic [11:0] digit_two;
+  // Booth digits of a signed 26-bit multiplier, optionally negated
+  function automatic logic [38:0] booth(input logic [25:0] x, input logic flip);
+    logic [12:0] digit_neg;
+    logic [12:0] digit_one;
+    logic [12:0] digit_two;
     logic low;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       low = (i == 0) ? 1'b0 : x[2 * i - 1];
       digit_one[i] = x[2 * i] ^ low;
       digit_two[i] = (x[2 * i + 1] & ~x[2 * i] & ~low) | (~x[2 * i + 1] & x[2 * i] & low);
@@ -33,29 +33,29 @@ module irc_cmul (
     return {digit_two, digit_one, digit_neg};
   endfunction
 
-  function automatic logic [99:0] csa(input logic [49:0] a, input logic [49:0] b, input logic [49:0] c);
-    logic [49:0] sum;
-    logic [49:0] carry;
+  function automatic logic [107:0] csa(input logic [53:0] a, input logic [53:0] b, input logic [53:0] c);
+    logic [53:0] sum;
+    logic [53:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   // Pre-add and encode: re = k1 - m3 and im = k1 - m2, with k1 = b_re (a_re + a_im)
-  logic signed [24:0] sum_a;
-  logic signed [24:0] sum_b;
-  logic signed [24:0] diff_b;
+  logic signed [26:0] sum_a;
+  logic signed [26:0] sum_b;
+  logic signed [26:0] diff_b;
 
   assign sum_a = a_re + a_im;
   assign sum_b = b_re + b_im;
   assign diff_b = b_re - b_im;
 
-  logic [24:0] prod_pre_k1;
-  logic [24:0] prod_pre_m2;
-  logic [24:0] prod_pre_m3;
-  logic [35:0] prod_dig_k1;
-  logic [35:0] prod_dig_m2;
-  logic [35:0] prod_dig_m3;
+  logic [26:0] prod_pre_k1;
+  logic [26:0] prod_pre_m2;
+  logic [26:0] prod_pre_m3;
+  logic [38:0] prod_dig_k1;
+  logic [38:0] prod_dig_m2;
+  logic [38:0] prod_dig_m3;
 
   always_ff @(posedge clk) begin
     prod_pre_k1 <= sum_a;
@@ -67,15 +67,15 @@ module irc_cmul (
   end
 
   // Form and partly reduce the three products
-  logic [49:0] k1_rows [4];
-  logic [49:0] m2_rows [4];
-  logic [49:0] m3_rows [4];
+  logic [53:0] k1_rows [4];
+  logic [53:0] m2_rows [4];
+  logic [53:0] m3_rows [4];
 
   irc_cmul_booth u_k1 (
     .multiplicand (prod_pre_k1),
-    .digit_neg    (prod_dig_k1[11:0]),
-    .digit_one    (prod_dig_k1[23:12]),
-    .digit_two    (prod_dig_k1[35:24]),
+    .digit_neg    (prod_dig_k1[12:0]),
+    .digit_one    (prod_dig_k1[25:13]),
+    .digit_two    (prod_dig_k1[38:26]),
     .row0         (k1_rows[0]),
     .row1         (k1_rows[1]),
     .row2         (k1_rows[2]),
@@ -84,9 +84,9 @@ module irc_cmul (
 
   irc_cmul_booth u_m2 (
     .multiplicand (prod_pre_m2),
-    .digit_neg    (prod_dig_m2[11:0]),
-    .digit_one    (prod_dig_m2[23:12]),
-    .digit_two    (prod_dig_m2[35:24]),
+    .digit_neg    (prod_dig_m2[12:0]),
+    .digit_one    (prod_dig_m2[25:13]),
+    .digit_two    (prod_dig_m2[38:26]),
     .row0         (m2_rows[0]),
     .row1         (m2_rows[1]),
     .row2         (m2_rows[2]),
@@ -95,41 +95,56 @@ module irc_cmul (
 
   irc_cmul_booth u_m3 (
     .multiplicand (prod_pre_m3),
-    .digit_neg    (prod_dig_m3[11:0]),
-    .digit_one    (prod_dig_m3[23:12]),
-    .digit_two    (prod_dig_m3[35:24]),
+    .digit_neg    (prod_dig_m3[12:0]),
+    .digit_one    (prod_dig_m3[25:13]),
+    .digit_two    (prod_dig_m3[38:26]),
     .row0         (m3_rows[0]),
     .row1         (m3_rows[1]),
     .row2         (m3_rows[2]),
     .row3         (m3_rows[3])
   );
 
-  logic [49:0] prod_k1 [4];
-  logic [49:0] prod_m2 [4];
-  logic [49:0] prod_m3 [4];
+  logic [53:0] prod_k1 [4];
+  logic [53:0] prod_m2 [4];
+  logic [53:0] prod_m3 [4];
+  logic        last_neg_k1;
+  logic        last_neg_m2;
+  logic        last_neg_m3;
 
+  // Keep the top digits' negation bits, which the rows leave out
   always_ff @(posedge clk) begin
     prod_k1 <= k1_rows;
     prod_m2 <= m2_rows;
     prod_m3 <= m3_rows;
+    last_neg_k1 <= prod_dig_k1[12];
+    last_neg_m2 <= prod_dig_m2[12];
+    last_neg_m3 <= prod_dig_m3[12];
   end
 
-  // Combine the products and add half of the rounding step
-  logic [49:0] half;
-  logic [49:0] re_rows [9];
-  logic [49:0] im_rows [9];
-  logic [49:0] re_l1 [6];
-  logic [49:0] im_l1 [6];
-  logic [49:0] re_l2 [4];
-  logic [49:0] im_l2 [4];
-  logic [49:0] re_l3 [3];
-  logic [49:0] im_l3 [3];
-  logic [49:0] re_sum;
-  logic [49:0] re_carry;
-  logic [49:0] im_sum;
-  logic [49:0] im_carry;
+  // Merge the half of the rounding step with the two negation bits of weight 2^24, so nine rows remain
+  function automatic logic [53:0] round_row(input logic [53:0] half_row, input logic neg_a, input logic neg_b);
+    logic [53:0] row;
+    row = half_row;
+    row[26:24] = half_row[26:24] + 3'(neg_a) + 3'(neg_b);
+    return row;
+  endfunction
 
-  assign half = (half_shift == 5'd0) ? 50'd0 : (50'd1 << (half_shift - 5'd1));
+  // Combine the products and add half of the rounding step
+  logic [53:0] half;
+  logic [53:0] re_rows [9];
+  logic [53:0] im_rows [9];
+  logic [53:0] re_l1 [6];
+  logic [53:0] im_l1 [6];
+  logic [53:0] re_l2 [4];
+  logic [53:0] im_l2 [4];
+  logic [53:0] re_l3 [3];
+  logic [53:0] im_l3 [3];
+  logic [53:0] re_sum;
+  logic [53:0] re_carry;
+  logic [53:0] im_sum;
+  logic [53:0] im_carry;
+
+  assign half = (half_shift == 5'd0) ? 54'd0 : (54'd1 << (half_shift - 5'd1));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -138,8 +153,8 @@ module irc_cmul (
       im_rows[i] = prod_k1[i];
       im_rows[4 + i] = prod_m2[i];
     end
-    re_rows[8] = half;
-    im_rows[8] = half;
+    re_rows[8] = round_row(half, last_neg_k1, last_neg_m3);
+    im_rows[8] = round_row(half, last_neg_k1, last_neg_m2);
     {re_l1[1], re_l1[0]} = csa(re_rows[0], re_rows[1], re_rows[2]);
     {re_l1[3], re_l1[2]} = csa(re_rows[3], re_rows[4], re_rows[5]);
     {re_l1[5], re_l1[4]} = csa(re_rows[6], re_rows[7], re_rows[8]);
@@ -158,10 +173,10 @@ module irc_cmul (
     {im_carry, im_sum} = csa(im_l3[0], im_l3[1], im_l3[2]);
   end
 
-  logic [49:0] prod_re_x;
-  logic [49:0] prod_re_y;
-  logic [49:0] prod_im_x;
-  logic [49:0] prod_im_y;
+  logic [53:0] prod_re_x;
+  logic [53:0] prod_re_y;
+  logic [53:0] prod_im_x;
+  logic [53:0] prod_im_y;
 
   // A rounding pass takes an accumulator and the half in place of the product rows
   always_ff @(posedge clk) begin

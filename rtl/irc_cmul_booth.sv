@@ -1,58 +1,48 @@
 // Booth radix-4 partial products reduced to four rows
 
 module irc_cmul_booth (
-  input  logic [24:0] multiplicand,
-  input  logic [11:0] digit_neg,
-  input  logic [11:0] digit_one,
-  input  logic [11:0] digit_two,
-  output logic [49:0] row0,
-  output logic [49:0] row1,
-  output logic [49:0] row2,
-  output logic [49:0] row3
+  input  logic [26:0] multiplicand,
+  input  logic [12:0] digit_neg,
+  input  logic [12:0] digit_one,
+  input  logic [12:0] digit_two,
+  output logic [53:0] row0,
+  output logic [53:0] row1,
+  output logic [53:0] row2,
+  output logic [53:0] row3
 );
 
-  // Each row sign bit is inverted and the constant below restores the sign extension of all twelve rows
-  function automatic logic [49:0] sign_constant();
-    logic [49:0] sum;
-    sum = '0;
-    for (int i = 0; i < 12; i++) begin
-      sum = sum - (50'd1 << (26 + 2 * i));
-    end
-    return sum;
-  endfunction
-
-  localparam logic [49:0] SignFix = sign_constant();
-
-  function automatic logic [99:0] csa(input logic [49:0] a, input logic [49:0] b, input logic [49:0] c);
-    logic [49:0] sum;
-    logic [49:0] carry;
+  function automatic logic [107:0] csa(input logic [53:0] a, input logic [53:0] b, input logic [53:0] c);
+    logic [53:0] sum;
+    logic [53:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
-  logic [49:0] pp [13];
-  logic [49:0] l1 [9];
-  logic [49:0] l2 [6];
+  logic [53:0] pp [13];
+  logic [53:0] l1 [9];
+  logic [53:0] l2 [6];
 
-  // Select the partial products
+  // Select the partial products. Each row inverts its sign bit and carries a one above it, and the first row
+  // takes its sign twice, which together extend every row's sign. A row's negation bit goes into the free low
+  // bits of the next row; the last digit's is added by the caller with the rounding half.
   always_comb begin
-    logic [26:0] magnitude;
-    logic [26:0] product;
-    logic [49:0] correction;
-    correction = SignFix;
-    for (int i = 0; i < 12; i++) begin
+    logic [28:0] magnitude;
+    logic [28:0] product;
+    for (int i = 0; i < 13; i++) begin
       magnitude = '0;
       if (digit_one[i]) begin
-        magnitude = {{2{multiplicand[24]}}, multiplicand};
+        magnitude = {{2{multiplicand[26]}}, multiplicand};
       end else if (digit_two[i]) begin
-        magnitude = {multiplicand[24], multiplicand, 1'b0};
+        magnitude = {multiplicand[26], multiplicand, 1'b0};
       end
-      product = magnitude ^ {27{digit_neg[i]}};
-      pp[i] = {23'd0, ~product[26], product[25:0]} << (2 * i);
-      correction[2 * i] = digit_neg[i];
+      product = magnitude ^ {29{digit_neg[i]}};
+      if (i == 0) begin
+        pp[i] = {23'd0, ~product[28], product[28], product};
+      end else begin
+        pp[i] = (54'({1'b1, ~product[28], product[27:0]}) << (2 * i)) | (54'(digit_neg[i - 1]) << (2 * i - 2));
+      end
     end
-    pp[12] = correction;
   end
 
   // Reduce thirteen rows to nine

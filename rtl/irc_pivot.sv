@@ -7,9 +7,9 @@ module irc_pivot (
   input  logic [2:0]         start_index,
   input  logic               start_next,
   output logic [2:0]         read_index,
-  input  logic signed [23:0] read_data,
+  input  logic signed [25:0] read_data,
   input  logic               q_valid,
-  input  logic [22:0]        q_value,
+  input  logic [24:0]        q_value,
   output logic               shift_valid,
   output logic [4:0]         shift,
   output logic               clamp,
@@ -17,7 +17,7 @@ module irc_pivot (
   output logic [22:0]        y2,
   output logic [2:0]         index,
   output logic               next_valid,
-  output logic signed [23:0] next_value,
+  output logic signed [25:0] next_value,
   output logic               busy
 );
 
@@ -36,22 +36,22 @@ module irc_pivot (
     return {digit_two, digit_one, digit_neg};
   endfunction
 
-  function automatic logic [99:0] csa(input logic [49:0] a, input logic [49:0] b, input logic [49:0] c);
-    logic [49:0] sum;
-    logic [49:0] carry;
+  function automatic logic [107:0] csa(input logic [53:0] a, input logic [53:0] b, input logic [53:0] c);
+    logic [53:0] sum;
+    logic [53:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   // Reduce four product rows and two addends to two rows
-  function automatic logic [99:0] reduce(input logic [49:0] rows [4], input logic [49:0] add0, input logic [49:0] add1);
-    logic [49:0] s0;
-    logic [49:0] c0;
-    logic [49:0] s1;
-    logic [49:0] c1;
-    logic [49:0] s2;
-    logic [49:0] c2;
+  function automatic logic [107:0] reduce(input logic [53:0] rows [4], input logic [53:0] add0, input logic [53:0] add1);
+    logic [53:0] s0;
+    logic [53:0] c0;
+    logic [53:0] s1;
+    logic [53:0] c1;
+    logic [53:0] s2;
+    logic [53:0] c2;
     {c0, s0} = csa(rows[0], rows[1], rows[2]);
     {c1, s1} = csa(rows[3], add0, add1);
     {c2, s2} = csa(s0, c0, s1);
@@ -59,12 +59,12 @@ module irc_pivot (
   endfunction
 
   // Round half up after a half was added, then to even on a tie
-  function automatic logic [49:0] round_even(input logic [49:0] value, input int shift_bits);
-    logic [49:0] rounded;
-    logic [49:0] mask;
+  function automatic logic [53:0] round_even(input logic [53:0] value, input int shift_bits);
+    logic [53:0] rounded;
+    logic [53:0] mask;
     rounded = value >> shift_bits;
-    mask = (50'd1 << shift_bits) - 50'd1;
-    if ((value & mask) == 50'd0) begin
+    mask = (54'd1 << shift_bits) - 54'd1;
+    if ((value & mask) == 54'd0) begin
       rounded[0] = 1'b0;
     end
     return rounded;
@@ -93,22 +93,23 @@ module irc_pivot (
   assign next_index = index + 3'd1;
   assign read_index = stage[13] ? next_index : start_index;
 
-  // Clamp and normalize to an even shift
-  logic [22:0] pivot;
+  // Clamp and normalize to an even shift. The shift output is z + 2 (0 to 24), because a pivot of 2^24 or more
+  // takes z = -2 and loses its two low bits.
+  logic [24:0] pivot;
   logic [4:0]  leading;
   logic [4:0]  even_shift;
   logic [23:0] normal;
 
   always_comb begin
-    pivot = (read_data < 24'sd1) ? 23'd1 : read_data[22:0];
-    leading = 5'd22;
-    for (int i = 0; i < 23; i++) begin
+    pivot = (read_data < 26'sd1) ? 25'd1 : read_data[24:0];
+    leading = 5'd24;
+    for (int i = 0; i < 25; i++) begin
       if (pivot[i]) begin
-        leading = 5'(22 - i);
+        leading = 5'(24 - i);
       end
     end
     even_shift = leading + {4'd0, leading[0]};
-    normal = {1'b0, pivot} << even_shift;
+    normal = 24'(({1'b0, pivot} << even_shift) >> 2);
   end
 
   logic [23:0] n_1;
@@ -116,7 +117,7 @@ module irc_pivot (
   always_ff @(posedge clk) begin
     n_1 <= normal;
     shift <= (stage[0]) ? even_shift : shift;
-    clamp <= stage[0] & (read_data < 24'sd1);
+    clamp <= stage[0] & (read_data < 26'sd1);
   end
 
   assign shift_valid = stage[1];
@@ -144,33 +145,34 @@ module irc_pivot (
 
   // One multiplier serves the three products of a loop: E = 2^38 - n S0 from cycle 3, Y2 from cycle 9 and
   // u = rne(q Y2, 21) from cycle 12
-  logic [22:0]        q;
+  logic [24:0]        q;
   logic signed [19:0] series;
-  logic [24:0]        multiplicand;
+  logic [26:0]        multiplicand;
   logic [23:0]        multiplier;
   logic [35:0]        digits;
-  logic [49:0]        rows [4];
+  logic [53:0]        rows [4];
 
   always_comb begin
     if (stage[8]) begin
-      multiplicand = {9'd0, s0};
+      multiplicand = {11'd0, s0};
       multiplier = {{4{series[19]}}, series};
     end else if (stage[11]) begin
       multiplicand = {2'd0, q};
       multiplier = {1'b0, y2};
     end else begin
-      multiplicand = {1'b0, n_2};
+      multiplicand = {3'd0, n_2};
       multiplier = -{8'd0, s0};
     end
   end
 
   assign digits = booth(multiplier);
 
+  // Every multiplier fits in 24 bits, so the top digit of the product rows is zero and leaves no negation bit
   irc_cmul_booth u_product (
     .multiplicand (multiplicand),
-    .digit_neg    (digits[11:0]),
-    .digit_one    (digits[23:12]),
-    .digit_two    (digits[35:24]),
+    .digit_neg    ({1'b0, digits[11:0]}),
+    .digit_one    ({1'b0, digits[23:12]}),
+    .digit_two    ({1'b0, digits[35:24]}),
     .row0         (rows[0]),
     .row1         (rows[1]),
     .row2         (rows[2]),
@@ -178,38 +180,38 @@ module irc_pivot (
   );
 
   // Add the rounding half, and 2^38 for E or S0 2^26 for Y2
-  logic [49:0] rows_a [4];
-  logic [49:0] addend_a;
-  logic [49:0] half_a;
-  logic [49:0] sum_b;
-  logic [49:0] carry_b;
+  logic [53:0] rows_a [4];
+  logic [53:0] addend_a;
+  logic [53:0] half_a;
+  logic [53:0] sum_b;
+  logic [53:0] carry_b;
 
   always_ff @(posedge clk) begin
     rows_a <= rows;
     if (stage[8]) begin
-      addend_a <= {8'd0, s0, 26'd0};
-      half_a <= 50'd1 << 18;
+      addend_a <= {12'd0, s0, 26'd0};
+      half_a <= 54'd1 << 18;
     end else if (stage[11]) begin
       addend_a <= '0;
-      half_a <= 50'd1 << 20;
+      half_a <= 54'd1 << 20;
     end else begin
-      addend_a <= 50'd1 << 38;
-      half_a <= 50'd1 << 11;
+      addend_a <= 54'd1 << 38;
+      half_a <= 54'd1 << 11;
     end
     {carry_b, sum_b} <= reduce(rows_a, addend_a, half_a);
   end
 
   // Round each product at its own point
-  logic [49:0] product;
+  logic [53:0] product;
   logic [19:0] residual_full;
-  logic [49:0] y2_full;
-  logic [25:0] u_full;
-  logic [25:0] u;
+  logic [53:0] y2_full;
+  logic [27:0] u_full;
+  logic [27:0] u;
 
   assign product = sum_b + carry_b;
   assign residual_full = 20'(round_even(product, 12));
   assign y2_full = round_even(product, 19);
-  assign u_full = 26'(round_even(product, 21));
+  assign u_full = 28'(round_even(product, 21));
 
   // E lies within 2^30 of zero for every pivot, so Ek = rne(E, 12) fits in 20 bits
   logic signed [19:0] residual;
@@ -219,7 +221,7 @@ module irc_pivot (
       residual <= residual_full;
     end
     if (stage[10]) begin
-      y2 <= (y2_full > 50'd8388607) ? 23'd8388607 : y2_full[22:0];
+      y2 <= (y2_full > 54'd8388607) ? 23'd8388607 : y2_full[22:0];
     end
     if (stage[13]) begin
       u <= u_full;
@@ -241,10 +243,10 @@ module irc_pivot (
 
   always_ff @(posedge clk) begin
     if (stage[5]) begin
-      residual_top <= 11'(round_even({30'd0, residual_magnitude} + (50'd1 << 7), 8));
+      residual_top <= 11'(round_even({34'd0, residual_magnitude} + (54'd1 << 7), 8));
     end
     if (stage[6]) begin
-      residual_square <= 11'(round_even({28'd0, residual_product} + (50'd1 << 9), 10));
+      residual_square <= 11'(round_even({32'd0, residual_product} + (54'd1 << 9), 10));
     end
     if (stage[7]) begin
       series <= residual + 20'(residual_square);
@@ -254,18 +256,18 @@ module irc_pivot (
   assign y2_valid = stage[11];
 
   // Subtract from the next pivot and write it back
-  logic signed [26:0] difference;
+  logic signed [29:0] difference;
 
-  assign difference = 27'(read_data) - 27'(u);
+  assign difference = 30'(read_data) - 30'(u);
   assign next_valid = stage[14] & has_next;
 
   always_comb begin
-    if (difference > 27'sd8388607) begin
-      next_value = 24'sd8388607;
-    end else if (difference < -27'sd8388608) begin
-      next_value = -24'sd8388608;
+    if (difference > 30'sd33554431) begin
+      next_value = 26'sd33554431;
+    end else if (difference < -30'sd33554432) begin
+      next_value = -26'sd33554432;
     end else begin
-      next_value = difference[23:0];
+      next_value = difference[25:0];
     end
   end
 

@@ -162,13 +162,15 @@ Function and verification
 - The four-state simulation's bad case (a missing reset on ``ready_q``) shows only during reset and three cycles
   after, since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for
   every flavour, on the synthesized netlist only.
-- With strong layers leaking into weak beams, the weak pivots can deviate by up to 26% from floating point (the
-  model's self-test), while the weights stay within 3e-5 of it in the metric of A. Under four strong layers the weak
-  pivots of an interference block deviate by up to 14%, and over four slots with a weak interferer the layers stay
-  within 3.2e-4 rms and 22 LSB of the floating-point MMSE-IRC. Below that the factorization's own update rounding
-  limits it: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1 leave weak pivots of 9 to 53 units of
-  A in floating point, and two of them still clamp, as they do with an exact reciprocal. At the reset DIAG_LOAD of
-  256 none clamps (the model's self-test).
+- Weak pivots that follow strong layers are not as accurate as the weights. In the model's self-test, with strong
+  layers leaking into weak beams the weak pivots deviate by up to 9% from a floating-point LDL^H of the same matrix,
+  and under four strong layers by up to 10% (interferer of 40 at DIAG_LOAD 1) and 15% (layers of amplitude 14000
+  over an interferer of 200 at DIAG_LOAD 1, float pivots 45 to 250 units of A), with no pivot clamped. The weights
+  stay within 3e-5 of floating point in the metric of A, and the layers within 6.1e-4 rms and 47.5 LSB of the
+  floating-point MMSE-IRC over eight draws of four slots at DIAG_LOAD 1 (1.3e-4 rms and 12 LSB with the weak
+  interferer at DIAG_LOAD 8). The layers are insensitive to these deviations, because the data has only noise in the
+  weak directions. Entries of 27 bits and more gave the same 10% on the amplitude-14000 block in a trial of the
+  model, so the reciprocal's precision, not the entries, sets the pivots' deviation there.
 - Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
 
 Code

@@ -2286,6 +2286,11 @@ module irc_tb;
         run_case(case_name);
         if (error_count == 0) run_case("weights_reset");
       end
+      "cholesky_range": begin
+        configure_stream(5, 4, 20, 8);
+        run_case(case_name);
+        if (error_count == 0) run_case("weak_pivots");
+      end
       "back_to_back": begin
         test_back_to_back();
         if (error_count == 0) test_estimate_sets();
