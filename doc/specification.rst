@@ -722,7 +722,9 @@ checks the stream protocols, the pass-through latency in every cycle and the res
        scaling, the fold's gain, the configuration apply point and the factorization range, SOLVE_CYCLES while the
        last estimate beat waits in the input buffer and when a data or guard beat ends a set without ``smp_last``
        after an idle source, an estimate set that follows data at once, and short estimate sets mixed with data and
-       guard beats after a finished set
+       guard beats after a finished set. ``errors`` also resets the core in every window of the back substitution in
+       which a lane holds a weight result, and ``cholesky_range`` also runs weak pivots after strong layers at
+       DIAG_LOAD 1 (``weak_pivots``) and an interferer on one beam that alone sets the block exponent
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule

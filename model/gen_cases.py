@@ -509,6 +509,47 @@ def case_weak_pivots():
     return stream, [DrawScene()]
 
 
+def case_beam_interferer():
+    """An interferer on beam 2 alone, 36 dB over the noise, so that 64 C[2,2] alone sets the block exponent."""
+    stream = Stream()
+    stream.reset("both_reset")
+    stream.config(num_rb=4)
+    scene = Scene(30, 4, interference_power=(2.0 ** 26,), noise_power=2.0 ** 14)
+
+    # Keep the interferer's phase on beam 2 and take it off the other beams
+    scene.signatures = [[[g if i == 2 else 0j for i, g in enumerate(signature)] for signature in subband]
+                        for subband in scene.signatures]
+    slot(stream, scene)
+    stream.status()
+    return stream, [scene]
+
+
+SOLVE_RESET_IDLE = range(298, 401, 6)
+
+
+def case_solve_reset():
+    """Core resets during the substitution of a weak-channel RB at DIAG_LOAD 1, each followed by a solve of strong
+    channels at DIAG_LOAD 0x100. The weak RB's weights need a shift of 15 and the strong RB's 8, so a weight result
+    left in a lane by the reset would change the strong RB's weight words."""
+    stream = Stream()
+    stream.reset("both_reset")
+    stream.config(num_rb=1)
+    weak = Scene(32, 1, channel_power=2.0 ** 5)
+    strong = Scene(33, 1, channel_power=2.0 ** 24)
+
+    # Reset the core in every sixth cycle from the first weight result to the last
+    for idle in SOLVE_RESET_IDLE:
+        stream.config(diag_load=1)
+        send_estimates(stream, weak)
+        stream.idle(idle)
+        stream.reset("core_reset")
+        stream.config(diag_load=0x100)
+        send_estimates(stream, strong)
+        send_data(stream, strong, 12)
+    stream.status()
+    return stream, [weak, strong]
+
+
 CASES = {
     "workload": case_workload,
     "numrb136": case_numrb136,
@@ -522,6 +563,8 @@ CASES = {
     "back_to_back": case_back_to_back,
     "weights_reset": case_weights_reset,
     "weak_pivots": case_weak_pivots,
+    "beam_interferer": case_beam_interferer,
+    "solve_reset": case_solve_reset,
 }
 
 

@@ -2285,11 +2285,13 @@ module irc_tb;
         configure_stream(5, 4, 20, 8);
         run_case(case_name);
         if (error_count == 0) run_case("weights_reset");
+        if (error_count == 0) run_case("solve_reset");
       end
       "cholesky_range": begin
         configure_stream(5, 4, 20, 8);
         run_case(case_name);
         if (error_count == 0) run_case("weak_pivots");
+        if (error_count == 0) run_case("beam_interferer");
       end
       "back_to_back": begin
         test_back_to_back();
