@@ -23,6 +23,16 @@ timed global_route {
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 global_route -start_incremental
+
+# Note the masters on clock nets, since a register that the repair resizes must move to be legal
+set clock_masters {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set clock_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 timed repair_design {
   repair_design_margins
 }
@@ -33,22 +43,29 @@ timed repair_timing_hold {
   repair_timing -hold -hold_margin $route_hold_margin
 }
 
-# Legalize with every placed cell on a clock net held: tree buffers, gates, the tree's dummy loads and registers. A
-# clock net with a moved pin is routed again after every other net has taken its capacity: in run R15 a dummy load
-# moved by 0.81 um, and its branch net then reached its west loads by a detour that made one leaf 94 ps later at FF
-# and broke hold by 60.7 ps (runs/r15_tree_and_router_memory.rst).
+# Legalize with every placed cell on a clock net held that the repair left at its size: tree buffers, gates, the
+# tree's dummy loads and registers. A clock net with a moved pin is routed again after every other net has taken its
+# capacity: in run R15 a dummy load moved by 0.81 um, and its branch net then reached its west loads by a detour that
+# made one leaf 94 ps later at FF and broke hold by 60.7 ps (runs/r15_tree_and_router_memory.rst). A resized register
+# is left free, because held it overlapped its neighbours in run R24.
 set held {}
+set resized 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $clock_masters $name] || [dict get $clock_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
 }
-puts "global_route: [llength $held] cells on clock nets held for the legalization"
+puts "global_route: [llength $held] cells on clock nets held for the legalization, $resized resized or new left free"
 timed detailed_placement {
   detailed_placement
 }
