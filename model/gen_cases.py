@@ -448,16 +448,16 @@ class DrawScene:
         self.clipped = [0]
 
 
-def weak_pivot_slots(seed):
-    """Four slots of strong channels over a weak interferer at DIAG_LOAD 1, with the float MMSE-IRC layers of every
-    data beat as (slot, layers)."""
+def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=False):
+    """Four slots of strong channels over a weak interferer, with the float MMSE-IRC layers of every data beat as
+    (slot, layers). Layer symbols are 1, -1, j or -j, or +-1 +-j with qpsk_layers."""
     import numpy
     rng = random.Random(seed)
-    cfg = WEAK_PIVOT_CONFIG
+    cfg = dict(WEAK_PIVOT_CONFIG, diag_load=diag_load)
     stream = Stream()
     stream.reset("both_reset")
     stream.config(**cfg)
-    gains = numpy.array([complex(rng.randint(-200, 200), rng.randint(-200, 200)) for _ in range(m.NUM_BEAMS)])
+    gains = numpy.array([complex(rng.randint(-gain, gain), rng.randint(-gain, gain)) for _ in range(m.NUM_BEAMS)])
 
     def interferer():
         return complex(rng.choice((1, -1)), rng.choice((1, -1)))
@@ -485,7 +485,7 @@ def weak_pivot_slots(seed):
         channels = []
         weights = []
         for r in range(cfg["num_rb"]):
-            H = numpy.array([[complex(rng.randint(-7000, 7000), rng.randint(-7000, 7000))
+            H = numpy.array([[complex(rng.randint(-channel, channel), rng.randint(-channel, channel))
                               for _ in range(m.NUM_LAYERS)] for _ in range(m.NUM_BEAMS)])
             channels.append(H)
             for l in range(m.NUM_LAYERS):
@@ -496,7 +496,10 @@ def weak_pivot_slots(seed):
         # One data symbol
         for sc in range(192):
             r = sc // m.RB_SUBCARRIERS
-            s = numpy.array([rng.choice((1, -1, 1j, -1j)) for _ in range(m.NUM_LAYERS)])
+            if qpsk_layers:
+                s = numpy.array([interferer() for _ in range(m.NUM_LAYERS)])
+            else:
+                s = numpy.array([rng.choice((1, -1, 1j, -1j)) for _ in range(m.NUM_LAYERS)])
             y = channels[r] @ s + gains * interferer() + noise()
             stream.beat(parts(y), m.TAG_DATA, sc == 191)
             reference.append((slot_index, 2 ** cfg["out_shift"] * (weights[r].conj().T @ y)))

@@ -20,9 +20,7 @@ import irc_model as m
 WEIGHT_ERROR_LIMIT = 1e-2
 SINR_LOSS_LIMIT_DB = 0.1
 WEAK_PIVOT_LIMIT = 0.2
-WEAK_FORGET_K = 8
 WEAK_DIAG_LOAD = 8
-WEAK_OUT_SHIFT = 14
 WEAK_LAYER_RMS_LIMIT = 2e-3
 WEAK_LAYER_WORST_LIMIT = 64
 WEAK_PIVOT_DRAWS = 8
@@ -275,60 +273,10 @@ def check_weak_blocks():
     check_weak_block("weak block under stronger layers, reset DIAG_LOAD", 14000, 200, 100, 256)
 
 
-def weak_block_slots(seed):
-    """Four slots of 16 RBs with a weak interferer, and the float MMSE-IRC layers of every data beat."""
-    rng = random.Random(seed)
-    stream = g.Stream()
-    stream.reset("both_reset")
-    stream.config(num_rb=16, forget_k=WEAK_FORGET_K, diag_load=WEAK_DIAG_LOAD, out_shift=WEAK_OUT_SHIFT)
-    gains = numpy.array([complex(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(m.NUM_BEAMS)])
-
-    def qpsk(count):
-        return numpy.array([complex(rng.choice((1, -1)), rng.choice((1, -1))) for _ in range(count)])
-
-    def noise():
-        return numpy.array([complex(rng.randint(-12, 12), rng.randint(-12, 12)) for _ in range(m.NUM_BEAMS)])
-
-    def parts(y):
-        return [(int(round(c.real)), int(round(c.imag))) for c in y]
-
-    R = None
-    reference = []
-    for _ in range(4):
-        # Two guard symbols, folded with the block's forgetting
-        M = numpy.zeros((m.NUM_BEAMS, m.NUM_BEAMS), dtype=complex)
-        for _ in range(2):
-            for sc in range(192):
-                y = gains * qpsk(1)[0] + noise()
-                M += numpy.outer(y, y.conj())
-                stream.beat(parts(y), m.TAG_GUARD, sc == 191)
-        M /= 384
-        R = M if R is None else R + (M - R) / 2 ** WEAK_FORGET_K
-
-        # Estimates and the float weights
-        weights = []
-        channels = []
-        for r in range(16):
-            H = numpy.array([[complex(rng.randint(-3500, 3500), rng.randint(-3500, 3500)) for _ in range(m.NUM_LAYERS)]
-                             for _ in range(m.NUM_BEAMS)])
-            channels.append(H)
-            for l in range(m.NUM_LAYERS):
-                stream.beat(parts(H[:, l]), m.TAG_ESTIMATE, r == 15 and l == 3)
-            A = H @ H.conj().T + R + 64 * WEAK_DIAG_LOAD * numpy.eye(m.NUM_BEAMS)
-            weights.append(numpy.linalg.solve(A, H))
-
-        # One data symbol
-        for sc in range(192):
-            r = sc // m.RB_SUBCARRIERS
-            y = channels[r] @ qpsk(m.NUM_LAYERS) + gains * qpsk(1)[0] + noise()
-            stream.beat(parts(y), m.TAG_DATA, sc == 191)
-            reference.append(2 ** WEAK_OUT_SHIFT * (weights[r].conj().T @ y))
-    stream.end()
-    return stream, numpy.array(reference)
-
-
 def check_weak_block_slots():
-    stream, reference = weak_block_slots(41)
+    stream, reference = g.weak_pivot_slots(41, gain=60, channel=3500, diag_load=WEAK_DIAG_LOAD, qpsk_layers=True)
+    stream.end()
+    reference = numpy.array([layers for _, layers in reference])
     model = m.IrcModel()
     _, registers = model.run(stream.commands)
     fixed = numpy.array([[complex(*c) for c in m.unpack_layers(value)] for value, _, _ in model.outputs])
