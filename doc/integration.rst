@@ -6,8 +6,10 @@ carries four instances. Each serves half of a 100 MHz carrier (137 RBs), so the 
 programmed with NUM_RB = 136. This note gives what you need to place, power, connect, time and test an instance. The
 function and the register map are in the specification and the interface description.
 
-The views in ``views/`` and ``make handoff``'s come from run R23's final database (RTL 8345f0c, flow e83136f),
-whose sign-off ended SIGNOFF PASS. Each figure below names the run that gave it: R23 for the views, the
+The views in ``views/`` come from run R23's final database (RTL 8345f0c, flow e83136f), whose sign-off ended
+SIGNOFF PASS. That RTL is older than the current one (559c61e, whose solve is wider), so the views and the figures
+below are of the older layout until a layout of the current RTL is signed off; the ports, pins and outline did not
+change. Each figure below names the run that gave it: R23 for the views, the
 clocks, the port budgets' means, the model check, power, IR drop and scan, and R17 (the RTL before the six port
 mends, signed SIGNOFF FAIL) where a figure was not computed again. The pins, the outline and the abstract are the
 same in both.

@@ -276,6 +276,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7, routing 6 of 6
      - 137,005 standard cells in the final database; 6,683 added by the ECO
      - 30,842 at the final report
+   * - R24 (the s26 solve, laid out from an empty build folder; in progress)
+     - 559c61e, flow 84e2b20 to the tree's repair, 2909c87 from global routing
+     - detailed routing (the first global routing stopped in its legalization on upsized registers, mended in 2909c87)
+     - -36.6 at global routing (+32.3 at detailed placement, +12.9 after the tree's repair)
+     - -68.9
+     - +733.9 at global routing
+     - -42.6 ps at FF at global routing (scan inputs)
+     - 0
+     - 
+     - 125,318 synthesized
+     - 16,154.5 synthesized (standard cells)
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -14,34 +14,22 @@ marked by port group on the die edge (`scripts/layout_map_png.py` on its final D
 
 ## Status
 
-The layout of the current RTL is **signed off**: run R23's sign-off ended **SIGNOFF PASS** (29 passed; not
-applicable: frozen, antenna, levels, faults, record), on RTL 8345f0c laid out with flow e83136f, in a checkout of
-ce8e091 with R23's views in `views/` (committed in 5c27007). Release 1.0 has not been made: it needs a clean
-`make signoff` from an empty build folder at the release commit, and R23 was made from R22's databases. RTL freeze:
-commit 8345f0c.
+The current RTL is **not signed off**. Commit 559c61e widened the solve's entries, q and lane operands to s26,
+because at DIAG_LOAD 1 strong channels over a weak interferer drove the weak pivots of the old arithmetic negative
+(design review case SR-3): they were clamped and the layers lay 51% to 129% rms from the floating-point MMSE-IRC.
+The model's self-test and the testbench case `weak_pivots` failed before the mend and pass after it, at 3 and 4
+lanes (record [runs/r24_wide_solve.rst](runs/r24_wide_solve.rst)). The layout of this RTL, run R24 from an empty
+build folder, is in progress and has reached the stage named in its record; its sign-off has not run. RTL freeze:
+commit 559c61e.
 
-Six defects found at the ports changed the RTL after the earlier freeze (3562b96): a stream hang on a one-beat
-estimate set ended by a data beat, data combined with weight words that no solve since reset had written, the pivot
-unit's reciprocal (design review case SR-3), SOLVE_CYCLES leaving out the time that the last estimate beat waits in
-the input buffer, the status crossing under the AHB reset, and `smp_ready` at the edge at which the core's reset
-acts. Each mend has a test at the ports (or in the model's self-test, for the arithmetic) that failed before it.
-On the current tree the testbench, coverage and mutant checks pass, with the figures that the table marks as at
-efaf626.
+The last signed-off layout, run R23 (SIGNOFF PASS, 29 passed; RTL 8345f0c, flow e83136f, signed at ce8e091;
+[runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of the RTL before the mend, and `views/` still holds its
+timing models and abstract. Its layout figures in the table below are of that RTL, not of the current one. Release
+1.0 has not been made: it needs a clean `make signoff` from an empty build folder at the release commit with SIGNOFF
+PASS.
 
-Run R22 ([runs/r22_rtl_mends.rst](runs/r22_rtl_mends.rst)) laid this RTL out from an empty build folder with
-`make signoff`; its sign-off failed one check, clocks, on the clock-pin slew at TT (22 register clock pins over
-60 ps, the worst 80.969 ps, on one leaf net of the front end's gated head clock, whose registers the tree stage's
-port-register moves had hung up to 40 um from its buffer). Since e83136f the timing ECO times the extracted routing
-at TT and splits such clock nets. Run R23 ([runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)) is R22 remade by
-`make` from its ECO on (R22's databases up to its detailed routing kept; the content stamps showed only the ECO's
-script and settings changed; no stage continued by hand): the first ECO round split two head-clock leaves, routed
-every net again with no marker, and the second round changed nothing. Its first sign-off (`make signoff
-SIGNOFF_ARGS=--record`, 05:31 to 07:25 UTC, own checks passed) passed every item and ended SIGNOFF FAIL only on R22's
-pending row, which its checkout still held ("nothing fails under the pending row irc:clocks: remove the row").
-ce8e091 empties `signoff/pending`, and the sign-off command run again on R23's build folder (`signoff run
-signoff/irc.toml -D build=build/irc --out build/irc/signoff -j 12 --record`, 07:37 to 09:30 UTC) ended SIGNOFF PASS,
-with the same figures in `runs/signoff.csv`. `views/` holds the timing models of R23's final database (`make views`;
-the abstract came out unchanged). The table's figures of R23 are from its sign-off.
+On the current tree (973c239) the testbench, coverage and mutant checks pass, with the figures that the table marks
+as at that commit.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
@@ -54,12 +42,12 @@ the abstract came out unchanged). The table's figures of R23 are from its sign-o
 | DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `re_cycles` | at most 11 | 10.995 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `solve_cycles` | at most 80,000 | 57,146 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `passthru_latency` | exactly 2 | 2 | efaf626 (bench), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 8345f0c (`make pivot-loop`), R23's own checks (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.92% of branches | ff2a3d0 (`make function`), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | efaf626 (mutants check), R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
+| `re_cycles` | at most 11 | 10.995 | 973c239 (bench); R23 (RTL 8345f0c) the same |
+| `solve_cycles` | at most 80,000 | 57,146 | 973c239 (bench); R23 (RTL 8345f0c) the same |
+| `passthru_latency` | exactly 2 | 2 | 973c239 (bench); R23 (RTL 8345f0c) the same |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 973c239 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | 973c239 (`signoff run --only design,bench,coverage,mutants`) |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | 973c239 (mutants check) |
 | SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
@@ -71,9 +59,14 @@ the abstract came out unchanged). The table's figures of R23 are from its sign-o
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
   clock-pin count leaves out, read over 60 ps at TT on R22 (weakness list).
-- **Weak pivots at a small diagonal load**: layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1
-  still clamp two weak pivots (9 to 53 units of A in floating point), as they do with an exact reciprocal, since
-  the factorization's own update rounding is that large; the reset DIAG_LOAD of 256 clamps none.
+- **Layout and sign-off of RTL 559c61e**: run R24 is in progress from an empty build folder; nothing of it is signed
+  off. Its global routing stage first stopped on registers that the repair had upsized while the legalization held
+  them (mended in 2909c87). Its global routing ends at -36.6 ps of setup on four endpoints from one weight-store
+  register whose clock arrives late, and -42.6 ps of hold at FF on scan inputs whose chain neighbours' clocks lie
+  141 to 166 ps apart, both left to the ECO on the routed design (record).
+- **Weak pivots' precision**: with the s26 solve no pivot clamps on the weak-pivot cases, but the weak pivots still
+  deviate by up to 15% from a floating-point LDL^H, set by the reciprocal's precision (weakness list); the layers are
+  within 6.1e-4 rms and 47.5 LSB of the floating-point MMSE-IRC.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -113,8 +106,8 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate and four-lane bench checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 28 minutes (1,689 s) on the tree of commit e83136f, beside a
-detailed routing.
+From a clean checkout with an empty `HOME` it took 29 minutes (1,734 s) on the tree of commit 973c239, beside a
+global routing.
 
 | Command | What it does |
 |---|---|
