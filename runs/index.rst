@@ -278,13 +278,14 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 30,842 at the final report
    * - R24 (the s26 solve, laid out from an empty build folder; in progress)
      - 559c61e, flow 84e2b20 to the tree's repair, 2909c87 from global routing
-     - detailed routing (the first global routing stopped in its legalization on upsized registers, mended in 2909c87)
+     - global routing; the detailed routing stopped after three passes at 9,879 violations, not converging (the first
+       global routing stopped in its legalization on upsized registers, mended in 2909c87)
      - -36.6 at global routing (+32.3 at detailed placement, +12.9 after the tree's repair)
      - -68.9
      - +733.9 at global routing
      - -42.6 ps at FF at global routing (scan inputs)
      - 0
-     - 
+     - 9,879 router violations after the third pass
      - 125,318 synthesized
      - 16,154.5 synthesized (standard cells)
 

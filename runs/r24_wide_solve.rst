@@ -3,8 +3,7 @@ R24: the solve widened to s26 for weak pivots at DIAG_LOAD 1, laid out from an e
 
 RTL 559c61e (tests 973c239), flow 84e2b20 up to the tree's repair and 2909c87 from global routing on. The run is
 not finished: it is the layout of the RTL whose arithmetic no longer clamps weak pivots, made by ``make`` from an
-empty build folder in a clone of the flow, and the figures below are those that it had reached when this record was
-written.
+empty build folder in a clone of the flow, and it was stopped in its detailed routing, which did not converge.
 
 Cause
 -----
@@ -137,4 +136,21 @@ The setup repair had reached +50.1 ps; the legalization and the routing of the c
 The globally routed design by unit (``scripts/layout_map_png.py`` on a DEF written from ``6_1_global_route.odb``).
 
 With no overflow and the worst setup misses on one start point that the ECO has repaired before, the detailed routing was
-started.
+started (19:40 UTC, 12 threads). It does not converge as R22's did: R22's whole detailed routing took 71 minutes,
+while R24's router was still at about 10,000 violations after three passes of about 22 minutes each, every pass
+peaking at 42 GB::
+
+    [INFO DRT-0199]   Number of violations = 53193.
+    [INFO DRT-0199]   Number of violations = 11253.
+    [INFO DRT-0199]   Number of violations = 9879.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing      202    168      0   1222      0    285      0     20      0     14      0
+    Short                0    535     18    264      9    472      3     32      1     24      0
+    eolKeepOut           0   2397      0    577      0   1357      0    105      0     39      0
+
+The run was stopped there, so no marker report was written and the violations were not located. Two causes are
+likely and neither is checked yet: the lanes grew by 4,683 synthesized cells (52,795 to 57,478) within the same
+slice bands, so their rows are denser, and global routing uses 30.94% of the resources against R22's 28.85%. The
+next step is a detailed routing that writes its markers early, to place them against the bands before a change to
+the floorplan or the placement density.
+

@@ -19,7 +19,8 @@ because at DIAG_LOAD 1 strong channels over a weak interferer drove the weak piv
 (design review case SR-3): they were clamped and the layers lay 51% to 129% rms from the floating-point MMSE-IRC.
 The model's self-test and the testbench case `weak_pivots` failed before the mend and pass after it, at 3 and 4
 lanes (record [runs/r24_wide_solve.rst](runs/r24_wide_solve.rst)). The layout of this RTL, run R24 from an empty
-build folder, is in progress and has reached the stage named in its record; its sign-off has not run. RTL freeze:
+build folder, reached global routing; its detailed routing did not converge and was stopped, and its sign-off has
+not run. RTL freeze:
 commit 559c61e.
 
 The last signed-off layout, run R23 (SIGNOFF PASS, 29 passed; RTL 8345f0c, flow e83136f, signed at ce8e091;
@@ -59,8 +60,9 @@ as at that commit.
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
   clock-pin count leaves out, read over 60 ps at TT on R22 (weakness list).
-- **Layout and sign-off of RTL 559c61e**: run R24 is in progress from an empty build folder; nothing of it is signed
-  off. Its global routing stage first stopped on registers that the repair had upsized while the legalization held
+- **Layout and sign-off of RTL 559c61e**: run R24, from an empty build folder, reached global routing without
+  overflow, and its detailed routing did not converge (9,879 violations after three passes of 22 minutes, where
+  R22's whole routing took 71 minutes); the violations are not located yet. Nothing of it is signed off. Its global routing stage first stopped on registers that the repair had upsized while the legalization held
   them (mended in 2909c87). Its global routing ends at -36.6 ps of setup on four endpoints from one weight-store
   register whose clock arrives late, and -42.6 ps of hold at FF on scan inputs whose chain neighbours' clocks lie
   141 to 166 ps apart, both left to the ECO on the routed design (record).
