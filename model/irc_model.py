@@ -176,8 +176,9 @@ def fold_subband(G, N, old, old_valid, k, inject_gain=False):
 
 # Pivot unit
 
-SOLVE_BITS = 26  # solve entries (A, T, Z, W) and lane operands are s26
-PIVOT_SHIFT_MIN = -2  # a pivot of 2^24 or more is normalized by a right shift of two bits
+SOLVE_BITS = 28  # solve entries (A, T, Z, W), q and lane operands are s28
+PIVOT_SHIFT_MIN = -4  # a pivot of 2^26 or more is normalized by a right shift of four bits
+WEIGHT_POWER = 36  # Wc = Wm 2^(z + 4) holds the weight w as w 2^(36 + e_r)
 
 
 def pivot(d):
@@ -227,7 +228,15 @@ def form_matrix(H, C, diag_load):
     return F, e, a
 
 
-def factorize(a):
+def fit(value, saturations):
+    """csat to SOLVE_BITS, counting in saturations[0] the entries that do not fit"""
+    fitted = csat(value, SOLVE_BITS)
+    if fitted != tuple(value):
+        saturations[0] += 1
+    return fitted
+
+
+def factorize(a, saturations):
     a = dict(a)
     pivots = []
     for j in range(NUM_BEAMS):
@@ -238,14 +247,14 @@ def factorize(a):
         for k in range(j + 1, NUM_BEAMS):
             for i in range(k, NUM_BEAMS):
                 p = cmul_conj(a[i, j], a[k, j])
-                q = csat(crne(p, 24 - z), SOLVE_BITS)
+                q = fit(crne(p, 24 - z), saturations)
                 u = crne((q[0] * Y2, q[1] * Y2), 21)
                 old = a[i, k]
-                a[i, k] = csat((old[0] - u[0], old[1] - u[1]), SOLVE_BITS)
+                a[i, k] = fit((old[0] - u[0], old[1] - u[1]), saturations)
     return a, pivots
 
 
-def substitute(a, pivots, H):
+def substitute(a, pivots, H, saturations):
     z = [pv["z"] for pv in pivots]
     Y2 = [pv["Y2"] for pv in pivots]
     Zm = [[None] * NUM_LAYERS for _ in range(NUM_BEAMS)]
@@ -258,8 +267,8 @@ def substitute(a, pivots, H):
                 t = crne(cmul(a[i, k], Zm[k][l]), 24 - z[k])
                 re -= t[0]
                 im -= t[1]
-            T = csat((re, im), SOLVE_BITS)
-            Zm[i][l] = csat(crne((T[0] * Y2[i], T[1] * Y2[i]), 21), SOLVE_BITS)
+            T = fit((re, im), saturations)
+            Zm[i][l] = fit(crne((T[0] * Y2[i], T[1] * Y2[i]), 21), saturations)
         for i in reversed(range(NUM_BEAMS)):
             re = 0
             im = 0
@@ -267,9 +276,9 @@ def substitute(a, pivots, H):
                 t = crne(cmul_conj(Wm[k][l], a[k, i]), 24 - z[k])
                 re += t[0]
                 im += t[1]
-            S = csat((re, im), SOLVE_BITS)
+            S = fit((re, im), saturations)
             v = crne((S[0] * Y2[i], S[1] * Y2[i]), 21)
-            Wm[i][l] = csat((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), SOLVE_BITS)
+            Wm[i][l] = fit((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), saturations)
     return Zm, Wm
 
 
@@ -298,21 +307,22 @@ def decode_weight_words(words):
 
 def solve_rb(H, C, diag_load, out_shift):
     F, e, a_formed = form_matrix(H, C, diag_load)
-    a, pivots = factorize(a_formed)
-    Zm, Wm = substitute(a, pivots, H)
+    saturations = [0]
+    a, pivots = factorize(a_formed, saturations)
+    Zm, Wm = substitute(a, pivots, H, saturations)
     z = [pv["z"] for pv in pivots]
     clamps = sum(1 for pv in pivots if pv["clamped"])
-    Wc = [[(Wm[i][l][0] << (z[i] + 2), Wm[i][l][1] << (z[i] + 2)) for l in range(NUM_LAYERS)]
-          for i in range(NUM_BEAMS)]
+    Wc = [[(Wm[i][l][0] << (z[i] - PIVOT_SHIFT_MIN), Wm[i][l][1] << (z[i] - PIVOT_SHIFT_MIN))
+           for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
     b = max(signed_bitlen(part) for row in Wc for c in row for part in c)
     sh = max(0, b - 15)
     w = [[csat(crne(Wc[i][l], sh), 16) for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
-    X = 34 + e - sh - out_shift
+    X = WEIGHT_POWER + e - sh - out_shift
     E = min(max(X, 0), 31)
     if E != X:
         clamps += 1
     return dict(words=weight_words(w, E), e=e, z=z, clamps=clamps, a=a_formed, factor=a,
-                pivots=pivots, Zm=Zm, Wm=Wm, w=w, sh=sh, E=E, X=X, F=F)
+                pivots=pivots, Zm=Zm, Wm=Wm, w=w, sh=sh, E=E, X=X, F=F, saturations=saturations[0])
 
 
 # Data combining
@@ -357,7 +367,7 @@ def float_weights(result):
     A = full_matrix(result["F"])
     H = numpy.array([[complex(*result["H"][i][l]) for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)])
     reference = numpy.linalg.solve(A, H)
-    scale = 2.0 ** (result["sh"] - 34 - result["e"])
+    scale = 2.0 ** (result["sh"] - WEIGHT_POWER - result["e"])
     fixed = numpy.array([[complex(*result["w"][i][l]) * scale for l in range(NUM_LAYERS)]
                          for i in range(NUM_BEAMS)])
     return fixed, reference
