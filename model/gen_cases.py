@@ -512,6 +512,20 @@ def case_weak_pivots():
     return stream, [DrawScene()]
 
 
+def case_weak_pivots_clamp():
+    """Draw 699, whose last pivot of slot 4, RB 5 is 28.5 in floating point and clamped by an s26 solve."""
+    stream, _ = weak_pivot_slots(699)
+    stream.status()
+    return stream, [DrawScene()]
+
+
+def case_weak_pivots_range():
+    """Draw 776, whose slot 3, RB 12 needs a weight of 2^25 in the s26 format of Wm."""
+    stream, _ = weak_pivot_slots(776)
+    stream.status()
+    return stream, [DrawScene()]
+
+
 def case_beam_interferer():
     """An interferer on beam 2 alone, 36 dB over the noise, so that 64 C[2,2] alone sets the block exponent."""
     stream = Stream()
@@ -566,6 +580,8 @@ CASES = {
     "back_to_back": case_back_to_back,
     "weights_reset": case_weights_reset,
     "weak_pivots": case_weak_pivots,
+    "weak_pivots_clamp": case_weak_pivots_clamp,
+    "weak_pivots_range": case_weak_pivots_range,
     "beam_interferer": case_beam_interferer,
     "solve_reset": case_solve_reset,
 }

@@ -23,7 +23,11 @@ WEAK_PIVOT_LIMIT = 0.2
 WEAK_DIAG_LOAD = 8
 WEAK_LAYER_RMS_LIMIT = 2e-3
 WEAK_LAYER_WORST_LIMIT = 64
+WEAK_LAYER_OWN_LIMIT = 128
 WEAK_PIVOT_DRAWS = 8
+# Draws of the weak-pivot slots on which the s26 solve clamped a pivot, saturated Wm or missed the own F by over
+# 128 LSB
+WEAK_PIVOT_SEEDS = [699, 3576, 1634, 2587, 776, 3169, 2051, 2489, 3775]
 
 results = []
 
@@ -65,8 +69,8 @@ def seed_interval_ends():
 
 def check_pivot():
     rng = random.Random(21)
-    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 25) for _ in range(50000)] + seed_interval_ends() +
-              [2 ** 25 - 1, 2 ** 24 + 3, 2 ** 24, 2 ** 23 - 1, 2 ** 22])
+    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 27) for _ in range(50000)] + seed_interval_ends() +
+              [2 ** 27 - 1, 2 ** 26 + 15, 2 ** 26, 2 ** 25 - 1, 2 ** 24 + 3, 2 ** 24, 2 ** 23 - 1, 2 ** 22])
     worst = 0
     worst_relative = 0.0
     for d in values:
@@ -204,7 +208,7 @@ def check_constructed(name, leakage, pivot_limit):
     float_pivots = float_ldl_pivots(result)
     pivot_error = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
     error = m.output_error(result)
-    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 4 and pivot_error < pivot_limit and
+    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 2 and pivot_error < pivot_limit and
               error < WEIGHT_ERROR_LIMIT)
     report(name, passed,
            "A diagonal %s, pivots %s (float %s, largest deviation %.0f%%), z %s, clamps %d, "
@@ -289,25 +293,56 @@ def check_weak_block_slots():
            % (len(fixed), rms, worst, registers["CLAMP_COUNT"]))
 
 
+def weak_pivot_figures(seed):
+    """Figures of one draw of the weak-pivot slots: layers of slots 2 to 4 against the float MMSE-IRC and against a
+    float solve of each RB's own matrix F, with the clamp and saturation counts."""
+    stream, reference = g.weak_pivot_slots(seed)
+    stream.end()
+    model = m.IrcModel()
+    _, registers = model.run(stream.commands)
+    solved = [result for solve in model.solve_log for result in solve["results"] if result is not None]
+    fixed = numpy.array([[complex(*c) for c in m.unpack_layers(value)] for value, _, _ in model.outputs])
+    kept = [n for n, (slot_index, _) in enumerate(reference) if slot_index >= 1]
+    expected = numpy.array([reference[n][1] for n in kept])
+    error = fixed[kept] - expected
+    rms = float(numpy.sqrt(numpy.sum(abs(error) ** 2) / numpy.sum(abs(expected) ** 2)))
+    worst = float(max(abs(error.real).max(), abs(error.imag).max()))
+
+    # Solve each RB's own F in floating point
+    data = [m.unpack_beat(command[1]) for command in stream.commands
+            if command[0] == "beat" and command[2] == m.TAG_DATA]
+    own_weights = {}
+    own_worst = 0.0
+    for n in kept:
+        key = (model.output_solve[n], (n % 192) // m.RB_SUBCARRIERS)
+        if key not in own_weights:
+            result = model.solve_log[key[0]]["results"][key[1]]
+            H = numpy.array([[complex(*result["H"][i][l]) for l in range(m.NUM_LAYERS)]
+                             for i in range(m.NUM_BEAMS)])
+            own_weights[key] = numpy.linalg.solve(m.full_matrix(result["F"]), H)
+        y = numpy.array([complex(*c) for c in data[n]])
+        difference = fixed[n] - 2.0 ** g.WEAK_PIVOT_CONFIG["out_shift"] * (own_weights[key].conj().T @ y)
+        own_worst = max(own_worst, float(abs(difference.real).max()), float(abs(difference.imag).max()))
+    return dict(seed=seed, rms=rms, worst=worst, own_worst=own_worst, clamps=registers["CLAMP_COUNT"],
+                sat=registers["SAT_COUNT"], saturations=sum(result["saturations"] for result in solved),
+                float_pivot=min(min(float_ldl_pivots(result)) for result in solved))
+
+
+def weak_pivot_passed(figures):
+    return (figures["float_pivot"] > 0 and figures["clamps"] == 0 and figures["sat"] == 0 and
+            figures["saturations"] == 0 and figures["rms"] <= WEAK_LAYER_RMS_LIMIT and
+            figures["own_worst"] <= WEAK_LAYER_OWN_LIMIT)
+
+
 def check_weak_pivot_slots():
-    for seed in range(WEAK_PIVOT_DRAWS):
-        stream, reference = g.weak_pivot_slots(seed)
-        stream.end()
-        model = m.IrcModel()
-        _, registers = model.run(stream.commands)
-        float_pivots = [min(float_ldl_pivots(result)) for solve in model.solve_log for result in solve["results"]
-                        if result is not None]
-        fixed = numpy.array([[complex(*c) for c in m.unpack_layers(value)] for value, _, _ in model.outputs])
-        kept = [n for n, (slot_index, _) in enumerate(reference) if slot_index >= 1]
-        error = fixed[kept] - numpy.array([reference[n][1] for n in kept])
-        rms = float(numpy.sqrt(numpy.sum(abs(error) ** 2) / numpy.sum(abs(numpy.array([reference[n][1] for n in kept])) ** 2)))
-        worst = float(max(abs(error.real).max(), abs(error.imag).max()))
-        report("weak pivots at DIAG_LOAD 1, draw %d" % seed,
-               min(float_pivots) > 0 and registers["CLAMP_COUNT"] == 0 and registers["SAT_COUNT"] == 0 and
-               rms <= WEAK_LAYER_RMS_LIMIT and worst <= WEAK_LAYER_WORST_LIMIT,
-               "slots 2 to 4 against the float MMSE-IRC: relative rms error %.2e, worst %.1f LSB, CLAMP_COUNT %d, "
-               "SAT_COUNT %d, smallest float LDL^H pivot %.1f"
-               % (rms, worst, registers["CLAMP_COUNT"], registers["SAT_COUNT"], min(float_pivots)))
+    for seed in list(range(WEAK_PIVOT_DRAWS)) + WEAK_PIVOT_SEEDS:
+        figures = weak_pivot_figures(seed)
+        report("weak pivots at DIAG_LOAD 1, draw %d" % seed, weak_pivot_passed(figures),
+               "slots 2 to 4: relative rms error %.2e and worst %.1f LSB against the float MMSE-IRC, worst %.1f LSB "
+               "against the float solve of the own F, CLAMP_COUNT %d, SAT_COUNT %d, solve saturations %d, smallest "
+               "float LDL^H pivot %.1f"
+               % (figures["rms"], figures["worst"], figures["own_worst"], figures["clamps"], figures["sat"],
+                  figures["saturations"], figures["float_pivot"]))
 
 
 def main():

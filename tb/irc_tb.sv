@@ -2292,6 +2292,8 @@ module irc_tb;
         run_case(case_name);
         if (error_count == 0) run_case("weak_pivots");
         if (error_count == 0) run_case("beam_interferer");
+        if (error_count == 0) run_case("weak_pivots_clamp");
+        if (error_count == 0) run_case("weak_pivots_range");
       end
       "back_to_back": begin
         test_back_to_back();
