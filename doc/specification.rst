@@ -56,7 +56,7 @@ Units
    * - Stream front end
      - skid buffer, tag and order checks, phase control, the 256-bit broadcast register
    * - Lane array
-     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 27x27 signed
+     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 29x29 signed
        multipliers, a rounding shifter, two 54-bit complex accumulators and a forward path to its own and the pivot
        unit's operand inputs
    * - Guard-period accumulator
@@ -107,15 +107,15 @@ Formats
    * - Sample, channel estimate
      - s16 I and Q
    * - Lane multiplier operands
-     - s26 (27 bits after the complex pre-add), exact products
+     - s28 (29 bits after the complex pre-add), exact products
    * - Lane accumulator
      - 2 x s54
    * - Guard-period entry, covariance entry
      - 2 x s32
    * - Solve entries (A, T, Z, W)
-     - 2 x s26, one exponent an RB
+     - 2 x s28, one exponent an RB
    * - Pivot mantissas
-     - Y0 and S0 u2.14 (16 bits), Ek s20 and Esq u11 (e and e^2 at 2^-26), Y2 u2.21 (23 bits), shift z even, -2 to 22
+     - Y0 and S0 u2.14 (16 bits), Ek s20 and Esq u11 (e and e^2 at 2^-26), Y2 u2.21 (23 bits), shift z even, -4 to 22
    * - Weight
      - 2 x s16, with one 5-bit output exponent E an RB
    * - Layer output
@@ -164,8 +164,8 @@ For RB r, H[i][l] is beam i of estimate beat 4r + l (word 5r + l of the weight s
 and C[e] are the current covariance copy's entries of that subband (zero if it is empty). For i >= j:
 
 * F_ij = sum over l of H[i][l] conj(H[j][l]) + 64 conj(C[e(j, i)]) + (64 DIAG_LOAD if i = j)
-* e_r = max(0, bitlen(max over i of Re F_ii) - 25), where bitlen(0) = 0
-* a_ij = sat26(rne(F_ij, e_r))
+* e_r = max(0, bitlen(max over i of Re F_ii) - 27), where bitlen(0) = 0
+* a_ij = sat28(rne(F_ij, e_r))
 
 Re F_ii is never negative. Only the lower triangle, i >= j, is stored. The imaginary parts of the diagonal are zero.
 
@@ -175,8 +175,8 @@ Pivot unit
 For a pivot d = Re a_jj:
 
 1. If d < 1, d is replaced by 1, and the pivot counts in CLAMP_COUNT.
-2. z is the smallest even number, -2 or more, with n >= 2^22, where n = d 2^z for z >= 0 and n = floor(d / 4) for
-   z = -2, so n lies in [2^22, 2^24).
+2. z is the smallest even number, -4 or more, with n >= 2^22, where n = d 2^z for z >= 0 and n = floor(d 2^z) for
+   z < 0, so n lies in [2^22, 2^24).
 3. The seed index is 128 + bits 22 to 16 of n if n >= 2^23, and bits 21 to 15 of n otherwise.
 4. Y0 = SEED[index]. SEED[i] = floor(2^14 / sqrt(f) + 0.5), with f = (128 + i + 0.5) / 512 for i < 128 and
    f = (i + 0.5) / 256 for i >= 128. The table is written by ``scripts/gen_rsqrt_seed.py``.
@@ -190,7 +190,7 @@ instead of rounding and squaring Y1, and it completes the second-order term to e
 2^45 / n = 2^7 S0 / (1 - e) = 2^7 S0 (1 + e + e^2 + ...). Ek and Esq hold e and e^2 at 2^-26, and the error left is
 about e^3. |E| is at most 2^30 (|e| <= 2^-8) for every n, which the seed table's generator checks. Y2 lies within one
 unit of round(2^45 / n) for every n in [2^22, 2^24), so 1/d is Y2 2^(z - 45) to a relative error below 2.6e-7, and
-below 5e-7 where the floor of z = -2 drops up to two bits of d. The solve uses only z and Y2.
+below 5e-7 where the floor of a negative z drops up to four bits of d. The solve uses only z and Y2.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -199,43 +199,45 @@ The factorization is an LDL^H decomposition in place, written so that only 1/d i
 and Y2_j from the pivot unit, for every i and k with j < k <= i <= 7:
 
 * p = a_ij conj(a_kj)
-* q = sat26(rne(p, 24 - z_j))
+* q = sat28(rne(p, 24 - z_j))
 * u = rne(q Y2_j, 21)
-* a_ik = sat26(a_ik - u)
+* a_ik = sat28(a_ik - u)
 
 Pivot j updates only columns after j, so each entry takes the updates of pivots 0, 1, 2 and so on in that order. The
 next pivot, d_j+1 = a_j+1,j+1, is the case i = k = j + 1. Because q is formed after the shift by 24 - z_j, a small
 pivot keeps the product's precision, and no product underflows before it is scaled by 1/d_j.
 
 Each update leaves an error of up to 2.5 units of A in its entry: the rounding of q, scaled by Y2_j 2^-21 (at most
-4), and the rounding of u. A is formed with its largest diagonal in [2^24, 2^25), so that the updates of strong
-layers, which reach every later entry, stay small against the weak pivots that follow them. With strong channels
-over a weak interferer at DIAG_LOAD 1 those pivots are a few tens of units.
+4), and the rounding of u. An error in a column entry is carried into the later updates multiplied by a_ij / d_j,
+which can be well above one, so the four pivots of strong layers leave errors of several units on the entries of the
+weak block after them. A is formed with its largest diagonal in [2^26, 2^27), so that these errors stay small against
+the weak pivots. With strong channels over a weak interferer at DIAG_LOAD 1 those pivots are about 2^-20 of the
+largest diagonal, some tens of units of A.
 
 Substitution
 ~~~~~~~~~~~~
 
 For each layer l (0 to 3), forward substitution for i from 0 to 7:
 
-* T = sat26((H[i][l] 2^8) - sum over k < i of rne(a_ik Zm[k][l], 24 - z_k))
-* Zm[i][l] = sat26(rne(T Y2_i, 21))
+* T = sat28((H[i][l] 2^8) - sum over k < i of rne(a_ik Zm[k][l], 24 - z_k))
+* Zm[i][l] = sat28(rne(T Y2_i, 21))
 
 Back substitution for i from 7 down to 0:
 
-* S = sat26(sum over k > i of rne(Wm[k][l] conj(a_ki), 24 - z_k))
-* Wm[i][l] = sat26(Zm[i][l] - rne(S Y2_i, 21))
+* S = sat28(sum over k > i of rne(Wm[k][l] conj(a_ki), 24 - z_k))
+* Wm[i][l] = sat28(Zm[i][l] - rne(S Y2_i, 21))
 
 Each sum is exact before the saturation. Wm[i][l] 2^(z_i - 32 - e_r) is the weight of beam i for layer l, the entry of
-A^-1 H.
+A^-1 H. For a strong pivot (z_i = -4), a weight must stay below 2^(-9 - e_r) to fit in Wm.
 
 Weight words
 ~~~~~~~~~~~~
 
-For RB r, Wc[i][l] = Wm[i][l] 2^(z_i + 2), which is exact in 50 bits. With bl(x) = bitlen(x) for x >= 0 and
+For RB r, Wc[i][l] = Wm[i][l] 2^(z_i + 4), which is exact in 54 bits. With bl(x) = bitlen(x) for x >= 0 and
 bitlen(-x - 1) for x < 0, b is the largest bl over the 64 parts, and sh = max(0, b - 15). Then:
 
 * w[i][l] = sat16(rne(Wc[i][l], sh))
-* X = 34 + e_r - sh - OUT_SHIFT, and E = X clamped to 0 to 31. A clamped E counts in CLAMP_COUNT.
+* X = 36 + e_r - sh - OUT_SHIFT, and E = X clamped to 0 to 31. A clamped E counts in CLAMP_COUNT.
 
 Word 5r + j (j from 0 to 3) holds beams 2j and 2j + 1 of all four layers. Weight w[b][l] lies in slot
 m = 4(b - 2j) + l, I in bits 32m + 15 to 32m and Q in bits 32m + 31 to 32m + 16. Word 5r + 4 holds E in bits 4 to 0
@@ -724,7 +726,8 @@ checks the stream protocols, the pass-through latency in every cycle and the res
        after an idle source, an estimate set that follows data at once, and short estimate sets mixed with data and
        guard beats after a finished set. ``errors`` also resets the core in every window of the back substitution in
        which a lane holds a weight result, and ``cholesky_range`` also runs weak pivots after strong layers at
-       DIAG_LOAD 1 (``weak_pivots``) and an interferer on one beam that alone sets the block exponent
+       DIAG_LOAD 1 (``weak_pivots``, and the draws ``weak_pivots_clamp`` and ``weak_pivots_range``, whose weakest
+       pivot and largest weight need the s28 solve) and an interferer on one beam that alone sets the block exponent
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule
