@@ -24,6 +24,7 @@ timed repair_timing_hold {
 }
 
 # Legalize
+set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 timed detailed_placement {
   detailed_placement
 }

@@ -20,6 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: [llength $freed] widened slice registers free to move"
 
+set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 detailed_placement
 foreach inst $freed { $inst setPlacementStatus FIRM }
 optimize_mirroring
