@@ -7,9 +7,9 @@ module irc_pivot (
   input  logic [2:0]         start_index,
   input  logic               start_next,
   output logic [2:0]         read_index,
-  input  logic signed [25:0] read_data,
+  input  logic signed [27:0] read_data,
   input  logic               q_valid,
-  input  logic [24:0]        q_value,
+  input  logic [26:0]        q_value,
   output logic               shift_valid,
   output logic [4:0]         shift,
   output logic               clamp,
@@ -17,7 +17,7 @@ module irc_pivot (
   output logic [22:0]        y2,
   output logic [2:0]         index,
   output logic               next_valid,
-  output logic signed [25:0] next_value,
+  output logic signed [27:0] next_value,
   output logic               busy
 );
 
@@ -36,22 +36,22 @@ module irc_pivot (
     return {digit_two, digit_one, digit_neg};
   endfunction
 
-  function automatic logic [107:0] csa(input logic [53:0] a, input logic [53:0] b, input logic [53:0] c);
-    logic [53:0] sum;
-    logic [53:0] carry;
+  function automatic logic [115:0] csa(input logic [57:0] a, input logic [57:0] b, input logic [57:0] c);
+    logic [57:0] sum;
+    logic [57:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   // Reduce four product rows and two addends to two rows
-  function automatic logic [107:0] reduce(input logic [53:0] rows [4], input logic [53:0] add0, input logic [53:0] add1);
-    logic [53:0] s0;
-    logic [53:0] c0;
-    logic [53:0] s1;
-    logic [53:0] c1;
-    logic [53:0] s2;
-    logic [53:0] c2;
+  function automatic logic [115:0] reduce(input logic [57:0] rows [4], input logic [57:0] add0, input logic [57:0] add1);
+    logic [57:0] s0;
+    logic [57:0] c0;
+    logic [57:0] s1;
+    logic [57:0] c1;
+    logic [57:0] s2;
+    logic [57:0] c2;
     {c0, s0} = csa(rows[0], rows[1], rows[2]);
     {c1, s1} = csa(rows[3], add0, add1);
     {c2, s2} = csa(s0, c0, s1);
@@ -59,12 +59,12 @@ module irc_pivot (
   endfunction
 
   // Round half up after a half was added, then to even on a tie
-  function automatic logic [53:0] round_even(input logic [53:0] value, input int shift_bits);
-    logic [53:0] rounded;
-    logic [53:0] mask;
+  function automatic logic [57:0] round_even(input logic [57:0] value, input int shift_bits);
+    logic [57:0] rounded;
+    logic [57:0] mask;
     rounded = value >> shift_bits;
-    mask = (54'd1 << shift_bits) - 54'd1;
-    if ((value & mask) == 54'd0) begin
+    mask = (58'd1 << shift_bits) - 58'd1;
+    if ((value & mask) == 58'd0) begin
       rounded[0] = 1'b0;
     end
     return rounded;
@@ -93,23 +93,23 @@ module irc_pivot (
   assign next_index = index + 3'd1;
   assign read_index = stage[13] ? next_index : start_index;
 
-  // Clamp and normalize to an even shift. The shift output is z + 2 (0 to 24), because a pivot of 2^24 or more
-  // takes z = -2 and loses its two low bits.
-  logic [24:0] pivot;
+  // Clamp and normalize to an even shift. The shift output is z + 4 (0 to 26), because a pivot of 2^26 or more
+  // takes z = -4 and loses its four low bits.
+  logic [26:0] pivot;
   logic [4:0]  leading;
   logic [4:0]  even_shift;
   logic [23:0] normal;
 
   always_comb begin
-    pivot = (read_data < 26'sd1) ? 25'd1 : read_data[24:0];
-    leading = 5'd24;
-    for (int i = 0; i < 25; i++) begin
+    pivot = (read_data < 28'sd1) ? 27'd1 : read_data[26:0];
+    leading = 5'd26;
+    for (int i = 0; i < 27; i++) begin
       if (pivot[i]) begin
-        leading = 5'(24 - i);
+        leading = 5'(26 - i);
       end
     end
     even_shift = leading + {4'd0, leading[0]};
-    normal = 24'(({1'b0, pivot} << even_shift) >> 2);
+    normal = 24'(({1'b0, pivot} << even_shift) >> 4);
   end
 
   logic [23:0] n_1;
@@ -117,7 +117,7 @@ module irc_pivot (
   always_ff @(posedge clk) begin
     n_1 <= normal;
     shift <= (stage[0]) ? even_shift : shift;
-    clamp <= stage[0] & (read_data < 26'sd1);
+    clamp <= stage[0] & (read_data < 28'sd1);
   end
 
   assign shift_valid = stage[1];
@@ -145,34 +145,34 @@ module irc_pivot (
 
   // One multiplier serves the three products of a loop: E = 2^38 - n S0 from cycle 3, Y2 from cycle 9 and
   // u = rne(q Y2, 21) from cycle 12
-  logic [24:0]        q;
+  logic [26:0]        q;
   logic signed [19:0] series;
-  logic [26:0]        multiplicand;
+  logic [28:0]        multiplicand;
   logic [23:0]        multiplier;
   logic [35:0]        digits;
-  logic [53:0]        rows [4];
+  logic [57:0]        rows [4];
 
   always_comb begin
     if (stage[8]) begin
-      multiplicand = {11'd0, s0};
+      multiplicand = {13'd0, s0};
       multiplier = {{4{series[19]}}, series};
     end else if (stage[11]) begin
       multiplicand = {2'd0, q};
       multiplier = {1'b0, y2};
     end else begin
-      multiplicand = {3'd0, n_2};
+      multiplicand = {5'd0, n_2};
       multiplier = -{8'd0, s0};
     end
   end
 
   assign digits = booth(multiplier);
 
-  // Every multiplier fits in 24 bits, so the top digit of the product rows is zero and leaves no negation bit
+  // Every multiplier fits in 24 bits, so the top two digits of the product rows are zero and leave no negation bit
   irc_cmul_booth u_product (
     .multiplicand (multiplicand),
-    .digit_neg    ({1'b0, digits[11:0]}),
-    .digit_one    ({1'b0, digits[23:12]}),
-    .digit_two    ({1'b0, digits[35:24]}),
+    .digit_neg    ({2'b0, digits[11:0]}),
+    .digit_one    ({2'b0, digits[23:12]}),
+    .digit_two    ({2'b0, digits[35:24]}),
     .row0         (rows[0]),
     .row1         (rows[1]),
     .row2         (rows[2]),
@@ -180,38 +180,38 @@ module irc_pivot (
   );
 
   // Add the rounding half, and 2^38 for E or S0 2^26 for Y2
-  logic [53:0] rows_a [4];
-  logic [53:0] addend_a;
-  logic [53:0] half_a;
-  logic [53:0] sum_b;
-  logic [53:0] carry_b;
+  logic [57:0] rows_a [4];
+  logic [57:0] addend_a;
+  logic [57:0] half_a;
+  logic [57:0] sum_b;
+  logic [57:0] carry_b;
 
   always_ff @(posedge clk) begin
     rows_a <= rows;
     if (stage[8]) begin
-      addend_a <= {12'd0, s0, 26'd0};
-      half_a <= 54'd1 << 18;
+      addend_a <= {16'd0, s0, 26'd0};
+      half_a <= 58'd1 << 18;
     end else if (stage[11]) begin
       addend_a <= '0;
-      half_a <= 54'd1 << 20;
+      half_a <= 58'd1 << 20;
     end else begin
-      addend_a <= 54'd1 << 38;
-      half_a <= 54'd1 << 11;
+      addend_a <= 58'd1 << 38;
+      half_a <= 58'd1 << 11;
     end
     {carry_b, sum_b} <= reduce(rows_a, addend_a, half_a);
   end
 
   // Round each product at its own point
-  logic [53:0] product;
+  logic [57:0] product;
   logic [19:0] residual_full;
-  logic [53:0] y2_full;
-  logic [27:0] u_full;
-  logic [27:0] u;
+  logic [57:0] y2_full;
+  logic [28:0] u_full;
+  logic [28:0] u;
 
   assign product = sum_b + carry_b;
   assign residual_full = 20'(round_even(product, 12));
   assign y2_full = round_even(product, 19);
-  assign u_full = 28'(round_even(product, 21));
+  assign u_full = 29'(round_even(product, 21));
 
   // E lies within 2^30 of zero for every pivot, so Ek = rne(E, 12) fits in 20 bits
   logic signed [19:0] residual;
@@ -221,7 +221,7 @@ module irc_pivot (
       residual <= residual_full;
     end
     if (stage[10]) begin
-      y2 <= (y2_full > 54'd8388607) ? 23'd8388607 : y2_full[22:0];
+      y2 <= (y2_full > 58'd8388607) ? 23'd8388607 : y2_full[22:0];
     end
     if (stage[13]) begin
       u <= u_full;
@@ -243,10 +243,10 @@ module irc_pivot (
 
   always_ff @(posedge clk) begin
     if (stage[5]) begin
-      residual_top <= 11'(round_even({34'd0, residual_magnitude} + (54'd1 << 7), 8));
+      residual_top <= 11'(round_even({38'd0, residual_magnitude} + (58'd1 << 7), 8));
     end
     if (stage[6]) begin
-      residual_square <= 11'(round_even({32'd0, residual_product} + (54'd1 << 9), 10));
+      residual_square <= 11'(round_even({36'd0, residual_product} + (58'd1 << 9), 10));
     end
     if (stage[7]) begin
       series <= residual + 20'(residual_square);
@@ -256,18 +256,18 @@ module irc_pivot (
   assign y2_valid = stage[11];
 
   // Subtract from the next pivot and write it back
-  logic signed [29:0] difference;
+  logic signed [30:0] difference;
 
-  assign difference = 30'(read_data) - 30'(u);
+  assign difference = 31'(read_data) - 31'(u);
   assign next_valid = stage[14] & has_next;
 
   always_comb begin
-    if (difference > 30'sd33554431) begin
-      next_value = 26'sd33554431;
-    end else if (difference < -30'sd33554432) begin
-      next_value = -26'sd33554432;
+    if (difference > 31'sd134217727) begin
+      next_value = 28'sd134217727;
+    end else if (difference < -31'sd134217728) begin
+      next_value = -28'sd134217728;
     end else begin
-      next_value = difference[25:0];
+      next_value = difference[27:0];
     end
   end
 
