@@ -133,11 +133,13 @@ module irc_pivot (
     .square (square)
   );
 
-  logic [23:0] n_2;
-  logic [15:0] s0;
+  logic signed [24:0] n_negated;
+  logic [15:0]        s0;
 
+  // Register -n, so that E = 2^38 + (-n) S0 takes its Booth digits straight from the S0 register. A negation of
+  // S0 there would lie on the pivot unit's longest path.
   always_ff @(posedge clk) begin
-    n_2 <= n_1;
+    n_negated <= -25'(n_1);
     if (stage[1]) begin
       s0 <= square;
     end
@@ -160,8 +162,8 @@ module irc_pivot (
       multiplicand = {2'd0, q};
       multiplier = {1'b0, y2};
     end else begin
-      multiplicand = {5'd0, n_2};
-      multiplier = -{8'd0, s0};
+      multiplicand = {{4{n_negated[24]}}, n_negated};
+      multiplier = {8'd0, s0};
     end
   end
 
