@@ -56,8 +56,8 @@ Units
    * - Stream front end
      - skid buffer, tag and order checks, phase control, the 256-bit broadcast register
    * - Lane array
-     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 29x29 signed
-       multipliers, a rounding shifter, two 54-bit complex accumulators and a forward path to its own and the pivot
+     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 29x28 signed
+       multipliers, a rounding shifter, two 58-bit complex accumulators and a forward path to its own and the pivot
        unit's operand inputs
    * - Guard-period accumulator
      - read-modify-write of each lane's 128x64 regfile, one term a lane a cycle
@@ -93,7 +93,7 @@ otherwise. Note that ``rne(-x, s) = -rne(x, s)``.
 ``satN(x)`` clamps x to the range -2^(N-1) to 2^(N-1) - 1.
 
 Complex products are exact: ``a b = (ar br - ai bi, ar bi + ai br)`` and
-``a conj(b) = (ar br + ai bi, ai br - ar bi)``. Sums of rounded terms are exact in the 54-bit accumulators, so the
+``a conj(b) = (ar br + ai bi, ai br - ar bi)``. Sums of rounded terms are exact in the 58-bit accumulators, so the
 order of the terms of one sum does not change the result.
 
 Formats
@@ -109,7 +109,7 @@ Formats
    * - Lane multiplier operands
      - s28 (29 bits after the complex pre-add), exact products
    * - Lane accumulator
-     - 2 x s54
+     - 2 x s58
    * - Guard-period entry, covariance entry
      - 2 x s32
    * - Solve entries (A, T, Z, W)
