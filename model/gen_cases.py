@@ -527,11 +527,11 @@ def case_weak_pivots_range():
 
 
 def case_beam_interferer():
-    """An interferer on beam 2 alone, 36 dB over the noise, so that 64 C[2,2] alone sets the block exponent."""
+    """An interferer on beam 2 alone, 39 dB over the noise, so that 64 C[2,2] alone sets the block exponent to 1."""
     stream = Stream()
     stream.reset("both_reset")
     stream.config(num_rb=4)
-    scene = Scene(30, 4, interference_power=(2.0 ** 26,), noise_power=2.0 ** 14)
+    scene = Scene(30, 4, interference_power=(2.0 ** 27,), noise_power=2.0 ** 14)
 
     # Keep the interferer's phase on beam 2 and take it off the other beams
     scene.signatures = [[[g if i == 2 else 0j for i, g in enumerate(signature)] for signature in subband]
