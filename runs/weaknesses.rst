@@ -163,14 +163,14 @@ Function and verification
   after, since that register reloads every cycle. The gate-level run uses the kit's RVT models with zero delay for
   every flavour, on the synthesized netlist only.
 - Weak pivots that follow strong layers are not as accurate as the weights. In the model's self-test, with strong
-  layers leaking into weak beams the weak pivots deviate by up to 9% from a floating-point LDL^H of the same matrix,
-  and under four strong layers by up to 10% (interferer of 40 at DIAG_LOAD 1) and 15% (layers of amplitude 14000
-  over an interferer of 200 at DIAG_LOAD 1, float pivots 45 to 250 units of A), with no pivot clamped. The weights
-  stay within 3e-5 of floating point in the metric of A, and the layers within 6.1e-4 rms and 47.5 LSB of the
-  floating-point MMSE-IRC over eight draws of four slots at DIAG_LOAD 1 (1.3e-4 rms and 12 LSB with the weak
-  interferer at DIAG_LOAD 8). The layers are insensitive to these deviations, because the data has only noise in the
-  weak directions. Entries of 27 bits and more gave the same 10% on the amplitude-14000 block in a trial of the
-  model, so the reciprocal's precision, not the entries, sets the pivots' deviation there.
+  layers leaking into weak beams the weak pivots deviate by up to 1% from a floating-point LDL^H of the same matrix,
+  and under four strong layers by up to 2% (interferer of 40 at DIAG_LOAD 1) and 10% (layers of amplitude 14000 over
+  an interferer of 200 at DIAG_LOAD 1, float pivots 171 to 974 units of A), with no pivot clamped. The layers are
+  insensitive to these deviations, because the data has only noise in the weak directions: over draws 0 to 9,999 of
+  the weak-pivot slots at DIAG_LOAD 1 (``scripts/weak_pivot_sweep.py`` at 0ac1df7) no pivot clamps, no solve entry
+  or layer saturates, and slots 2 to 4 stay within 7.27e-4 rms and 74.3 LSB of the floating-point MMSE-IRC and within
+  63.8 LSB of a floating-point solve of each RB's own F. Entries of 27 bits and more gave the same 10% on the amplitude-14000 block in a
+  trial of the model, so the reciprocal's precision, not the entries, sets the pivots' deviation there.
 - Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
 
 Code
