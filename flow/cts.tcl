@@ -253,6 +253,7 @@ set_placement_padding -global -left $place_cell_padding -right $place_cell_paddi
 timed detailed_placement {
   detailed_placement
 }
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 

@@ -22,6 +22,7 @@ puts "place: [llength $freed] widened slice registers free to move"
 
 set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $freed { $inst setPlacementStatus FIRM }
 optimize_mirroring
 check_placement -verbose

@@ -70,6 +70,7 @@ set_placement_padding -global -left $place_cell_padding -right $place_cell_paddi
 timed detailed_placement {
   detailed_placement
 }
+set_placement_padding -global -left 0 -right 0
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 timed global_route_incremental {

@@ -10,7 +10,7 @@ set place_density 0.62
 # over the solve's register file as elsewhere at the same cell density, so pin access ran short where the placer
 # packed its read multiplexers to the density target. One site a side adds about 19% to the width of the northern
 # part's average cell (0.57 um), so a bin at the density target holds about 52% cell area, and the part's mean of 46%
-# still fits.
+# still fits. The placement checks run without the padding, since the slice registers stand at their map pitch.
 set place_cell_padding 1
 set place_timing_driven 0
 set place_timing_overflows {64 20}
