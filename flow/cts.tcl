@@ -249,11 +249,9 @@ foreach net [$block getNets] {
 puts "cts: $split leaf nets longer than $cts_leaf_max_span um split, $added leaf buffers added"
 
 # Legalize the tree buffers
-set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 timed detailed_placement {
   detailed_placement
 }
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 

@@ -24,11 +24,9 @@ timed repair_timing_hold {
 }
 
 # Legalize
-set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 timed detailed_placement {
   detailed_placement
 }
-set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 global_connect

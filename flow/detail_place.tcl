@@ -20,9 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: [llength $freed] widened slice registers free to move"
 
-set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst $freed { $inst setPlacementStatus FIRM }
 optimize_mirroring
 check_placement -verbose

@@ -25,8 +25,7 @@ if {$place_routability_driven} { lappend modes -routability_driven }
 # Stop once the cells are spread coarsely, buffer the high-fanout and long nets there, and finish the placement with the
 # buffers as ordinary cells. The placer so sees the repaired netlist that its timing-driven checkpoints would give it.
 timed global_place_to_repair_overflow {
-  global_placement -density $place_density -overflow $place_repair_overflow -pad_left $place_cell_padding \
-    -pad_right $place_cell_padding {*}$modes
+  global_placement -density $place_density -overflow $place_repair_overflow {*}$modes
 }
 # The scan enable's pins come off its net for the repair and go back after it. Its wire was estimated again after
 # each resize of a scan flop, a Steiner tree of 16,265 pins each time: on run R15's input the repair took 2,177 s of
@@ -46,8 +45,7 @@ foreach iterm $scan_enable_pins { $iterm connect $scan_enable_net }
 set_dont_touch $test_nets
 puts "global_place: [llength $scan_enable_pins] scan enable pins taken off for the repair and connected again"
 timed global_place_final {
-  global_placement -density $place_density -skip_initial_place -pad_left $place_cell_padding \
-    -pad_right $place_cell_padding {*}$modes
+  global_placement -density $place_density -skip_initial_place {*}$modes
 }
 
 estimate_parasitics -placement

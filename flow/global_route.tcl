@@ -66,11 +66,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global_route: [llength $held] cells on clock nets held for the legalization, $resized resized or new left free"
-set_placement_padding -global -left $place_cell_padding -right $place_cell_padding
 timed detailed_placement {
   detailed_placement
 }
-set_placement_padding -global -left 0 -right 0
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 timed global_route_incremental {

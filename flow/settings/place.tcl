@@ -4,14 +4,6 @@
 # drivers in a single thread, some 20 minutes at this size, against three minutes for the whole placement without it.
 # The repair stage that follows does that rebuffering once, outside the part of the flow that CI runs.
 set place_density 0.62
-
-# Free sites on each side of every cell, in global placement and in every legalization up to global routing. In run
-# R24's detailed routing the first pass left 53,193 violations, most on M2 (eolKeepOut, shorts) and twice as dense
-# over the solve's register file as elsewhere at the same cell density, so pin access ran short where the placer
-# packed its read multiplexers to the density target. One site a side adds about 19% to the width of the northern
-# part's average cell (0.57 um), so a bin at the density target holds about 52% cell area, and the part's mean of 46%
-# still fits. The placement checks run without the padding, since the slice registers stand at their map pitch.
-set place_cell_padding 1
 set place_timing_driven 0
 set place_timing_overflows {64 20}
 # Overflow at which placement stops once for design repair
