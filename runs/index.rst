@@ -276,10 +276,11 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router markers (the ECO's whole re-route); sign-off drc 3 of 3, lvs 7 of 7, routing 6 of 6
      - 137,005 standard cells in the final database; 6,683 added by the ECO
      - 30,842 at the final report
-   * - R24 (the s26 solve, laid out from an empty build folder; in progress)
+   * - R24 (the s26 solve, laid out from an empty build folder; stopped, superseded by R25)
      - 559c61e, flow 84e2b20 to the tree's repair, 2909c87 from global routing
-     - global routing; the detailed routing stopped after three passes at 9,879 violations, not converging (the first
-       global routing stopped in its legalization on upsized registers, mended in 2909c87)
+     - global routing; the detailed routing stopped after three passes of 22 minutes at 9,879 violations (the first
+       global routing stopped in its legalization on upsized registers, mended in 2909c87); its first pass, run
+       again with markers, put 53,193 violations, 57% on M2, densest over the solve's register file (R25's record)
      - -36.6 at global routing (+32.3 at detailed placement, +12.9 after the tree's repair)
      - -68.9
      - +733.9 at global routing
@@ -288,6 +289,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 9,879 router violations after the third pass
      - 125,318 synthesized
      - 16,154.5 synthesized (standard cells)
+   * - R25 (the s28 solve, from an empty build folder, with a free site each side of every cell; stopped)
+     - 3e6cf84 (tests 6498aee), flow 157c899
+     - global routing, stopped with overflow (GRT-0116); the padding taken out again in f4234cc
+     - +9.5 after the tree's repair (+7.4 at detailed placement)
+     - 0.0
+     - +738.6 after the tree's repair
+     - not analysed
+     - 28 edges (M2 1, M4 17, M5 1, M6 9), 39.05% of the resources
+     - not routed
+     - 134,133 synthesized; 141,063 core cells at detailed placement
+     - 17,228.2 synthesized (standard cells)
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

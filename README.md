@@ -14,14 +14,16 @@ marked by port group on the die edge (`scripts/layout_map_png.py` on its final D
 
 ## Status
 
-The current RTL is **not signed off**. Commit 559c61e widened the solve's entries, q and lane operands to s26,
-because at DIAG_LOAD 1 strong channels over a weak interferer drove the weak pivots of the old arithmetic negative
-(design review case SR-3): they were clamped and the layers lay 51% to 129% rms from the floating-point MMSE-IRC.
-The model's self-test and the testbench case `weak_pivots` failed before the mend and pass after it, at 3 and 4
-lanes (record [runs/r24_wide_solve.rst](runs/r24_wide_solve.rst)). The layout of this RTL, run R24 from an empty
-build folder, reached global routing; its detailed routing did not converge and was stopped, and its sign-off has
-not run. RTL freeze:
-commit 559c61e.
+The current RTL is **not signed off**. Its solve is s28 (entries A, T, Z and W, q and the lane operands, commits
+d6105a0 and 3e6cf84), because at DIAG_LOAD 1 strong channels over a weak interferer left the weak pivots of the
+narrower solves too small or negative, or a weight out of its format (design review case SR-3), and the layers of
+such an RB were wrong. Over draws 0 to 9,999 of that case (`scripts/weak_pivot_sweep.py`) the model clamps no pivot
+and saturates nothing, and the layers of slots 2 to 4 stay within 7.27e-4 rms and 74.3 LSB of the floating-point
+MMSE-IRC and within 63.8 LSB of a floating-point solve of each RB's own matrix. The model's self-test and the
+testbench cases `weak_pivots`, `weak_pivots_clamp` and `weak_pivots_range` cover it at 3 and 4 lanes (record
+[runs/r25_s28_solve.rst](runs/r25_s28_solve.rst)). The layout of this RTL, run R25 from an empty build folder
+with a free site each side of every cell, stopped in global routing with 28 overflowed edges; the padding is out of
+the flow again (f4234cc), and no layout of this RTL has been routed or signed off. RTL freeze: commit 3e6cf84.
 
 The last signed-off layout, run R23 (SIGNOFF PASS, 29 passed; RTL 8345f0c, flow e83136f, signed at ce8e091;
 [runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of the RTL before the mend, and `views/` still holds its
@@ -29,7 +31,7 @@ timing models and abstract. Its layout figures in the table below are of that RT
 1.0 has not been made: it needs a clean `make signoff` from an empty build folder at the release commit with SIGNOFF
 PASS.
 
-On the current tree (973c239) the testbench, coverage and mutant checks pass, with the figures that the table marks
+On the current tree (6498aee) the testbench, coverage and mutant checks pass, with the figures that the table marks
 as at that commit.
 
 | Target | Specification | Figure | Run |
@@ -43,12 +45,12 @@ as at that commit.
 | DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `re_cycles` | at most 11 | 10.995 | 973c239 (bench); R23 (RTL 8345f0c) the same |
-| `solve_cycles` | at most 80,000 | 57,146 | 973c239 (bench); R23 (RTL 8345f0c) the same |
-| `passthru_latency` | exactly 2 | 2 | 973c239 (bench); R23 (RTL 8345f0c) the same |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 973c239 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | 973c239 (`signoff run --only design,bench,coverage,mutants`) |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | 973c239 (mutants check) |
+| `re_cycles` | at most 11 | 10.995 | 6498aee (bench); R23 (RTL 8345f0c) the same |
+| `solve_cycles` | at most 80,000 | 57,146 | 6498aee (bench); R23 (RTL 8345f0c) the same |
+| `passthru_latency` | exactly 2 | 2 | 6498aee (bench); R23 (RTL 8345f0c) the same |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 157c899 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | 6498aee (`signoff run --only design,bench,coverage,mutants`) |
+| Mutants | 85% caught | 29 of 30, control 20 of 20 | 6498aee (mutants check) |
 | SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
@@ -60,15 +62,20 @@ as at that commit.
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
   clock-pin count leaves out, read over 60 ps at TT on R22 (weakness list).
-- **Layout and sign-off of RTL 559c61e**: run R24, from an empty build folder, reached global routing without
-  overflow, and its detailed routing did not converge (9,879 violations after three passes of 22 minutes, where
-  R22's whole routing took 71 minutes); the violations are not located yet. Nothing of it is signed off. Its global routing stage first stopped on registers that the repair had upsized while the legalization held
-  them (mended in 2909c87). Its global routing ends at -36.6 ps of setup on four endpoints from one weight-store
-  register whose clock arrives late, and -42.6 ps of hold at FF on scan inputs whose chain neighbours' clocks lie
-  141 to 166 ps apart, both left to the ECO on the routed design (record).
-- **Weak pivots' precision**: with the s26 solve no pivot clamps on the weak-pivot cases, but the weak pivots still
-  deviate by up to 15% from a floating-point LDL^H, set by the reciprocal's precision (weakness list); the layers are
-  within 6.1e-4 rms and 47.5 LSB of the floating-point MMSE-IRC.
+- **Layout and sign-off of RTL 3e6cf84**: run R25 placed it (+7.4 ps at detailed placement, +9.5 ps after the
+  tree's repair, 5,252 slice registers within 1 um) with one free site each side of every cell, and its global
+  routing stopped with 28 overflowed edges on M2, M4 and M6 (39.05% of the resources, wirelength 25% over R24's).
+  The padding is out of the flow again (f4234cc). R24's detailed routing of the s26 RTL was slow, and its first
+  pass, run again with markers, put 53,193 violations there, twice as dense over the solve's register file as over
+  the lanes at the same cell density; that cause is not mended yet. Nothing of the current RTL is routed or signed
+  off.
+- **Utilization on the frozen outline**: the s28 netlist fills the outline to 56.8% at the floorplan (cells, taps
+  and macros over the core), against the 52% within 3 points at which it was sized from the first full-size
+  synthesis. The die area is a locked limit, so the floorplan check reports this as a listed miss up to 57% and
+  fails above it.
+- **Weak pivots' precision**: no pivot clamps over 10,000 draws of the weak-pivot case, but the weak pivots deviate by
+  up to 10% from a floating-point LDL^H, set by the reciprocal's precision (weakness list); the layers stay within
+  63.8 LSB of a floating-point solve of each RB's own matrix.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -108,8 +115,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate and four-lane bench checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 29 minutes (1,734 s) on the tree of commit 973c239, beside a
-global routing.
+From a clean checkout with an empty `HOME` it took 30 minutes (1,793 s) on the tree of commit 8d22381, beside a
+global routing. The model's self-test is `make model-check`; `scripts/weak_pivot_sweep.py` runs its weak-pivot
+figures over many draws (10,000 took about half an hour on four processes) and is not part of `make test`.
 
 | Command | What it does |
 |---|---|
