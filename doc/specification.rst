@@ -56,8 +56,8 @@ Units
    * - Stream front end
      - skid buffer, tag and order checks, phase control, the 256-bit broadcast register
    * - Lane array
-     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 29x28 signed
-       multipliers, a rounding shifter, two 58-bit complex accumulators and a forward path to its own and the pivot
+     - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 31x30 signed
+       multipliers, a rounding shifter, two 62-bit complex accumulators and a forward path to its own and the pivot
        unit's operand inputs
    * - Guard-period accumulator
      - read-modify-write of each lane's 128x64 regfile, one term a lane a cycle
@@ -107,15 +107,16 @@ Formats
    * - Sample, channel estimate
      - s16 I and Q
    * - Lane multiplier operands
-     - s28 (29 bits after the complex pre-add), exact products
+     - s30 (31 bits after the complex pre-add), exact products
    * - Lane accumulator
-     - 2 x s58
+     - 2 x s62
    * - Guard-period entry, covariance entry
      - 2 x s32
-   * - Solve entries (A, T, Z, W)
-     - 2 x s28, one exponent an RB
+   * - Solve entries (A, q, T, Z, S, W)
+     - 2 x s30, one exponent an RB
    * - Pivot mantissas
-     - Y0 and S0 u2.14 (16 bits), Ek s20 and Esq u11 (e and e^2 at 2^-26), Y2 u2.21 (23 bits), shift z even, -4 to 22
+     - Y0 and S0 u2.14 (16 bits), Ek s26, Esq u17 and Ec s10 (e, e^2 and e^3 at 2^-32), Y2 u2.27 (29 bits), shift z
+       even, -6 to 22
    * - Weight
      - 2 x s16, with one 5-bit output exponent E an RB
    * - Layer output
@@ -164,8 +165,8 @@ For RB r, H[i][l] is beam i of estimate beat 4r + l (word 5r + l of the weight s
 and C[e] are the current covariance copy's entries of that subband (zero if it is empty). For i >= j:
 
 * F_ij = sum over l of H[i][l] conj(H[j][l]) + 64 conj(C[e(j, i)]) + (64 DIAG_LOAD if i = j)
-* e_r = max(0, bitlen(max over i of Re F_ii) - 27), where bitlen(0) = 0
-* a_ij = sat28(rne(F_ij, e_r))
+* e_r = max(0, bitlen(max over i of Re F_ii) - 29), where bitlen(0) = 0
+* a_ij = sat30(rne(F_ij, e_r))
 
 Re F_ii is never negative. Only the lower triangle, i >= j, is stored. The imaginary parts of the diagonal are zero.
 
@@ -175,22 +176,22 @@ Pivot unit
 For a pivot d = Re a_jj:
 
 1. If d < 1, d is replaced by 1, and the pivot counts in CLAMP_COUNT.
-2. z is the smallest even number, -4 or more, with n >= 2^22, where n = d 2^z for z >= 0 and n = floor(d 2^z) for
-   z < 0, so n lies in [2^22, 2^24).
-3. The seed index is 128 + bits 22 to 16 of n if n >= 2^23, and bits 21 to 15 of n otherwise.
+2. z is the smallest even number, 0 or more, with n = d 2^z >= 2^28, so n lies in [2^28, 2^30) and keeps every bit of
+   d.
+3. The seed index is 128 + bits 28 to 22 of n if n >= 2^29, and bits 27 to 21 of n otherwise.
 4. Y0 = SEED[index]. SEED[i] = floor(2^14 / sqrt(f) + 0.5), with f = (128 + i + 0.5) / 512 for i < 128 and
    f = (i + 0.5) / 256 for i >= 128. The table is written by ``scripts/gen_rsqrt_seed.py``.
-5. S0 = rne(Y0 Y0, 14), which the seed table holds in place of Y0, and E = 2^38 - n S0, which is exact.
-6. Ek = rne(E, 12), Eh = rne(Ek, 8) and Esq = rne(Eh Eh, 10).
-7. Y2 = min(rne(S0 (2^26 + Ek + Esq), 19), 2^23 - 1).
+5. S0 = rne(Y0 Y0, 14), which the seed table holds in place of Y0, and E = 2^44 - n S0, which is exact.
+6. Ek = rne(E, 12), Eh = rne(|E|, 19), Esq = rne(Eh Eh, 18), Et = rne(E, 28) and Ec = rne(Esq Et, 16).
+7. Y2 = min(rne(S0 (2^32 + Ek + Esq + Ec), 19), 2^29 - 1).
 
-Write e = E 2^-38 for the seed's residual, so that n S0 = 2^38 (1 - e). The Newton step of the reciprocal square root
+Write e = E 2^-44 for the seed's residual, so that n S0 = 2^44 (1 - e). The Newton step of the reciprocal square root
 is Y1 = Y0 (1 + e/2), and the solve needs only its square, S0 (1 + e + e^2/4). The unit forms that square from S0 and e
-instead of rounding and squaring Y1, and it completes the second-order term to e^2, because
-2^45 / n = 2^7 S0 / (1 - e) = 2^7 S0 (1 + e + e^2 + ...). Ek and Esq hold e and e^2 at 2^-26, and the error left is
-about e^3. |E| is at most 2^30 (|e| <= 2^-8) for every n, which the seed table's generator checks. Y2 lies within one
-unit of round(2^45 / n) for every n in [2^22, 2^24), so 1/d is Y2 2^(z - 45) to a relative error below 2.6e-7, and
-below 5e-7 where the floor of a negative z drops up to four bits of d. The solve uses only z and Y2.
+instead of rounding and squaring Y1, and it completes the series to the third order, because
+2^57 / n = 2^13 S0 / (1 - e) = 2^13 S0 (1 + e + e^2 + e^3 + ...). Ek, Esq and Ec hold e, e^2 and e^3 at 2^-32, and
+the error left is about e^4. |E| is at most 2^36 (|e| <= 2^-8) for every n, which the seed table's generator
+checks. Y2 lies within 0.87 units of 2^57 / n for every n in (2^28, 2^30), and is 2^29 - 1 at n = 2^28. So 1/d is
+Y2 2^(z - 57) to a relative error below 6.5e-9. The solve uses only z and Y2.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -199,45 +200,46 @@ The factorization is an LDL^H decomposition in place, written so that only 1/d i
 and Y2_j from the pivot unit, for every i and k with j < k <= i <= 7:
 
 * p = a_ij conj(a_kj)
-* q = sat28(rne(p, 24 - z_j))
-* u = rne(q Y2_j, 21)
-* a_ik = sat28(a_ik - u)
+* q = sat30(rne(p, 30 - z_j))
+* u = rne(q Y2_j, 27)
+* a_ik = sat30(a_ik - u)
 
 Pivot j updates only columns after j, so each entry takes the updates of pivots 0, 1, 2 and so on in that order. The
-next pivot, d_j+1 = a_j+1,j+1, is the case i = k = j + 1. Because q is formed after the shift by 24 - z_j, a small
+next pivot, d_j+1 = a_j+1,j+1, is the case i = k = j + 1. Because q is formed after the shift by 30 - z_j, a small
 pivot keeps the product's precision, and no product underflows before it is scaled by 1/d_j.
 
-Each update leaves an error of up to 2.5 units of A in its entry: the rounding of q, scaled by Y2_j 2^-21 (at most
-4), and the rounding of u. An error in a column entry is carried into the later updates multiplied by a_ij / d_j,
-which can be well above one, so the four pivots of strong layers leave errors of several units on the entries of the
-weak block after them. A is formed with its largest diagonal in [2^26, 2^27), so that these errors stay small against
-the weak pivots. With strong channels over a weak interferer at DIAG_LOAD 1 those pivots are about 2^-20 of the
-largest diagonal, some tens of units of A.
+Each update u leaves an error of up to 2.5 units of A from rounding (the rounding of q, scaled by Y2_j 2^-27, which is
+at most 4, and the rounding of u) and up to 6.5e-9 of u from the reciprocal, which is 3.5 units for the largest
+update. An error in a column entry is carried into the later updates multiplied by a_ij / d_j, which can be well
+above one. With beam-concentrated channels, where two beams see nearly the same strong layer, the four strong pivots
+leave errors of several units on the entries of the weak block after them, and the weak pivots can be as small as
+2^-23 of the largest diagonal. A is formed with its largest diagonal in [2^28, 2^29), so that those pivots are still
+some tens to hundreds of units of A, well above the errors.
 
 Substitution
 ~~~~~~~~~~~~
 
 For each layer l (0 to 3), forward substitution for i from 0 to 7:
 
-* T = sat28((H[i][l] 2^8) - sum over k < i of rne(a_ik Zm[k][l], 24 - z_k))
-* Zm[i][l] = sat28(rne(T Y2_i, 21))
+* T = sat30((H[i][l] 2^10) - sum over k < i of rne(a_ik Zm[k][l], 30 - z_k))
+* Zm[i][l] = sat30(rne(T Y2_i, 27))
 
 Back substitution for i from 7 down to 0:
 
-* S = sat28(sum over k > i of rne(Wm[k][l] conj(a_ki), 24 - z_k))
-* Wm[i][l] = sat28(Zm[i][l] - rne(S Y2_i, 21))
+* S = sat30(sum over k > i of rne(Wm[k][l] conj(a_ki), 30 - z_k))
+* Wm[i][l] = sat30(Zm[i][l] - rne(S Y2_i, 27))
 
-Each sum is exact before the saturation. Wm[i][l] 2^(z_i - 32 - e_r) is the weight of beam i for layer l, the entry of
-A^-1 H. For a strong pivot (z_i = -4), a weight must stay below 2^(-9 - e_r) to fit in Wm.
+Each sum is exact before the saturation. Wm[i][l] 2^(z_i - 40 - e_r) is the weight of beam i for layer l, the entry of
+A^-1 H. For a strong pivot (z_i = 0), a weight must stay below 2^(-11 - e_r) to fit in Wm.
 
 Weight words
 ~~~~~~~~~~~~
 
-For RB r, Wc[i][l] = Wm[i][l] 2^(z_i + 4), which is exact in 54 bits. With bl(x) = bitlen(x) for x >= 0 and
+For RB r, Wc[i][l] = Wm[i][l] 2^z_i, which is exact in 58 bits. With bl(x) = bitlen(x) for x >= 0 and
 bitlen(-x - 1) for x < 0, b is the largest bl over the 64 parts, and sh = max(0, b - 15). Then:
 
 * w[i][l] = sat16(rne(Wc[i][l], sh))
-* X = 36 + e_r - sh - OUT_SHIFT, and E = X clamped to 0 to 31. A clamped E counts in CLAMP_COUNT.
+* X = 40 + e_r - sh - OUT_SHIFT, and E = X clamped to 0 to 31. A clamped E counts in CLAMP_COUNT.
 
 Word 5r + j (j from 0 to 3) holds beams 2j and 2j + 1 of all four layers. Weight w[b][l] lies in slot
 m = 4(b - 2j) + l, I in bits 32m + 15 to 32m and Q in bits 32m + 31 to 32m + 16. Word 5r + 4 holds E in bits 4 to 0

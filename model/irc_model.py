@@ -176,31 +176,35 @@ def fold_subband(G, N, old, old_valid, k, inject_gain=False):
 
 # Pivot unit
 
-SOLVE_BITS = 28  # solve entries (A, T, Z, W), q and lane operands are s28
-PIVOT_SHIFT_MIN = -4  # a pivot of 2^26 or more is normalized by a right shift of four bits
-WEIGHT_POWER = 36  # Wc = Wm 2^(z + 4) holds the weight w as w 2^(36 + e_r)
+SOLVE_BITS = 30  # solve entries (A, q, T, Z, S, W) and lane operands are s30
+RECIPROCAL_BITS = 27  # Y2 is u2.27, about 2^57 / n
+FORWARD_SHIFT = 10  # T starts from H 2^10
+WEIGHT_POWER = 40  # Wc = Wm 2^z holds the weight w as w 2^(40 + e_r)
 
 
 def pivot(d):
     clamped = d < 1
     if clamped:
         d = 1
-    z = PIVOT_SHIFT_MIN
-    while (d << z if z >= 0 else d >> -z) < (1 << 22):
+    z = 0
+    while (d << z) < (1 << 28):
         z += 2
-    n = d << z if z >= 0 else d >> -z
-    if n >= (1 << 23):
-        index = 128 + ((n >> 16) & 0x7F)
+    n = d << z
+    if n >= (1 << 29):
+        index = 128 + ((n >> 22) & 0x7F)
     else:
-        index = (n >> 15) & 0x7F
+        index = (n >> 21) & 0x7F
     Y0 = SEED[index]
     S0 = rne(Y0 * Y0, 14)
-    E = (1 << 38) - n * S0
+    E = (1 << 44) - n * S0
     Ek = rne(E, 12)
-    Eh = rne(Ek, 8)
-    Esq = rne(Eh * Eh, 10)
-    Y2 = min(rne(S0 * ((1 << 26) + Ek + Esq), 19), (1 << 23) - 1)
-    return dict(z=z, Y0=Y0, S0=S0, Ek=Ek, Esq=Esq, Y2=Y2, clamped=clamped, n=n, index=index, d=d)
+    Eh = rne(abs(E), 19)
+    Esq = rne(Eh * Eh, 18)
+    Et = rne(E, 28)
+    Ec = rne(Esq * Et, 16)
+    Y2 = min(rne(S0 * ((1 << 32) + Ek + Esq + Ec), 19), (1 << 29) - 1)
+    return dict(z=z, Y0=Y0, S0=S0, E=E, Ek=Ek, Eh=Eh, Esq=Esq, Et=Et, Ec=Ec, Y2=Y2, clamped=clamped, n=n,
+                index=index, d=d)
 
 
 # Solve of one RB
@@ -247,8 +251,8 @@ def factorize(a, saturations):
         for k in range(j + 1, NUM_BEAMS):
             for i in range(k, NUM_BEAMS):
                 p = cmul_conj(a[i, j], a[k, j])
-                q = fit(crne(p, 24 - z), saturations)
-                u = crne((q[0] * Y2, q[1] * Y2), 21)
+                q = fit(crne(p, 30 - z), saturations)
+                u = crne((q[0] * Y2, q[1] * Y2), RECIPROCAL_BITS)
                 old = a[i, k]
                 a[i, k] = fit((old[0] - u[0], old[1] - u[1]), saturations)
     return a, pivots
@@ -261,23 +265,23 @@ def substitute(a, pivots, H, saturations):
     Wm = [[None] * NUM_LAYERS for _ in range(NUM_BEAMS)]
     for l in range(NUM_LAYERS):
         for i in range(NUM_BEAMS):
-            re = H[i][l][0] << 8
-            im = H[i][l][1] << 8
+            re = H[i][l][0] << FORWARD_SHIFT
+            im = H[i][l][1] << FORWARD_SHIFT
             for k in range(i):
-                t = crne(cmul(a[i, k], Zm[k][l]), 24 - z[k])
+                t = crne(cmul(a[i, k], Zm[k][l]), 30 - z[k])
                 re -= t[0]
                 im -= t[1]
             T = fit((re, im), saturations)
-            Zm[i][l] = fit(crne((T[0] * Y2[i], T[1] * Y2[i]), 21), saturations)
+            Zm[i][l] = fit(crne((T[0] * Y2[i], T[1] * Y2[i]), RECIPROCAL_BITS), saturations)
         for i in reversed(range(NUM_BEAMS)):
             re = 0
             im = 0
             for k in range(i + 1, NUM_BEAMS):
-                t = crne(cmul_conj(Wm[k][l], a[k, i]), 24 - z[k])
+                t = crne(cmul_conj(Wm[k][l], a[k, i]), 30 - z[k])
                 re += t[0]
                 im += t[1]
             S = fit((re, im), saturations)
-            v = crne((S[0] * Y2[i], S[1] * Y2[i]), 21)
+            v = crne((S[0] * Y2[i], S[1] * Y2[i]), RECIPROCAL_BITS)
             Wm[i][l] = fit((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), saturations)
     return Zm, Wm
 
@@ -312,7 +316,7 @@ def solve_rb(H, C, diag_load, out_shift):
     Zm, Wm = substitute(a, pivots, H, saturations)
     z = [pv["z"] for pv in pivots]
     clamps = sum(1 for pv in pivots if pv["clamped"])
-    Wc = [[(Wm[i][l][0] << (z[i] - PIVOT_SHIFT_MIN), Wm[i][l][1] << (z[i] - PIVOT_SHIFT_MIN))
+    Wc = [[(Wm[i][l][0] << z[i], Wm[i][l][1] << z[i])
            for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
     b = max(signed_bitlen(part) for row in Wc for c in row for part in c)
     sh = max(0, b - 15)
