@@ -473,9 +473,11 @@ class DrawScene:
         self.clipped = [0]
 
 
-def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=False):
+def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=False, beam_channel=None):
     """Four slots of strong channels over a weak interferer, with the float MMSE-IRC layers of every data beat as
-    (slot, layers). Layer symbols are 1, -1, j or -j, or +-1 +-j with qpsk_layers."""
+    (slot, layers). Layer symbols are 1, -1, j or -j, or +-1 +-j with qpsk_layers. With beam_channel = (strong,
+    weak), each part of beam i, layer l is drawn up to strong where i mod 4 = l and up to weak elsewhere, in place
+    of channel."""
     import numpy
     rng = random.Random(seed)
     cfg = dict(WEAK_PIVOT_CONFIG, diag_load=diag_load)
@@ -492,6 +494,13 @@ def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=Fals
 
     def parts(y):
         return [(int(round(c.real)), int(round(c.imag))) for c in y]
+
+    # Channel part limits by beam and layer
+    if beam_channel is None:
+        limits = [[channel] * m.NUM_LAYERS for _ in range(m.NUM_BEAMS)]
+    else:
+        strong, weak = beam_channel
+        limits = [[strong if i % 4 == l else weak for l in range(m.NUM_LAYERS)] for i in range(m.NUM_BEAMS)]
 
     R = None
     reference = []
@@ -510,8 +519,9 @@ def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=Fals
         channels = []
         weights = []
         for r in range(cfg["num_rb"]):
-            H = numpy.array([[complex(rng.randint(-channel, channel), rng.randint(-channel, channel))
-                              for _ in range(m.NUM_LAYERS)] for _ in range(m.NUM_BEAMS)])
+            H = numpy.array([[complex(rng.randint(-limits[i][l], limits[i][l]),
+                                      rng.randint(-limits[i][l], limits[i][l]))
+                              for l in range(m.NUM_LAYERS)] for i in range(m.NUM_BEAMS)])
             channels.append(H)
             for l in range(m.NUM_LAYERS):
                 stream.beat(parts(H[:, l]), m.TAG_ESTIMATE, r == cfg["num_rb"] - 1 and l == m.NUM_LAYERS - 1)
@@ -529,6 +539,18 @@ def weak_pivot_slots(seed, gain=200, channel=7000, diag_load=1, qpsk_layers=Fals
             stream.beat(parts(y), m.TAG_DATA, sc == 191)
             reference.append((slot_index, 2 ** cfg["out_shift"] * (weights[r].conj().T @ y)))
     return stream, reference
+
+
+BEAM_CHANNEL = (24000, 2000)
+
+
+def case_beam_weak_pivots():
+    """Draw 491 of the weak-pivot slots with beam-concentrated channels. The s28 solve clamps one of its pivots and
+    misses the own F by 49,166 LSB there. Layers of slots 2 to 4 get bounds from float solves of the own F."""
+    stream, _ = weak_pivot_slots(491, beam_channel=BEAM_CHANNEL)
+    stream.status()
+    stream.bounds_first_solve = 1
+    return stream, [DrawScene()]
 
 
 def case_weak_pivots():
@@ -609,6 +631,7 @@ CASES = {
     "weak_pivots_clamp": case_weak_pivots_clamp,
     "weak_pivots_range": case_weak_pivots_range,
     "beam_interferer": case_beam_interferer,
+    "beam_weak_pivots": case_beam_weak_pivots,
     "solve_reset": case_solve_reset,
 }
 
@@ -703,6 +726,102 @@ def data_rbs(commands):
     return rb_of
 
 
+def float32_ldl_solve(F, H):
+    """F^-1 H from an LDL^H decomposition of F in single precision, or NaN weights where a pivot is not positive,
+    since the decomposition has then failed."""
+    import numpy
+    single = numpy.complex64
+    A = numpy.asarray(F, dtype=single)
+    L = numpy.eye(m.NUM_BEAMS, dtype=single)
+    d = numpy.zeros(m.NUM_BEAMS, dtype=numpy.float32)
+    with numpy.errstate(divide="ignore", invalid="ignore"):
+        for j in range(m.NUM_BEAMS):
+            d[j] = A[j, j].real - numpy.sum(numpy.abs(L[j, :j]) ** 2 * d[:j], dtype=numpy.float32)
+            for i in range(j + 1, m.NUM_BEAMS):
+                L[i, j] = (A[i, j] - numpy.sum(L[i, :j] * L[j, :j].conj() * d[:j], dtype=single)) / d[j]
+
+    # Substitute forward, scale by 1/d, substitute back
+    Z = numpy.asarray(H, dtype=single).copy()
+    with numpy.errstate(divide="ignore", invalid="ignore"):
+        for i in range(m.NUM_BEAMS):
+            Z[i] -= L[i, :i] @ Z[:i]
+        Z /= d[:, None]
+        W = Z.copy()
+        for i in reversed(range(m.NUM_BEAMS)):
+            W[i] -= L[i + 1:, i].conj() @ W[i + 1:]
+    if not numpy.all(d > 0):
+        W[:] = numpy.nan
+    return W
+
+
+def own_solve_layers(commands, model):
+    """Layers of every output beat from a float solve and from a float32 LDL^H solve of its RB's own F, as
+    {output number: (float layers, float32 layers)}, for the beats that a solve serves."""
+    import numpy
+    beats = [command[1] for command in commands if command[0] == "beat"]
+    rb_of = data_rbs(commands)
+    weights = {}
+    layers = {}
+    for number, ((_, _, index), solve_id) in enumerate(zip(model.outputs, model.output_solve)):
+        if solve_id is None or index not in rb_of:
+            continue
+        solve = model.solve_log[solve_id]
+        rb = rb_of[index]
+        if rb >= len(solve["results"]) or solve["results"][rb] is None:
+            continue
+        if (solve_id, rb) not in weights:
+            result = solve["results"][rb]
+            F = m.full_matrix(result["F"])
+            H = numpy.array([[complex(*result["H"][i][l]) for l in range(m.NUM_LAYERS)]
+                             for i in range(m.NUM_BEAMS)])
+            weights[solve_id, rb] = (numpy.linalg.solve(F, H), float32_ldl_solve(F, H).astype(complex))
+        y = numpy.array([complex(*c) for c in m.unpack_beat(beats[index])])
+        scale = 2.0 ** solve["config"]["out_shift"]
+        exact, single = weights[solve_id, rb]
+        layers[number] = (scale * (exact.conj().T @ y), scale * (single.conj().T @ y))
+    return layers
+
+
+OWN_LIMIT = 128
+BOUND_OPEN = (-(1 << 31), (1 << 31) - 1)
+
+
+def single_distance(single, exact):
+    """Distance of a float32 layer part from the float one, zero where the float32 solve broke down, so that a
+    failed float32 solve never widens a bound."""
+    import numpy
+    distance = numpy.abs(single - exact)
+    return numpy.where(numpy.isfinite(distance), distance, 0.0)
+
+
+def layer_bounds(commands, model, first_solve):
+    """Bounds on every layer part of the outputs served by solve first_solve or later: within OWN_LIMIT of the float
+    solve of the RB's own F, or no further from it than the float32 LDL^H solve. Other outputs are left open."""
+    own = own_solve_layers(commands, model)
+    bounds = []
+    widest = 0.0
+    for number, solve_id in enumerate(model.output_solve):
+        if solve_id is None or solve_id < first_solve or number not in own:
+            bounds.append([BOUND_OPEN] * (2 * m.NUM_LAYERS))
+            continue
+        exact, single = own[number]
+        parts = []
+        for l in range(m.NUM_LAYERS):
+            for value, other in ((exact[l].real, single[l].real), (exact[l].imag, single[l].imag)):
+                tolerance = max(OWN_LIMIT, float(single_distance(other, value)))
+                widest = max(widest, tolerance)
+                parts.append((math.ceil(value - tolerance), math.floor(value + tolerance)))
+        bounds.append(parts)
+    return bounds, widest
+
+
+def encode_bounds(parts, index):
+    value = index << 512
+    for k, (low, high) in enumerate(parts):
+        value |= ((low & 0xFFFFFFFF) | ((high & 0xFFFFFFFF) << 32)) << (64 * k)
+    return "%0136x" % value
+
+
 def write_case(name, stream, scenes, model):
     folder = os.path.join(OUTPUT_ROOT, name)
     os.makedirs(folder, exist_ok=True)
@@ -714,6 +833,17 @@ def write_case(name, stream, scenes, model):
         f.write("// %s\n" % header)
         f.write("".join(m.encode_output(o) + "\n" for o in model.outputs))
         f.write("f" * 40 + "\n")
+
+    # Layer bounds from float solves of the own F, which do not depend on the fixed-point arithmetic
+    bounded = None
+    if hasattr(stream, "bounds_first_solve"):
+        bounds, widest = layer_bounds(stream.commands, model, stream.bounds_first_solve)
+        with open(os.path.join(folder, "bounds.hex"), "w") as f:
+            f.write("// %s\n" % header)
+            f.write("".join(encode_bounds(parts, output[2]) + "\n" for parts, output in zip(bounds, model.outputs)))
+        count = sum(1 for parts in bounds if parts[0] != BOUND_OPEN)
+        bounded = "layer bounds: %d of %d layer beats (solves %d to %d), widest tolerance %.1f LSB" % (
+            count, len(bounds), stream.bounds_first_solve + 1, len(model.solve_log), widest)
 
     tags = [c[2] for c in stream.commands if c[0] == "beat"]
     counts = {name_: tags.count(tag) for tag, name_ in ((0, "guard"), (1, "estimate"), (2, "data"), (3, "reserved"))}
@@ -737,6 +867,8 @@ def write_case(name, stream, scenes, model):
         "clk cycles (estimate): %d" % cycles,
         "samples clipped to s16 by the generator: %d" % clipped,
     ]
+    if bounded:
+        lines.append(bounded)
     if "weight_error_max" in figures:
         lines.append("weight error against numpy: max %.2e, mean %.2e" % (figures["weight_error_max"],
                                                                           figures["weight_error_mean"]))
