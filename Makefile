@@ -30,11 +30,11 @@ function:
 	@echo "== signoff run --only lock,design,bench,coverage,mutants"
 	signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j 8
 
-# The reference model's own checks, and its failure on the fold with the old gain
+# The reference model's own checks with the pivot unit over every pivot, and its failure on the fold with the old gain
 model-check:
 	@mkdir -p $(BUILD)
-	@echo "== model/selftest.py"
-	python3 model/selftest.py
+	@echo "== model/selftest.py --every-pivot"
+	python3 model/selftest.py --every-pivot
 	@if python3 model/selftest.py --inject-gain > $(BUILD)/selftest_bad.log 2>&1; then \
 	  echo "model/selftest.py passed the fold with the old gain"; exit 1; \
 	else \

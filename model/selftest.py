@@ -1,6 +1,8 @@
 """Fuengirola-IRC model self-test
 
-Usage: python3 model/selftest.py [--inject-gain]   (--inject-gain uses the superseded fold and must FAIL)
+Usage: python3 model/selftest.py [--inject-gain] [--every-pivot]
+  --inject-gain uses the superseded fold and must FAIL
+  --every-pivot adds the pivot unit's check over every normalized pivot (about a minute)
 """
 
 import argparse
@@ -23,11 +25,15 @@ WEAK_PIVOT_LIMIT = 0.2
 WEAK_DIAG_LOAD = 8
 WEAK_LAYER_RMS_LIMIT = 2e-3
 WEAK_LAYER_WORST_LIMIT = 64
-WEAK_LAYER_OWN_LIMIT = 128
+WEAK_LAYER_OWN_LIMIT = g.OWN_LIMIT
 WEAK_PIVOT_DRAWS = 8
+BEAM_PIVOT_DRAWS = 64
 # Draws of the weak-pivot slots on which the s26 solve clamped a pivot, saturated Wm or missed the own F by over
 # 128 LSB
 WEAK_PIVOT_SEEDS = [699, 3576, 1634, 2587, 776, 3169, 2051, 2489, 3775]
+# Draws with beam-concentrated channels on which the s28 solve clamped a pivot, saturated a solve value or missed
+# the own F by over 128 LSB
+BEAM_PIVOT_SEEDS = [491, 9531, 272, 17, 42, 3560, 583, 324, 2806, 4088]
 
 results = []
 
@@ -55,33 +61,111 @@ def check_rounding():
 
 # Pivot unit
 
+PIVOT_UNIT_LIMIT = 0.87
+PIVOT_RELATIVE_LIMIT = 6.5e-9
+PIVOT_LOW = 1 << 28
+PIVOT_HIGH = 1 << 30
+# Worst n of the sweep over every n: largest |Y2 - 2^57 / n| first, then the largest relative error
+PIVOT_WORST = [276803167, 270542713, 268507671, 274714184, 1073485121, 1070754101]
+
+
 def seed_interval_ends():
-    """Both ends of every seed interval, as pivots below 2^23."""
+    """Both ends of every seed interval of n, and their neighbours."""
     values = []
     for i in range(256):
         if i < 128:
-            low, high = (1 << 22) + (i << 15), (1 << 22) + ((i + 1) << 15)
+            low, high = PIVOT_LOW + (i << 21), PIVOT_LOW + ((i + 1) << 21)
         else:
-            low, high = (1 << 23) + ((i - 128) << 16), (1 << 23) + ((i - 127) << 16)
-        values += [low >> 2, (high - 1) >> 2] if i >= 128 else [low, high - 1]
-    return values
+            low, high = (1 << 29) + ((i - 128) << 22), (1 << 29) + ((i - 127) << 22)
+        values += [low, low + 1, high - 2, high - 1]
+    return [n for n in values if PIVOT_LOW < n < PIVOT_HIGH]
+
+
+def pivot_misses(n, Y2):
+    """Units of Y2 from 2^57 / n and relative error of 1/d, exact for integers."""
+    residual = abs(Y2 * n - (1 << 57))
+    return residual / n, residual / 2 ** 57
+
+
+def vector_rne(x, s):
+    q = x >> s
+    r = x - (q << s)
+    half = 1 << (s - 1)
+    return q + ((r > half) | ((r == half) & (q & 1 == 1)))
+
+
+def vector_y2(n):
+    """Y2 of the Pivot unit for normalized pivots n in [2^28, 2^30), on int64 arrays."""
+    seeds = numpy.array(m.SEED, dtype=numpy.int64)
+    index = numpy.where(n >= (1 << 29), 128 + ((n >> 22) & 0x7F), (n >> 21) & 0x7F)
+    Y0 = seeds[index]
+    S0 = vector_rne(Y0 * Y0, 14)
+    E = (1 << 44) - n * S0
+    Ek = vector_rne(E, 12)
+    Eh = vector_rne(numpy.abs(E), 19)
+    Esq = vector_rne(Eh * Eh, 18)
+    Et = vector_rne(E, 28)
+    Ec = vector_rne(Esq * Et, 16)
+    return numpy.minimum(vector_rne(S0 * ((1 << 32) + Ek + Esq + Ec), 19), (1 << 29) - 1)
 
 
 def check_pivot():
     rng = random.Random(21)
-    values = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 27) for _ in range(50000)] + seed_interval_ends() +
-              [2 ** 27 - 1, 2 ** 26 + 15, 2 ** 26, 2 ** 25 - 1, 2 ** 24 + 3, 2 ** 24, 2 ** 23 - 1, 2 ** 22])
-    worst = 0
+    pivots = (list(range(1, 4096)) + [rng.randrange(1, 2 ** 29) for _ in range(50000)] +
+              [2 ** 29 - 1, 2 ** 28 + 1, 2 ** 28, 2 ** 28 - 1, 2 ** 27, 2 ** 26 + 15, 2 ** 22, 2 ** 14 + 1])
+    normalized = (seed_interval_ends() + [PIVOT_LOW + 1, PIVOT_HIGH - 1] + PIVOT_WORST +
+                  [rng.randrange(PIVOT_LOW + 1, PIVOT_HIGH) for _ in range(50000)])
+    worst_unit = 0.0
     worst_relative = 0.0
-    for d in values:
+    bad_shift = 0
+
+    # Pivots through the normalization
+    for d in pivots:
         p = m.pivot(d)
-        exact = ((1 << 46) // p["n"] + 1) >> 1
-        worst = max(worst, abs(p["Y2"] - exact))
-        worst_relative = max(worst_relative, abs(p["Y2"] * 2.0 ** (p["z"] - 45) * d - 1))
+        if p["z"] % 2 or p["z"] < 0 or p["n"] != d << p["z"] or not PIVOT_LOW <= p["n"] < PIVOT_HIGH:
+            bad_shift += 1
+        if p["n"] == PIVOT_LOW:
+            continue
+        unit, relative = pivot_misses(p["n"], p["Y2"])
+        worst_unit = max(worst_unit, unit)
+        worst_relative = max(worst_relative, relative)
+
+    # Normalized pivots, each standing for d = n
+    for n in normalized:
+        unit, relative = pivot_misses(n, m.pivot(n)["Y2"])
+        worst_unit = max(worst_unit, unit)
+        worst_relative = max(worst_relative, relative)
+
+    low_end = m.pivot(PIVOT_LOW)["Y2"] == (1 << 29) - 1 and m.pivot(1)["Y2"] == (1 << 29) - 1
     clamped = m.pivot(0)["clamped"] and m.pivot(-5)["clamped"] and not m.pivot(1)["clamped"]
-    report("pivot", worst <= 1 and clamped,
-           "largest |Y2 - round(2^45 / n)| %d, worst relative error of 1/d %.2e over %d pivots"
-           % (worst, worst_relative, len(values)))
+    clamped = clamped and m.pivot(0)["Y2"] == m.pivot(1)["Y2"] and m.pivot(0)["z"] == 28
+    report("pivot", worst_unit <= PIVOT_UNIT_LIMIT and worst_relative < PIVOT_RELATIVE_LIMIT and low_end and
+           clamped and bad_shift == 0,
+           "largest |Y2 - 2^57 / n| %.3f units, worst relative error of 1/d %.2e over %d pivots, Y2 at n = 2^28 %s, "
+           "clamp %s, normalization misses %d"
+           % (worst_unit, worst_relative, len(pivots) + len(normalized), "2^29 - 1" if low_end else "wrong",
+              "right" if clamped else "wrong", bad_shift))
+
+
+def check_pivot_exhaustive():
+    """Every n in (2^28, 2^30), vectorized and checked against m.pivot on a sample first."""
+    rng = random.Random(24)
+    sample = numpy.array(seed_interval_ends() + [rng.randrange(PIVOT_LOW, PIVOT_HIGH) for _ in range(20000)],
+                         dtype=numpy.int64)
+    differ = int(numpy.sum(vector_y2(sample) != numpy.array([m.pivot(int(n))["Y2"] for n in sample])))
+    worst_unit = 0.0
+    worst_relative = 0.0
+    step = 1 << 23
+    for first in range(PIVOT_LOW + 1, PIVOT_HIGH, step):
+        n = numpy.arange(first, min(first + step, PIVOT_HIGH), dtype=numpy.int64)
+        residual = numpy.abs(vector_y2(n) * n - (1 << 57))
+        worst_unit = max(worst_unit, float(numpy.max(residual / n)))
+        worst_relative = max(worst_relative, float(numpy.max(residual)) / 2 ** 57)
+        if (first - PIVOT_LOW - 1) % (1 << 27) == 0:
+            print("  pivot sweep at n = 0x%08x" % first, flush=True)
+    report("pivot, every n", differ == 0 and worst_unit <= PIVOT_UNIT_LIMIT and worst_relative < PIVOT_RELATIVE_LIMIT,
+           "largest |Y2 - 2^57 / n| %.4f units, worst relative error of 1/d %.3e over n in (2^28, 2^30), "
+           "%d of %d sampled Y2 differ from the model" % (worst_unit, worst_relative, differ, len(sample)))
 
 
 # Weights and layers against float MMSE
@@ -208,7 +292,7 @@ def check_constructed(name, leakage, pivot_limit):
     float_pivots = float_ldl_pivots(result)
     pivot_error = max(abs(p - f) / f for p, f in zip(pivots, float_pivots))
     error = m.output_error(result)
-    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 2 and pivot_error < pivot_limit and
+    passed = (min(pivots) > 0 and result["clamps"] == 0 and result["e"] == 0 and pivot_error < pivot_limit and
               error < WEIGHT_ERROR_LIMIT)
     report(name, passed,
            "A diagonal %s, pivots %s (float %s, largest deviation %.0f%%), z %s, clamps %d, "
@@ -293,10 +377,10 @@ def check_weak_block_slots():
            % (len(fixed), rms, worst, registers["CLAMP_COUNT"]))
 
 
-def weak_pivot_figures(seed):
-    """Figures of one draw of the weak-pivot slots: layers of slots 2 to 4 against the float MMSE-IRC and against a
-    float solve of each RB's own matrix F, with the clamp and saturation counts."""
-    stream, reference = g.weak_pivot_slots(seed)
+def weak_pivot_figures(seed, beam_channel=None):
+    """Figures of one draw of the weak-pivot slots: layers of slots 2 to 4 against the float MMSE-IRC and against
+    float and float32 LDL^H solves of each RB's own matrix F, with the clamp and saturation counts."""
+    stream, reference = g.weak_pivot_slots(seed, beam_channel=beam_channel)
     stream.end()
     model = m.IrcModel()
     _, registers = model.run(stream.commands)
@@ -308,46 +392,68 @@ def weak_pivot_figures(seed):
     rms = float(numpy.sqrt(numpy.sum(abs(error) ** 2) / numpy.sum(abs(expected) ** 2)))
     worst = float(max(abs(error.real).max(), abs(error.imag).max()))
 
-    # Solve each RB's own F in floating point
-    data = [m.unpack_beat(command[1]) for command in stream.commands
-            if command[0] == "beat" and command[2] == m.TAG_DATA]
-    own_weights = {}
+    # Distance from the float solve of the own F, and how far past the float32 LDL^H solve's distance it goes
+    own = g.own_solve_layers(stream.commands, model)
     own_worst = 0.0
+    single_worst = 0.0
+    excess = -float("inf")
     for n in kept:
-        key = (model.output_solve[n], (n % 192) // m.RB_SUBCARRIERS)
-        if key not in own_weights:
-            result = model.solve_log[key[0]]["results"][key[1]]
-            H = numpy.array([[complex(*result["H"][i][l]) for l in range(m.NUM_LAYERS)]
-                             for i in range(m.NUM_BEAMS)])
-            own_weights[key] = numpy.linalg.solve(m.full_matrix(result["F"]), H)
-        y = numpy.array([complex(*c) for c in data[n]])
-        difference = fixed[n] - 2.0 ** g.WEAK_PIVOT_CONFIG["out_shift"] * (own_weights[key].conj().T @ y)
-        own_worst = max(own_worst, float(abs(difference.real).max()), float(abs(difference.imag).max()))
-    return dict(seed=seed, rms=rms, worst=worst, own_worst=own_worst, clamps=registers["CLAMP_COUNT"],
-                sat=registers["SAT_COUNT"], saturations=sum(result["saturations"] for result in solved),
+        exact, single = own[n]
+        for part in (numpy.real, numpy.imag):
+            distance = abs(part(fixed[n] - exact))
+            single_distance = g.single_distance(part(single), part(exact))
+            own_worst = max(own_worst, float(distance.max()))
+            single_worst = max(single_worst, float(single_distance.max()))
+            excess = max(excess, float((distance - numpy.maximum(WEAK_LAYER_OWN_LIMIT, single_distance)).max()))
+    return dict(seed=seed, rms=rms, worst=worst, own_worst=own_worst, single_worst=single_worst, own_excess=excess,
+                clamps=registers["CLAMP_COUNT"], sat=registers["SAT_COUNT"],
+                saturations=sum(result["saturations"] for result in solved),
                 float_pivot=min(min(float_ldl_pivots(result)) for result in solved))
 
 
 def weak_pivot_passed(figures):
     return (figures["float_pivot"] > 0 and figures["clamps"] == 0 and figures["sat"] == 0 and
-            figures["saturations"] == 0 and figures["rms"] <= WEAK_LAYER_RMS_LIMIT and
-            figures["own_worst"] <= WEAK_LAYER_OWN_LIMIT)
+            figures["saturations"] == 0 and figures["rms"] <= WEAK_LAYER_RMS_LIMIT and figures["own_excess"] <= 0)
+
+
+def weak_pivot_detail(figures):
+    return ("slots 2 to 4: relative rms error %.2e and worst %.1f LSB against the float MMSE-IRC, worst %.1f LSB "
+            "against the float solve of the own F (float32 LDL^H %.1f), CLAMP_COUNT %d, SAT_COUNT %d, solve "
+            "saturations %d, smallest float LDL^H pivot %.1f"
+            % (figures["rms"], figures["worst"], figures["own_worst"], figures["single_worst"], figures["clamps"],
+               figures["sat"], figures["saturations"], figures["float_pivot"]))
 
 
 def check_weak_pivot_slots():
     for seed in list(range(WEAK_PIVOT_DRAWS)) + WEAK_PIVOT_SEEDS:
         figures = weak_pivot_figures(seed)
-        report("weak pivots at DIAG_LOAD 1, draw %d" % seed, weak_pivot_passed(figures),
-               "slots 2 to 4: relative rms error %.2e and worst %.1f LSB against the float MMSE-IRC, worst %.1f LSB "
-               "against the float solve of the own F, CLAMP_COUNT %d, SAT_COUNT %d, solve saturations %d, smallest "
-               "float LDL^H pivot %.1f"
-               % (figures["rms"], figures["worst"], figures["own_worst"], figures["clamps"], figures["sat"],
-                  figures["saturations"], figures["float_pivot"]))
+        report("weak pivots at DIAG_LOAD 1, draw %d" % seed, weak_pivot_passed(figures), weak_pivot_detail(figures))
+
+
+def check_beam_weak_pivot_slots():
+    for seed in BEAM_PIVOT_SEEDS:
+        figures = weak_pivot_figures(seed, beam_channel=g.BEAM_CHANNEL)
+        report("beam-concentrated weak pivots, draw %d" % seed, weak_pivot_passed(figures), weak_pivot_detail(figures))
+
+    # Summarize the other draws in one line
+    failed = []
+    worst = dict(rms=0.0, own_worst=0.0, single_worst=0.0)
+    for seed in range(BEAM_PIVOT_DRAWS):
+        figures = weak_pivot_figures(seed, beam_channel=g.BEAM_CHANNEL)
+        if not weak_pivot_passed(figures):
+            failed.append(seed)
+            print("  draw %d: %s" % (seed, weak_pivot_detail(figures)), flush=True)
+        for key in worst:
+            worst[key] = max(worst[key], figures[key])
+    report("beam-concentrated weak pivots, draws 0 to %d" % (BEAM_PIVOT_DRAWS - 1), not failed,
+           "%d of %d failed %s, largest rms error %.2e, worst %.1f LSB against the own F (float32 LDL^H %.1f)"
+           % (len(failed), BEAM_PIVOT_DRAWS, failed, worst["rms"], worst["own_worst"], worst["single_worst"]))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject-gain", action="store_true")
+    parser.add_argument("--every-pivot", action="store_true")
     args = parser.parse_args()
     check_rounding()
     check_pivot()
@@ -359,6 +465,9 @@ def main():
     check_weak_blocks()
     check_weak_block_slots()
     check_weak_pivot_slots()
+    check_beam_weak_pivot_slots()
+    if args.every_pivot:
+        check_pivot_exhaustive()
     failed = results.count(False)
     print("%s: %d checks, %d failed" % ("PASS" if not failed else "FAIL", len(results), failed))
     sys.exit(1 if failed else 0)
