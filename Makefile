@@ -339,6 +339,39 @@ bench-fold-copy-bad:
 	fi
 	@echo "bench_lanes rejected the fold that drops its copy writes, as it must"
 
+# The runs at three lanes must fail on the s28 solve of commit db0e65a (its RTL, macros and model), in cholesky_range
+# alone and only once its case beam_weak_pivots has started, although that RTL matches its own model's vectors.
+# The target reads the commit from the repository's history.
+S28_COMMIT := db0e65a
+S28_WORK := $(BUILD)/bench_beam_pivots_bad
+.PHONY: bench-beam-pivots-bad
+test: bench-beam-pivots-bad
+
+bench-beam-pivots-bad:
+	@echo "== scripts/bench_lanes.py at 3 lanes on the s28 solve of $(S28_COMMIT), with its own model's vectors"
+	@git cat-file -e '$(S28_COMMIT)^{commit}' || { echo "commit $(S28_COMMIT) is not in this checkout"; exit 1; }
+	@mkdir -p $(S28_WORK)
+	rm -rf $(S28_WORK)/design.json $(S28_WORK)/rtl $(S28_WORK)/tb $(S28_WORK)/model $(S28_WORK)/tests
+	git archive $(S28_COMMIT) design.json rtl tb/macros model/irc_model.py tests/cases | tar -x -C $(S28_WORK)
+	cp tb/irc_tb.sv $(S28_WORK)/tb/
+	cp model/gen_cases.py $(S28_WORK)/model/
+	cd $(S28_WORK) && python3 model/gen_cases.py beam_weak_pivots
+	@if (cd $(S28_WORK) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 3 --work bench) \
+	  | tee $(S28_WORK)/bench_lanes.log; then \
+	  echo "bench_lanes passed the s28 solve"; exit 1; \
+	fi
+	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 3 lanes: test=cholesky_range$$' $(S28_WORK)/bench_lanes.log; then \
+	  echo "bench_lanes failed, but not on cholesky_range alone"; exit 1; \
+	fi
+	@if ! awk '/^PASS beam_weak_pivots: case beam_weak_pivots starts/ {seen = 1} /^ERROR/ {if (seen) caught = 1; else early = 1} \
+	  END {exit !(caught && !early)}' "$(S28_WORK)/bench/test=cholesky_range.log"; then \
+	  echo "cholesky_range failed, but not in its case beam_weak_pivots"; exit 1; \
+	fi
+	@if ! grep -q "beam_weak_pivots: .* layer values outside the float solve's bounds" "$(S28_WORK)/bench/test=cholesky_range.log"; then \
+	  echo "beam_weak_pivots failed, but not on the layer bounds"; exit 1; \
+	fi
+	@echo "bench_lanes rejected the s28 solve, as it must"
+
 # SLVT share of the standard cells, on the final database unless SLVT_ODB names another
 SLVT_ODB ?= $(BUILD)/final.odb
 slvt-share:

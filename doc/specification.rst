@@ -730,10 +730,23 @@ checks the stream protocols, the pass-through latency in every cycle and the res
        guard beats after a finished set. ``errors`` also resets the core in every window of the back substitution in
        which a lane holds a weight result, and ``cholesky_range`` also runs weak pivots after strong layers at
        DIAG_LOAD 1 (``weak_pivots``, and the draws ``weak_pivots_clamp`` and ``weak_pivots_range``, whose weakest
-       pivot and largest weight need the s28 solve) and an interferer on one beam that alone sets the block exponent.
+       pivot and largest weight an s26 solve clamps or overflows) and an interferer on one beam that alone sets the
+       block exponent. It ends with ``beam_weak_pivots``, a draw of the weak-pivot slots with beam-concentrated
+       channels on which the s28 solve clamps a pivot. For that case the testbench also checks two things that do
+       not come from the model's vectors: CLAMP_COUNT and SAT_COUNT read 0, and every layer value of slots 2 to 4
+       lies within the bounds of the case's ``bounds.hex``. The generator writes those bounds from a float solve of
+       each RB's own F, 128 LSB either side, or as far as a float32 LDL^H solve of F lies from it where that is
+       farther. So a design that matches a wrong model's vectors still fails (``make bench-beam-pivots-bad``).
        ``manyfold`` also runs ``fold_copy``, in which two folds fill subbands 0 and 1 with different interferers and
        a third samples subband 0 alone, so subband 1 is copied, and the data that follows covers the RBs of both
        subbands
+   * - ``make model-check``
+     - the model against floating point: ``model/selftest.py`` checks Y2 against its bound in section Pivot unit for
+       every n in (2^28, 2^30), and the weak-pivot slots at DIAG_LOAD 1 with uniform channels and with
+       beam-concentrated channels (64 draws and ten on which the s28 solve failed). Every draw must give no clamp,
+       no saturated value, layers of slots 2 to 4 within a relative rms error of 2e-3 of the float MMSE-IRC, and
+       every layer value within the bounds that ``beam_weak_pivots`` uses. ``scripts/weak_pivot_sweep.py`` applies
+       the same rule to 10,000 draws of each kind
    * - RTL assertions
      - the pivot loop of at most 18 cycles, the lane schedule's overwrite margins, the output queue and the estimate
        rule

@@ -144,6 +144,7 @@ module irc_tb;
   // Case vectors
   logic [271:0] stim [STIM_DEPTH];
   logic [159:0] expect_mem [EXPECT_DEPTH];
+  logic [543:0] bounds_mem [EXPECT_DEPTH];
   int stim_lines;
   int beat_total;
   int accept_cycle [STIM_DEPTH];
@@ -156,6 +157,12 @@ module irc_tb;
   int slot_data_first;
   int slot_data_last;
   int slot_end_line;
+
+  // Layer bounds from float solves of each RB's own matrix
+  bit    bounds_on;
+  int    bound_values;
+  int    bound_misses;
+  int    bound_worst;
 
   // Bench state
   int    cycle;
@@ -477,6 +484,7 @@ module irc_tb;
               error($sformatf("layer beat %0d (data beat %0d of the case) mismatch: expected %s last %0d, received %s last %0d",
                               entry, expected[159:140], layers(expected[127:0]), expected[128], layers(lyr_data), lyr_last));
             end
+            if (bounds_on) check_bounds(entry);
           end else if (entry == ZERO_LAYERS || entry == ZERO_LAYERS_LAST) begin
             if (lyr_data !== 128'h0 || lyr_last !== (entry == ZERO_LAYERS_LAST)) begin
               error($sformatf("layer beat without weights: expected zero last %0d, received %s last %0d",
@@ -915,6 +923,62 @@ module irc_tb;
     $display("CASE %s from %s: %0d commands, %0d beats, %0d reference layer beats", name, stim_path, stim_lines, beat_total, data_beats);
   endtask
 
+  // Load a case's layer bounds, one line a layer beat as in expect.hex
+  task automatic load_bounds(input string name);
+    string path;
+    int fd;
+    int lines;
+
+    path = {case_root, "/", name, "/bounds.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fatal($sformatf("case %s: %s is missing", name, path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < EXPECT_DEPTH; i++) bounds_mem[i] = {544{1'b1}};
+    $readmemh(path, bounds_mem);
+
+    // Match every line to its layer beat
+    lines = 0;
+    while (lines < EXPECT_DEPTH && expect_mem[lines] != {160{1'b1}}) begin
+      if (bounds_mem[lines][543:512] != 32'(expect_mem[lines][159:140])) begin
+        fatal($sformatf("case %s: bounds line %0d is not for data beat %0d", name, lines, expect_mem[lines][159:140]));
+        return;
+      end
+      lines = lines + 1;
+    end
+    bound_values = 0;
+    bound_misses = 0;
+    bound_worst = 0;
+    bounds_on = 1'b1;
+    $display("BOUNDS %s from %s: %0d lines", name, path, lines);
+  endtask
+
+  // Check each part of a layer beat against its bounds, skipping beats whose bounds are open
+  function automatic void check_bounds(input int entry);
+    logic signed [15:0] part;
+    logic signed [31:0] low;
+    logic signed [31:0] high;
+    int past;
+    if (bounds_mem[entry][63:0] == {32'h7FFF_FFFF, 32'h8000_0000}) return;
+    for (int k = 0; k < 8; k++) begin
+      part = lyr_data[16*k +: 16];
+      low = bounds_mem[entry][64*k +: 32];
+      high = bounds_mem[entry][64*k + 32 +: 32];
+      bound_values = bound_values + 1;
+      past = part < low ? low - part : part > high ? part - high : 0;
+      if (past > 0) begin
+        bound_misses = bound_misses + 1;
+        if (past > bound_worst) bound_worst = past;
+        if (bound_misses <= 4) begin
+          $display("BOUND layer beat %0d, layer %0d %s: %0d outside %0d to %0d", entry, k / 2, k % 2 ? "Q" : "I",
+                   part, low, high);
+        end
+      end
+    end
+  endfunction
+
   // Beats beyond 4 NUM_RB are dropped, so the slot must still give the model's layers. The surplus runs the
   // RB count past 255 and the word count past 1023.
   task automatic send_extra_estimates(input logic [255:0] data, input int beat, input string label);
@@ -1143,6 +1207,26 @@ module irc_tb;
     if (error_count != 0) return;
     clear_options();
     run_pass(name, aborted);
+  endtask
+
+  // Run a case with layer bounds, which must also end with no clamp and no saturated layer beat
+  task automatic run_bounded_case(input string name);
+    bit aborted;
+    load_case(name);
+    if (error_count != 0) return;
+    load_bounds(name);
+    if (error_count != 0) return;
+    clear_options();
+    run_pass(name, aborted);
+    bounds_on = 1'b0;
+    if (bound_misses != 0) begin
+      error($sformatf("%s: %0d of %0d layer values outside the float solve's bounds, up to %0d LSB past", name,
+                      bound_misses, bound_values, bound_worst));
+    end else begin
+      $display("PASS %s: %0d layer values within the float solve's bounds", name, bound_values);
+    end
+    ahb_check(ADDR_CLAMP_COUNT, 32'd0, 32'hFFFF_FFFF, {name, ": CLAMP_COUNT"});
+    ahb_check(ADDR_SAT_COUNT, 32'd0, 32'hFFFF_FFFF, {name, ": SAT_COUNT"});
   endtask
 
   task automatic test_workload();
@@ -2242,6 +2326,7 @@ module irc_tb;
     gap_percent_setting = 0;
     gap_max_setting = 1;
     clear_options();
+    bounds_on = 1'b0;
     for (int i = 1; i <= 4; i++) reg_image[i] = reset_value(12'(4 * i));
     for (int i = 0; i < 4; i++) dl_history[i] = '0;
 
@@ -2294,6 +2379,7 @@ module irc_tb;
         if (error_count == 0) run_case("beam_interferer");
         if (error_count == 0) run_case("weak_pivots_clamp");
         if (error_count == 0) run_case("weak_pivots_range");
+        if (error_count == 0) run_bounded_case("beam_weak_pivots");
       end
       "back_to_back": begin
         test_back_to_back();
