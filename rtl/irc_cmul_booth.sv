@@ -1,59 +1,58 @@
 // Booth radix-4 partial products reduced to four rows
 
 module irc_cmul_booth (
-  input  logic [28:0] multiplicand,
-  input  logic [13:0] digit_neg,
-  input  logic [13:0] digit_one,
-  input  logic [13:0] digit_two,
-  output logic [57:0] row0,
-  output logic [57:0] row1,
-  output logic [57:0] row2,
-  output logic [57:0] row3
+  input  logic [30:0] multiplicand,
+  input  logic [14:0] digit_neg,
+  input  logic [14:0] digit_one,
+  input  logic [14:0] digit_two,
+  output logic [61:0] row0,
+  output logic [61:0] row1,
+  output logic [61:0] row2,
+  output logic [61:0] row3
 );
 
-  function automatic logic [115:0] csa(input logic [57:0] a, input logic [57:0] b, input logic [57:0] c);
-    logic [57:0] sum;
-    logic [57:0] carry;
+  function automatic logic [123:0] csa(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
+    logic [61:0] sum;
+    logic [61:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
-  logic [57:0] pp [14];
-  logic [57:0] l1 [10];
-  logic [57:0] l2 [7];
-  logic [57:0] l3 [5];
+  logic [61:0] pp [15];
+  logic [61:0] l1 [10];
+  logic [61:0] l2 [7];
+  logic [61:0] l3 [5];
 
   // Select the partial products. Each row inverts its sign bit and carries a one above it, and the first row
   // takes its sign twice, which together extend every row's sign. A row's negation bit goes into the free low
   // bits of the next row; the last digit's is added by the caller with the rounding half.
   always_comb begin
-    logic [30:0] magnitude;
-    logic [30:0] product;
-    for (int i = 0; i < 14; i++) begin
+    logic [32:0] magnitude;
+    logic [32:0] product;
+    for (int i = 0; i < 15; i++) begin
       magnitude = '0;
       if (digit_one[i]) begin
-        magnitude = {{2{multiplicand[28]}}, multiplicand};
+        magnitude = {{2{multiplicand[30]}}, multiplicand};
       end else if (digit_two[i]) begin
-        magnitude = {multiplicand[28], multiplicand, 1'b0};
+        magnitude = {multiplicand[30], multiplicand, 1'b0};
       end
-      product = magnitude ^ {31{digit_neg[i]}};
+      product = magnitude ^ {33{digit_neg[i]}};
       if (i == 0) begin
-        pp[i] = {25'd0, ~product[30], product[30], product};
+        pp[i] = {27'd0, ~product[32], product[32], product};
       end else begin
-        pp[i] = (58'({1'b1, ~product[30], product[29:0]}) << (2 * i)) | (58'(digit_neg[i - 1]) << (2 * i - 2));
+        pp[i] = (62'({1'b1, ~product[32], product[31:0]}) << (2 * i)) | (62'(digit_neg[i - 1]) << (2 * i - 2));
       end
     end
   end
 
-  // Reduce fourteen rows to ten
+  // Reduce fifteen rows to ten
   always_comb begin
     {l1[1], l1[0]} = csa(pp[0], pp[1], pp[2]);
     {l1[3], l1[2]} = csa(pp[3], pp[4], pp[5]);
     {l1[5], l1[4]} = csa(pp[6], pp[7], pp[8]);
     {l1[7], l1[6]} = csa(pp[9], pp[10], pp[11]);
-    l1[8] = pp[12];
-    l1[9] = pp[13];
+    {l1[9], l1[8]} = csa(pp[12], pp[13], pp[14]);
   end
 
   // Reduce ten rows to seven

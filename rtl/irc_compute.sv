@@ -8,18 +8,18 @@ module irc_compute #(
   input  logic                 test_se,
   // external MAC port, guard and data phases
   input  logic [LANES-1:0]     ext_valid,
-  input  logic [LANES*28-1:0]  ext_a_re,
-  input  logic [LANES*28-1:0]  ext_a_im,
-  input  logic [LANES*28-1:0]  ext_b_re,
-  input  logic [LANES*28-1:0]  ext_b_im,
+  input  logic [LANES*30-1:0]  ext_a_re,
+  input  logic [LANES*30-1:0]  ext_a_im,
+  input  logic [LANES*30-1:0]  ext_b_re,
+  input  logic [LANES*30-1:0]  ext_b_im,
   input  logic [LANES-1:0]     ext_first,
   input  logic [LANES-1:0]     ext_last,
   input  logic [LANES-1:0]     ext_acc,
   input  logic [4:0]           ext_shift,
   input  logic [LANES*8-1:0]   ext_tag,
   output logic [LANES-1:0]     ext_res_valid,
-  output logic [LANES*58-1:0]  ext_res_re,
-  output logic [LANES*58-1:0]  ext_res_im,
+  output logic [LANES*62-1:0]  ext_res_re,
+  output logic [LANES*62-1:0]  ext_res_im,
   output logic [LANES*8-1:0]   ext_res_tag,
   // solve control
   input  logic                 solve_start,
@@ -47,8 +47,8 @@ module irc_compute #(
 
   logic [LANES-1:0]       sol_valid;
   logic [LANES-1:0][1:0]  sol_a_sel;
-  logic [LANES-1:0][55:0] sol_a;
-  logic [LANES-1:0][55:0] sol_b;
+  logic [LANES-1:0][59:0] sol_a;
+  logic [LANES-1:0][59:0] sol_b;
   logic [LANES-1:0]       sol_conj;
   logic [LANES-1:0]       sol_neg;
   logic [LANES-1:0]       sol_first;
@@ -62,10 +62,10 @@ module irc_compute #(
   logic [LANES-1:0][79:0] bias_value;
   logic [LANES-1:0]       res_valid;
   logic [LANES-1:0]       res_ext;
-  logic [LANES-1:0][57:0] res_re;
-  logic [LANES-1:0][57:0] res_im;
+  logic [LANES-1:0][61:0] res_re;
+  logic [LANES-1:0][61:0] res_im;
   logic [LANES-1:0][7:0]  res_tag;
-  logic [LANES-1:0][55:0] res_sat;
+  logic [LANES-1:0][59:0] res_sat;
 
   irc_lane_array #(
     .LANES (LANES)
@@ -118,8 +118,8 @@ module irc_compute #(
   // External results
   for (genvar n = 0; n < LANES; n++) begin : g_ext
     assign ext_res_valid[n] = res_valid[n] & res_ext[n];
-    assign ext_res_re[58 * n +: 58] = res_re[n];
-    assign ext_res_im[58 * n +: 58] = res_im[n];
+    assign ext_res_re[62 * n +: 62] = res_re[n];
+    assign ext_res_im[62 * n +: 62] = res_im[n];
     assign ext_res_tag[8 * n +: 8] = res_tag[n];
 
     ext_latency: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

@@ -266,8 +266,8 @@ module irc_core #(
   logic [LANES-1:0]    ext_res_valid;
   // Guard terms fit in 27 bits and layer sums in 36, so the upper result bits stay unused
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES*58-1:0] ext_res_re;
-  logic [LANES*58-1:0] ext_res_im;
+  logic [LANES*62-1:0] ext_res_re;
+  logic [LANES*62-1:0] ext_res_im;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES*8-1:0]  ext_res_tag;
   logic [LANES*27-1:0] guard_res_re;
@@ -280,10 +280,10 @@ module irc_core #(
   logic [LANES*64-1:0] fold_rf_rdata;
 
   for (genvar n = 0; n < LANES; n++) begin : g_res
-    assign guard_res_re[27*n +: 27] = ext_res_re[58*n +: 27];
-    assign guard_res_im[27*n +: 27] = ext_res_im[58*n +: 27];
-    assign data_res_re[36*n +: 36] = ext_res_re[58*n +: 36];
-    assign data_res_im[36*n +: 36] = ext_res_im[58*n +: 36];
+    assign guard_res_re[27*n +: 27] = ext_res_re[62*n +: 27];
+    assign guard_res_im[27*n +: 27] = ext_res_im[62*n +: 27];
+    assign data_res_re[36*n +: 36] = ext_res_re[62*n +: 36];
+    assign data_res_im[36*n +: 36] = ext_res_im[62*n +: 36];
   end
 
   irc_guard_acc #(
@@ -366,8 +366,8 @@ module irc_core #(
   // Data engine and output stage
   logic [LANES-1:0]    data_ext_valid;
   logic [LANES*3-1:0]  data_beam;
-  logic [LANES*28-1:0] data_ext_b_re;
-  logic [LANES*28-1:0] data_ext_b_im;
+  logic [LANES*30-1:0] data_ext_b_re;
+  logic [LANES*30-1:0] data_ext_b_im;
   logic [LANES-1:0]    data_ext_first;
   logic [LANES-1:0]    data_ext_last;
   logic [LANES-1:0]    data_ext_acc;
@@ -451,10 +451,10 @@ module irc_core #(
 
   // Lane array and solve engine
   logic [LANES-1:0]    ext_valid;
-  logic [LANES*28-1:0] ext_a_re;
-  logic [LANES*28-1:0] ext_a_im;
-  logic [LANES*28-1:0] ext_b_re;
-  logic [LANES*28-1:0] ext_b_im;
+  logic [LANES*30-1:0] ext_a_re;
+  logic [LANES*30-1:0] ext_a_im;
+  logic [LANES*30-1:0] ext_b_re;
+  logic [LANES*30-1:0] ext_b_im;
   logic [LANES-1:0]    ext_first;
   logic [LANES-1:0]    ext_last;
   logic [LANES-1:0]    ext_acc;
@@ -478,10 +478,10 @@ module irc_core #(
     assign beam_a = bcast_data[32*beam_a_sel +: 32];
     assign beam_b = bcast_data[32*guard_beam_b[3*n +: 3] +: 32];
 
-    assign ext_a_re[28*n +: 28] = {{12{beam_a[15]}}, beam_a[15:0]};
-    assign ext_a_im[28*n +: 28] = {{12{beam_a[31]}}, beam_a[31:16]};
-    assign ext_b_re[28*n +: 28] = guard_owner ? {{12{beam_b[15]}}, beam_b[15:0]} : data_ext_b_re[28*n +: 28];
-    assign ext_b_im[28*n +: 28] = guard_owner ? {{12{beam_b[31]}}, beam_b[31:16]} : data_ext_b_im[28*n +: 28];
+    assign ext_a_re[30*n +: 30] = {{14{beam_a[15]}}, beam_a[15:0]};
+    assign ext_a_im[30*n +: 30] = {{14{beam_a[31]}}, beam_a[31:16]};
+    assign ext_b_re[30*n +: 30] = guard_owner ? {{14{beam_b[15]}}, beam_b[15:0]} : data_ext_b_re[30*n +: 30];
+    assign ext_b_im[30*n +: 30] = guard_owner ? {{14{beam_b[31]}}, beam_b[31:16]} : data_ext_b_im[30*n +: 30];
   end
 
   assign ext_valid = guard_owner ? guard_ext_valid : data_ext_valid;

@@ -20,8 +20,8 @@ module irc_data_engine #(
 
   output logic [LANES-1:0]    ext_valid,
   output logic [LANES*3-1:0]  ext_beam,
-  output logic [LANES*28-1:0] ext_b_re,
-  output logic [LANES*28-1:0] ext_b_im,
+  output logic [LANES*30-1:0] ext_b_re,
+  output logic [LANES*30-1:0] ext_b_im,
   output logic [LANES-1:0]    ext_first,
   output logic [LANES-1:0]    ext_last,
   output logic [LANES-1:0]    ext_acc,
@@ -348,8 +348,8 @@ module irc_data_engine #(
 
     assign ext_valid[n] = op_valid;
     assign ext_beam[3*n +: 3] = op_beam;
-    assign ext_b_re[28*n +: 28] = {{12{weight[15]}}, weight[15:0]};
-    assign ext_b_im[28*n +: 28] = {{12{weight[31]}}, weight[31:16]};
+    assign ext_b_re[30*n +: 30] = {{14{weight[15]}}, weight[15:0]};
+    assign ext_b_im[30*n +: 30] = {{14{weight[31]}}, weight[31:16]};
     assign ext_acc[n] = op_acc;
     assign ext_first[n] = op_first;
     assign ext_last[n] = op_last;

@@ -5,10 +5,10 @@ module irc_lane (
   input  logic               rst_n,
   // external operation
   input  logic               ext_valid,
-  input  logic signed [27:0] ext_a_re,
-  input  logic signed [27:0] ext_a_im,
-  input  logic signed [27:0] ext_b_re,
-  input  logic signed [27:0] ext_b_im,
+  input  logic signed [29:0] ext_a_re,
+  input  logic signed [29:0] ext_a_im,
+  input  logic signed [29:0] ext_b_re,
+  input  logic signed [29:0] ext_b_im,
   input  logic               ext_first,
   input  logic               ext_last,
   input  logic               ext_acc,
@@ -17,10 +17,10 @@ module irc_lane (
   // solve operation
   input  logic               sol_valid,
   input  logic [1:0]         sol_a_sel,
-  input  logic signed [27:0] sol_a_re,
-  input  logic signed [27:0] sol_a_im,
-  input  logic signed [27:0] sol_b_re,
-  input  logic signed [27:0] sol_b_im,
+  input  logic signed [29:0] sol_a_re,
+  input  logic signed [29:0] sol_a_im,
+  input  logic signed [29:0] sol_b_re,
+  input  logic signed [29:0] sol_b_im,
   input  logic               sol_conj,
   input  logic               sol_neg,
   input  logic               sol_first,
@@ -36,24 +36,24 @@ module irc_lane (
   // result
   output logic               res_valid,
   output logic               res_ext,
-  output logic signed [57:0] res_re,
-  output logic signed [57:0] res_im,
+  output logic signed [61:0] res_re,
+  output logic signed [61:0] res_im,
   output logic [7:0]         res_tag,
-  output logic signed [27:0] res_sat_re,
-  output logic signed [27:0] res_sat_im,
+  output logic signed [29:0] res_sat_re,
+  output logic signed [29:0] res_sat_im,
   output logic               busy
 );
 
   localparam logic [1:0] SelForward = 2'd1;
   localparam logic [1:0] SelHeld = 2'd2;
 
-  function automatic logic signed [27:0] sat28(input logic signed [57:0] x);
-    if (x > 58'sd134217727) begin
-      return 28'sd134217727;
-    end else if (x < -58'sd134217728) begin
-      return -28'sd134217728;
+  function automatic logic signed [29:0] sat30(input logic signed [61:0] x);
+    if (x > 62'sd536870911) begin
+      return 30'sd536870911;
+    end else if (x < -62'sd536870912) begin
+      return -30'sd536870912;
     end
-    return x[27:0];
+    return x[29:0];
   endfunction
 
   typedef struct packed {
@@ -80,21 +80,21 @@ module irc_lane (
     logic [7:0] tag;
   } stage_t;
 
-  logic signed [27:0] forward_re;
-  logic signed [27:0] forward_im;
-  logic signed [27:0] held_re;
-  logic signed [27:0] held_im;
+  logic signed [29:0] forward_re;
+  logic signed [29:0] forward_im;
+  logic signed [29:0] held_re;
+  logic signed [29:0] held_im;
 
-  assign forward_re = sat28(res_re);
-  assign forward_im = sat28(res_im);
+  assign forward_re = sat30(res_re);
+  assign forward_im = sat30(res_im);
   assign res_sat_re = forward_re;
   assign res_sat_im = forward_im;
 
   // Select the operands
-  logic signed [27:0] op_a_re;
-  logic signed [27:0] op_a_im;
-  logic signed [27:0] op_b_re;
-  logic signed [27:0] op_b_im;
+  logic signed [29:0] op_a_re;
+  logic signed [29:0] op_a_im;
+  logic signed [29:0] op_b_re;
+  logic signed [29:0] op_b_im;
   logic               op_valid;
   control_t           op_ctl;
   control_t           next_ctl;
@@ -140,18 +140,18 @@ module irc_lane (
   end
 
   // Accumulators
-  logic signed [57:0] acc0_re;
-  logic signed [57:0] acc0_im;
-  logic signed [57:0] acc1_re;
-  logic signed [57:0] acc1_im;
-  logic [57:0]        flush_re;
-  logic [57:0]        flush_im;
+  logic signed [61:0] acc0_re;
+  logic signed [61:0] acc0_im;
+  logic signed [61:0] acc1_re;
+  logic signed [61:0] acc1_im;
+  logic [61:0]        flush_re;
+  logic [61:0]        flush_im;
 
   // Multiply
-  logic [57:0] re_x;
-  logic [57:0] re_y;
-  logic [57:0] im_x;
-  logic [57:0] im_y;
+  logic [61:0] re_x;
+  logic [61:0] re_y;
+  logic [61:0] im_x;
+  logic [61:0] im_y;
   stage_t      ctl_1;
   stage_t      ctl_2;
   stage_t      ctl_3;
@@ -191,8 +191,8 @@ module irc_lane (
   end
 
   // Add the rows, or an accumulator and half of the rounding step, and shift by whole nibbles
-  logic [57:0]        value_re;
-  logic [57:0]        value_im;
+  logic [61:0]        value_re;
+  logic [61:0]        value_im;
   logic [4:0]         coarse_shift;
 
   // The rounding pass reads its accumulator a stage early, so no write to it may be two stages ahead
@@ -203,8 +203,8 @@ module irc_lane (
   assign value_im = im_x + im_y;
   assign coarse_shift = {ctl_3.shift[4:2], 2'd0};
 
-  logic signed [57:0] term_re;
-  logic signed [57:0] term_im;
+  logic signed [61:0] term_re;
+  logic signed [61:0] term_im;
   logic               term_low_re;
   logic               term_low_im;
   logic               valid_4;
@@ -234,8 +234,8 @@ module irc_lane (
   end
 
   // Finish the shift, round ties to even and accumulate
-  function automatic logic signed [57:0] finish(input logic signed [57:0] value, input logic low, input logic [4:0] shift);
-    logic signed [57:0] shifted;
+  function automatic logic signed [61:0] finish(input logic signed [61:0] value, input logic low, input logic [4:0] shift);
+    logic signed [61:0] shifted;
     logic [2:0]         mask;
     logic               tie;
     shifted = value >>> shift[1:0];
@@ -245,16 +245,16 @@ module irc_lane (
     return shifted;
   endfunction
 
-  logic signed [57:0] rounded_re;
-  logic signed [57:0] rounded_im;
+  logic signed [61:0] rounded_re;
+  logic signed [61:0] rounded_im;
   logic signed [39:0] bias0_re;
   logic signed [39:0] bias0_im;
   logic signed [39:0] bias1_re;
   logic signed [39:0] bias1_im;
-  logic signed [57:0] base_re;
-  logic signed [57:0] base_im;
-  logic signed [57:0] sum_re;
-  logic signed [57:0] sum_im;
+  logic signed [61:0] base_re;
+  logic signed [61:0] base_im;
+  logic signed [61:0] sum_re;
+  logic signed [61:0] sum_im;
   logic               forward_sum;
 
   assign rounded_re = finish(term_re, term_low_re, shift_4);
@@ -277,11 +277,11 @@ module irc_lane (
       end
     end else if (ctl_3.bias) begin
       if (bias_load[ctl_3.acc]) begin
-        base_re <= 58'(bias_re);
-        base_im <= 58'(bias_im);
+        base_re <= 62'(bias_re);
+        base_im <= 62'(bias_im);
       end else begin
-        base_re <= 58'(ctl_3.acc ? bias1_re : bias0_re);
-        base_im <= 58'(ctl_3.acc ? bias1_im : bias0_im);
+        base_re <= 62'(ctl_3.acc ? bias1_re : bias0_re);
+        base_im <= 62'(ctl_3.acc ? bias1_im : bias0_im);
       end
     end else begin
       base_re <= '0;

@@ -7,27 +7,27 @@ module irc_pivot (
   input  logic [2:0]         start_index,
   input  logic               start_next,
   output logic [2:0]         read_index,
-  input  logic signed [27:0] read_data,
+  input  logic signed [29:0] read_data,
   input  logic               q_valid,
-  input  logic [26:0]        q_value,
+  input  logic [28:0]        q_value,
   output logic               shift_valid,
   output logic [4:0]         shift,
   output logic               clamp,
   output logic               y2_valid,
-  output logic [22:0]        y2,
+  output logic [28:0]        y2,
   output logic [2:0]         index,
   output logic               next_valid,
-  output logic signed [27:0] next_value,
+  output logic signed [29:0] next_value,
   output logic               busy
 );
 
-  // Booth digits of a signed 24-bit multiplier
-  function automatic logic [35:0] booth(input logic [23:0] x);
-    logic [11:0] digit_neg;
-    logic [11:0] digit_one;
-    logic [11:0] digit_two;
+  // Booth digits of a signed 30-bit multiplier
+  function automatic logic [44:0] booth(input logic [29:0] x);
+    logic [14:0] digit_neg;
+    logic [14:0] digit_one;
+    logic [14:0] digit_two;
     logic low;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 15; i++) begin
       low = (i == 0) ? 1'b0 : x[2 * i - 1];
       digit_one[i] = x[2 * i] ^ low;
       digit_two[i] = (x[2 * i + 1] & ~x[2 * i] & ~low) | (~x[2 * i + 1] & x[2 * i] & low);
@@ -36,35 +36,44 @@ module irc_pivot (
     return {digit_two, digit_one, digit_neg};
   endfunction
 
-  function automatic logic [115:0] csa(input logic [57:0] a, input logic [57:0] b, input logic [57:0] c);
-    logic [57:0] sum;
-    logic [57:0] carry;
+  function automatic logic [123:0] csa(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
+    logic [61:0] sum;
+    logic [61:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   // Reduce four product rows and two addends to two rows
-  function automatic logic [115:0] reduce(input logic [57:0] rows [4], input logic [57:0] add0, input logic [57:0] add1);
-    logic [57:0] s0;
-    logic [57:0] c0;
-    logic [57:0] s1;
-    logic [57:0] c1;
-    logic [57:0] s2;
-    logic [57:0] c2;
+  function automatic logic [123:0] reduce(input logic [61:0] rows [4], input logic [61:0] add0, input logic [61:0] add1);
+    logic [61:0] s0;
+    logic [61:0] c0;
+    logic [61:0] s1;
+    logic [61:0] c1;
+    logic [61:0] s2;
+    logic [61:0] c2;
     {c0, s0} = csa(rows[0], rows[1], rows[2]);
     {c1, s1} = csa(rows[3], add0, add1);
     {c2, s2} = csa(s0, c0, s1);
     return csa(s2, c2, c1);
   endfunction
 
+  // Add a constant to two rows, modulo 2^38, which holds E and its rounding sums
+  function automatic logic [37:0] add_constant(input logic [37:0] a, input logic [37:0] b, input logic [37:0] k);
+    logic [37:0] sum;
+    logic [37:0] carry;
+    sum = a ^ b ^ k;
+    carry = ((a & b) | (a & k) | (b & k)) << 1;
+    return sum + carry;
+  endfunction
+
   // Round half up after a half was added, then to even on a tie
-  function automatic logic [57:0] round_even(input logic [57:0] value, input int shift_bits);
-    logic [57:0] rounded;
-    logic [57:0] mask;
+  function automatic logic [61:0] round_even(input logic [61:0] value, input int shift_bits);
+    logic [61:0] rounded;
+    logic [61:0] mask;
     rounded = value >> shift_bits;
-    mask = (58'd1 << shift_bits) - 58'd1;
-    if ((value & mask) == 58'd0) begin
+    mask = (62'd1 << shift_bits) - 62'd1;
+    if ((value & mask) == 62'd0) begin
       rounded[0] = 1'b0;
     end
     return rounded;
@@ -93,31 +102,30 @@ module irc_pivot (
   assign next_index = index + 3'd1;
   assign read_index = stage[13] ? next_index : start_index;
 
-  // Clamp and normalize to an even shift. The shift output is z + 4 (0 to 26), because a pivot of 2^26 or more
-  // takes z = -4 and loses its four low bits.
-  logic [26:0] pivot;
+  // Clamp and normalize by an even left shift z, 0 to 28, so n keeps every bit of the pivot
+  logic [28:0] pivot;
   logic [4:0]  leading;
   logic [4:0]  even_shift;
-  logic [23:0] normal;
+  logic [29:0] normal;
 
   always_comb begin
-    pivot = (read_data < 28'sd1) ? 27'd1 : read_data[26:0];
-    leading = 5'd26;
-    for (int i = 0; i < 27; i++) begin
+    pivot = (read_data < 30'sd1) ? 29'd1 : read_data[28:0];
+    leading = 5'd28;
+    for (int i = 0; i < 29; i++) begin
       if (pivot[i]) begin
-        leading = 5'(26 - i);
+        leading = 5'(28 - i);
       end
     end
     even_shift = leading + {4'd0, leading[0]};
-    normal = 24'(({1'b0, pivot} << even_shift) >> 4);
+    normal = 30'({1'b0, pivot} << even_shift);
   end
 
-  logic [23:0] n_1;
+  logic [29:0] n_1;
 
   always_ff @(posedge clk) begin
     n_1 <= normal;
     shift <= (stage[0]) ? even_shift : shift;
-    clamp <= stage[0] & (read_data < 28'sd1);
+    clamp <= stage[0] & (read_data < 30'sd1);
   end
 
   assign shift_valid = stage[1];
@@ -126,104 +134,124 @@ module irc_pivot (
   logic [7:0]  seed_index;
   logic [15:0] square;
 
-  assign seed_index = n_1[23] ? {1'b1, n_1[22:16]} : {1'b0, n_1[21:15]};
+  assign seed_index = n_1[29] ? {1'b1, n_1[28:22]} : {1'b0, n_1[27:21]};
 
   irc_rsqrt_seed u_seed (
     .index  (seed_index),
     .square (square)
   );
 
-  logic signed [24:0] n_negated;
+  logic signed [30:0] n_negated;
   logic [15:0]        s0;
 
-  // Register -n, so that E = 2^38 + (-n) S0 takes its Booth digits straight from the S0 register. A negation of
+  // Register -n, so that E = 2^44 + (-n) S0 takes its Booth digits straight from the S0 register. A negation of
   // S0 there would lie on the pivot unit's longest path.
   always_ff @(posedge clk) begin
-    n_negated <= -25'(n_1);
+    n_negated <= -31'(n_1);
     if (stage[1]) begin
       s0 <= square;
     end
   end
 
-  // One multiplier serves the three products of a loop: E = 2^38 - n S0 from cycle 3, Y2 from cycle 9 and
-  // u = rne(q Y2, 21) from cycle 12
-  logic [26:0]        q;
-  logic signed [19:0] series;
-  logic [28:0]        multiplicand;
-  logic [23:0]        multiplier;
-  logic [35:0]        digits;
-  logic [57:0]        rows [4];
+  // One multiplier serves the three products of a loop: E = 2^44 - n S0 from cycle 3, Y2 from cycle 9 and
+  // u = rne(q Y2, 27) from cycle 12
+  logic [28:0]        q;
+  logic signed [25:0] series;
+  logic [30:0]        multiplicand;
+  logic [29:0]        multiplier;
+  logic [44:0]        digits;
+  logic [61:0]        rows [4];
 
   always_comb begin
     if (stage[8]) begin
-      multiplicand = {13'd0, s0};
-      multiplier = {{4{series[19]}}, series};
+      multiplicand = {15'd0, s0};
+      multiplier = {{4{series[25]}}, series};
     end else if (stage[11]) begin
       multiplicand = {2'd0, q};
       multiplier = {1'b0, y2};
     end else begin
-      multiplicand = {{4{n_negated[24]}}, n_negated};
-      multiplier = {8'd0, s0};
+      multiplicand = n_negated;
+      multiplier = {14'd0, s0};
     end
   end
 
   assign digits = booth(multiplier);
 
-  // Every multiplier fits in 24 bits, so the top two digits of the product rows are zero and leave no negation bit
+  // Every multiplier is non-negative or sign-extended by four bits, so the top digit leaves no negation bit
   irc_cmul_booth u_product (
     .multiplicand (multiplicand),
-    .digit_neg    ({2'b0, digits[11:0]}),
-    .digit_one    ({2'b0, digits[23:12]}),
-    .digit_two    ({2'b0, digits[35:24]}),
+    .digit_neg    (digits[14:0]),
+    .digit_one    (digits[29:15]),
+    .digit_two    (digits[44:30]),
     .row0         (rows[0]),
     .row1         (rows[1]),
     .row2         (rows[2]),
     .row3         (rows[3])
   );
 
-  // Add the rounding half, and 2^38 for E or S0 2^26 for Y2
-  logic [57:0] rows_a [4];
-  logic [57:0] addend_a;
-  logic [57:0] half_a;
-  logic [57:0] sum_b;
-  logic [57:0] carry_b;
+  // Add the rounding half, and 2^44 for E or S0 2^32 for Y2
+  logic [61:0] rows_a [4];
+  logic [61:0] addend_a;
+  logic [61:0] half_a;
+  logic [61:0] sum_b;
+  logic [61:0] carry_b;
 
   always_ff @(posedge clk) begin
     rows_a <= rows;
     if (stage[8]) begin
-      addend_a <= {16'd0, s0, 26'd0};
-      half_a <= 58'd1 << 18;
+      addend_a <= {14'd0, s0, 32'd0};
+      half_a <= 62'd1 << 18;
     end else if (stage[11]) begin
       addend_a <= '0;
-      half_a <= 58'd1 << 20;
+      half_a <= 62'd1 << 26;
     end else begin
-      addend_a <= 58'd1 << 38;
-      half_a <= 58'd1 << 11;
+      addend_a <= 62'd1 << 44;
+      half_a <= 62'd1 << 11;
     end
     {carry_b, sum_b} <= reduce(rows_a, addend_a, half_a);
   end
 
   // Round each product at its own point
-  logic [57:0] product;
-  logic [19:0] residual_full;
-  logic [57:0] y2_full;
-  logic [28:0] u_full;
-  logic [28:0] u;
+  logic [61:0] product;
+  logic [25:0] residual_full;
+  logic [61:0] y2_full;
+  logic [30:0] u_full;
+  logic [30:0] u;
 
   assign product = sum_b + carry_b;
-  assign residual_full = 20'(round_even(product, 12));
+  assign residual_full = 26'(round_even(product, 12));
   assign y2_full = round_even(product, 19);
-  assign u_full = 29'(round_even(product, 21));
+  assign u_full = 31'(round_even(product, 27));
 
-  // E lies within 2^30 of zero for every pivot, so Ek = rne(E, 12) fits in 20 bits
-  logic signed [19:0] residual;
+  // Round E at 2^19 by magnitude and at 2^28 by value. The rows hold E + 2^11, so each sum adds its own half
+  // less 2^11, and the negative sum takes -(E + 2^11) as the inverted rows plus two.
+  logic [37:0] high_positive;
+  logic [37:0] high_negative;
+  logic [37:0] top_value;
+  logic [17:0] magnitude_full;
+  logic [9:0]  top_full;
+
+  assign high_positive = add_constant(sum_b[37:0], carry_b[37:0], (38'd1 << 18) - (38'd1 << 11));
+  assign high_negative = add_constant(~sum_b[37:0], ~carry_b[37:0], (38'd1 << 18) + (38'd1 << 11) + 38'd2);
+  assign top_value = add_constant(sum_b[37:0], carry_b[37:0], (38'd1 << 27) - (38'd1 << 11));
+  assign magnitude_full = high_positive[37] ? 18'(round_even(62'(high_negative), 19))
+                                            : 18'(round_even(62'(high_positive), 19));
+  assign top_full = 10'(round_even({{24{top_value[37]}}, top_value}, 28));
+
+  // E lies within 2^36 of zero for every pivot, so Ek = rne(E, 12) fits in 26 bits, Eh = rne(|E|, 19) in 18 and
+  // Et = rne(E, 28) in 10
+  logic signed [25:0] residual;
+  logic [17:0]        residual_magnitude;
+  logic signed [9:0]  residual_top;
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
       residual <= residual_full;
+      residual_magnitude <= magnitude_full;
+      residual_top <= top_full;
     end
     if (stage[10]) begin
-      y2 <= (y2_full > 58'd8388607) ? 23'd8388607 : y2_full[22:0];
+      y2 <= (y2_full > 62'd536870911) ? 29'd536870911 : y2_full[28:0];
     end
     if (stage[13]) begin
       u <= u_full;
@@ -233,43 +261,42 @@ module irc_pivot (
     end
   end
 
-  // Square the top bits of Ek and add the square to Ek, one step a cycle. The magnitude is rounded instead of
-  // the signed value, which gives the same square because rne(-x, s) = -rne(x, s).
-  logic [19:0] residual_magnitude;
-  logic [10:0] residual_top;
-  logic [21:0] residual_product;
-  logic [10:0] residual_square;
+  // Square Eh, multiply the square by Et and add the terms to Ek, one step a cycle
+  logic [35:0]        magnitude_product;
+  logic signed [27:0] cube_product;
+  logic [16:0]        residual_square;
+  logic signed [9:0]  residual_cube;
 
-  assign residual_magnitude = residual[19] ? 20'(-residual) : residual;
-  assign residual_product = residual_top * residual_top;
+  assign magnitude_product = residual_magnitude * residual_magnitude;
+  assign cube_product = $signed({1'b0, residual_square}) * residual_top;
 
   always_ff @(posedge clk) begin
     if (stage[5]) begin
-      residual_top <= 11'(round_even({38'd0, residual_magnitude} + (58'd1 << 7), 8));
+      residual_square <= 17'(round_even({26'd0, magnitude_product} + (62'd1 << 17), 18));
     end
     if (stage[6]) begin
-      residual_square <= 11'(round_even({36'd0, residual_product} + (58'd1 << 9), 10));
+      residual_cube <= 10'(round_even({{34{cube_product[27]}}, cube_product} + (62'd1 << 15), 16));
     end
     if (stage[7]) begin
-      series <= residual + 20'(residual_square);
+      series <= residual + 26'(residual_square) + 26'(residual_cube);
     end
   end
 
   assign y2_valid = stage[11];
 
   // Subtract from the next pivot and write it back
-  logic signed [30:0] difference;
+  logic signed [32:0] difference;
 
-  assign difference = 31'(read_data) - 31'(u);
+  assign difference = 33'(read_data) - 33'(u);
   assign next_valid = stage[14] & has_next;
 
   always_comb begin
-    if (difference > 31'sd134217727) begin
-      next_value = 28'sd134217727;
-    end else if (difference < -31'sd134217728) begin
-      next_value = -28'sd134217728;
+    if (difference > 33'sd536870911) begin
+      next_value = 30'sd536870911;
+    end else if (difference < -33'sd536870912) begin
+      next_value = -30'sd536870912;
     end else begin
-      next_value = difference[27:0];
+      next_value = difference[29:0];
     end
   end
 

@@ -25,8 +25,8 @@ module irc_solve #(
   // lane operations
   output logic [LANES-1:0]             sol_valid,
   output logic [LANES-1:0][1:0]        sol_a_sel,
-  output logic [LANES-1:0][55:0]       sol_a,
-  output logic [LANES-1:0][55:0]       sol_b,
+  output logic [LANES-1:0][59:0]       sol_a,
+  output logic [LANES-1:0][59:0]       sol_b,
   output logic [LANES-1:0]             sol_conj,
   output logic [LANES-1:0]             sol_neg,
   output logic [LANES-1:0]             sol_first,
@@ -40,10 +40,10 @@ module irc_solve #(
   output logic [LANES-1:0][79:0]       bias_value,
   input  logic [LANES-1:0]             res_valid,
   input  logic [LANES-1:0]             res_ext,
-  input  logic [LANES-1:0][57:0]       res_re,
-  input  logic [LANES-1:0][57:0]       res_im,
+  input  logic [LANES-1:0][61:0]       res_re,
+  input  logic [LANES-1:0][61:0]       res_im,
   input  logic [LANES-1:0][7:0]        res_tag,
-  input  logic [LANES-1:0][55:0]       res_sat
+  input  logic [LANES-1:0][59:0]       res_sat
 );
 
   // Result kinds carried in the lane tag
@@ -418,7 +418,7 @@ module irc_solve #(
       d.bias = t.scale_back;
       d.first = 1'b1;
       d.last = 1'b1;
-      d.shift = 5'd21;
+      d.shift = 5'd27;
       d.tag = {t.scale_final ? KindWriteFinal : KindWrite, 5'(column_local(c, int'(t.scale_row)))};
       shared = a_global(int'(t.scale_row), int'(t.scale_row));
     end else if ((t.forward || t.back) && v == int'(t.last)) begin
@@ -433,7 +433,7 @@ module irc_solve #(
       d.shift = 5'(k);
       shared = t.forward ? a_global(r, r - 1) : a_global(r + 1, r);
       if (t.zero) begin
-        // 64 H of row 0 alone
+        // H 2^10 of row 0 alone
         d.b_src = BPower;
         d.b_zero = 1'b1;
         d.bias = 1'b1;
@@ -461,7 +461,7 @@ module irc_solve #(
     return {d, shared};
   endfunction
 
-  // Bias of chain c: forward rows load 64 H from the weight store, back rows read Z
+  // Bias of chain c: forward rows load H 2^10 from the weight store, back rows read Z
   function automatic int beam_bias_offset(input int c);
     case (c)
       1: return 1;
@@ -787,7 +787,7 @@ module irc_solve #(
               if (decoded.op.valid && decoded.op.b_src == BShared) begin
                 sub_next_shared = sub_next_shared | decoded.shared;
               end
-              // 64 H of a forward row
+              // H 2^10 of a forward row
               if (win.forward && uu == first + beam_bias_offset(c)) begin
                 sub_next_lane[n].bias_valid = 1'b1;
                 sub_next_lane[n].bias_src = BiasBeam;
@@ -983,7 +983,7 @@ module irc_solve #(
               gen_lane[n].op.last = 1'b1;
               gen_lane[n].op.bias = 1'b1;
               gen_lane[n].op.acc = fact_update.parity;
-              gen_lane[n].op.shift = 5'd21;
+              gen_lane[n].op.shift = 5'd27;
               gen_lane[n].op.tag = {KindWrite, 5'(row_local(i, k))};
               gen_lane[n].bias_valid = 1'b1;
               gen_lane[n].bias_src = BiasOwn;
@@ -1181,27 +1181,27 @@ module irc_solve #(
   logic [LANES-1:0]       rf_lane_write;
   logic [LANES-1:0][4:0]  rf_lane_addr;
   logic [LANES-1:0][5:0]  rf_read_addr;
-  logic [LANES-1:0][55:0] rf_read_data;
+  logic [LANES-1:0][59:0] rf_read_data;
   logic [LANES-1:0]       rf_beam_load;
   logic [LANES-1:0][2:0]  rf_beam_select;
-  logic [LANES-1:0][55:0] rf_beam_data;
-  logic [55:0]            rf_shared_data;
+  logic [LANES-1:0][59:0] rf_beam_data;
+  logic [59:0]            rf_shared_data;
   logic [2:0]             pivot_read_index;
-  logic signed [27:0]     pivot_read_data;
+  logic signed [29:0]     pivot_read_data;
   logic                   pivot_write;
   logic [2:0]             pivot_write_addr;
-  logic [27:0]            pivot_write_data;
+  logic [29:0]            pivot_write_data;
   logic                   pivot_shift_valid;
   logic [4:0]             pivot_shift;
   logic                   pivot_clamp_d;
   logic                   pivot_y2_valid;
-  logic [22:0]            pivot_y2;
+  logic [28:0]            pivot_y2;
   logic [2:0]             pivot_index;
   logic                   pivot_next_valid;
-  logic signed [27:0]     pivot_next_value;
+  logic signed [29:0]     pivot_next_value;
   logic                   pivot_busy;
   logic                   pivot_q_valid;
-  logic [26:0]            pivot_q_value;
+  logic [28:0]            pivot_q_value;
 
   for (genvar n = 0; n < LANES; n++) begin : g_port
     assign rf_read_addr[n] = own_bias_6[n] ? own_addr_6[n] : lane_2[n].op.own_addr;
@@ -1216,7 +1216,7 @@ module irc_solve #(
     if (pivot_y2_valid) begin
       pivot_write = 1'b1;
       pivot_write_addr = pivot_index;
-      pivot_write_data = {5'd0, pivot_y2};
+      pivot_write_data = {1'b0, pivot_y2};
     end else begin
       pivot_write = pivot_next_valid;
       pivot_write_addr = pivot_index + 3'd1;
@@ -1252,7 +1252,7 @@ module irc_solve #(
     for (int n = 0; n < LANES; n++) begin
       if (res_valid[n] && res_tag[n][7:5] == KindPivot) begin
         pivot_q_valid = 1'b1;
-        pivot_q_value = res_sat[n][26:0];
+        pivot_q_value = res_sat[n][28:0];
       end
     end
   end
@@ -1278,7 +1278,7 @@ module irc_solve #(
     .busy        (pivot_busy)
   );
 
-  // Pivot shifts z + 4, from 0 to 26
+  // Pivot shifts z, from 0 to 28
   logic [4:0] shift_table [8];
 
   always_ff @(posedge clk) begin
@@ -1311,20 +1311,20 @@ module irc_solve #(
     return length;
   endfunction
 
-  // Bit length of a signed part after saturation to 28 bits, taken from the wide result: a part that
-  // saturates has length 27 either way, which keeps the saturating compare out of this path
-  function automatic logic [4:0] signed_length(input logic [57:0] x);
-    logic [57:0] magnitude;
+  // Bit length of a signed part after saturation to 30 bits, taken from the wide result: a part that
+  // saturates has length 29 either way, which keeps the saturating compare out of this path
+  function automatic logic [4:0] signed_length(input logic [61:0] x);
+    logic [61:0] magnitude;
     logic [4:0]  length;
-    magnitude = x[57] ? ~x : x;
+    magnitude = x[61] ? ~x : x;
     length = '0;
-    for (int b = 0; b < 27; b++) begin
+    for (int b = 0; b < 29; b++) begin
       if (magnitude[b]) begin
         length = 5'(b + 1);
       end
     end
-    if (|magnitude[57:27]) begin
-      length = 5'd27;
+    if (|magnitude[61:29]) begin
+      length = 5'd29;
     end
     return length;
   endfunction
@@ -1337,14 +1337,14 @@ module irc_solve #(
 
   always_ff @(posedge clk) begin
     logic [2:0]  row;
-    logic [57:0] part_value;
+    logic [61:0] part_value;
     for (int n = 0; n < LANES; n++) begin
       row = 3'(res_tag[n][4:0] - ((res_tag[n][4:0] >= 5'd20) ? 5'd20 : 5'd12));
       diagonal_valid[n] <= res_valid[n] && res_tag[n][7:5] == KindDiagonal;
       diagonal_length[n] <= bit_length(res_re[n][38:0]);
       for (int part = 0; part < 2; part++) begin
         part_value = (part == 0) ? res_re[n] : res_im[n];
-        weight_valid[n][part] <= res_valid[n] && res_tag[n][7:5] == KindWriteFinal && part_value != 58'd0;
+        weight_valid[n][part] <= res_valid[n] && res_tag[n][7:5] == KindWriteFinal && part_value != 62'd0;
         weight_length[n][6 * part +: 6] <= {1'b0, signed_length(part_value)} + {1'b0, shift_table[row]};
       end
     end
@@ -1386,23 +1386,23 @@ module irc_solve #(
       diagonal_bits <= maximum(diagonal_candidates);
       weight_bits <= maximum(weight_candidates);
     end
-    block_exponent <= (diagonal_bits > 6'd27) ? 5'(diagonal_bits - 6'd27) : 5'd0;
+    block_exponent <= (diagonal_bits > 6'd29) ? 5'(diagonal_bits - 6'd29) : 5'd0;
     weight_shift <= (weight_bits > 6'd15) ? weight_bits - 6'd15 : 6'd0;
   end
 
   always_comb begin
     logic signed [7:0] exponent;
-    exponent = 8'sd36 + $signed({3'd0, block_exponent}) - $signed({2'd0, weight_shift}) - $signed({3'd0, cfg_out_shift});
+    exponent = 8'sd40 + $signed({3'd0, block_exponent}) - $signed({2'd0, weight_shift}) - $signed({3'd0, cfg_out_shift});
     out_clamped = (exponent < 8'sd0) || (exponent > 8'sd31);
     out_exponent = (exponent < 8'sd0) ? 5'd0 : (exponent > 8'sd31) ? 5'd31 : exponent[4:0];
   end
 
   // Weight word buffer
 
-  function automatic logic [15:0] sat16(input logic [57:0] x);
-    if ($signed(x) > 58'sd32767) begin
+  function automatic logic [15:0] sat16(input logic [61:0] x);
+    if ($signed(x) > 62'sd32767) begin
       return 16'h7fff;
-    end else if ($signed(x) < -58'sd32768) begin
+    end else if ($signed(x) < -62'sd32768) begin
       return 16'h8000;
     end
     return x[15:0];
@@ -1432,12 +1432,12 @@ module irc_solve #(
   assign pivot_clamp = pivot_clamp_d | (common_1.buffer_exponent & out_clamped);
 
   // Look up each weight pass's power of two a stage ahead of the issue. The lanes round by at most 31 bits, so
-  // a weight shift over 31 takes its excess off the power of 2^(z + 4), and a row whose power runs out rounds to
+  // a weight shift over 31 takes its excess off the power of 2^z, and a row whose power runs out rounds to
   // zero at 31 bits as it does at the full shift.
-  logic [2:0]            weight_excess;
+  logic [3:0]            weight_excess;
   logic [LANES-1:0][4:0] power_3;
 
-  assign weight_excess = (weight_bits > 6'd46) ? 3'(weight_bits - 6'd46) : 3'd0;
+  assign weight_excess = (weight_bits > 6'd46) ? 4'(weight_bits - 6'd46) : 4'd0;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
@@ -1469,7 +1469,7 @@ module irc_solve #(
       sol_flush[n] = lane_3[n].op.flush;
       sol_tag[n] = lane_3[n].op.tag;
       case (lane_3[n].op.shift_mode)
-        ShiftPivot: sol_shift[n] = 5'd28 - shift_table[lane_3[n].op.shift[2:0]];
+        ShiftPivot: sol_shift[n] = 5'd30 - shift_table[lane_3[n].op.shift[2:0]];
         ShiftExponent: sol_shift[n] = block_exponent;
         ShiftWeight: sol_shift[n] = weight_shift[5] ? 5'd31 : weight_shift[4:0];
         ShiftLiteral: sol_shift[n] = lane_3[n].op.shift;
@@ -1477,8 +1477,8 @@ module irc_solve #(
       endcase
       case (lane_3[n].op.b_src)
         BBeam: sol_b[n] = rf_beam_data[n];
-        BPivot: sol_b[n] = {33'd0, pivot_y2};
-        BPower: sol_b[n] = lane_3[n].op.b_zero ? 56'd0 : {28'd0, 28'd1 << power_3[n]};
+        BPivot: sol_b[n] = {31'd0, pivot_y2};
+        BPower: sol_b[n] = lane_3[n].op.b_zero ? 60'd0 : {30'd0, 30'd1 << power_3[n]};
         default: sol_b[n] = rf_shared_data;
       endcase
     end
@@ -1489,13 +1489,13 @@ module irc_solve #(
     for (int n = 0; n < LANES; n++) begin
       logic signed [39:0] beam_re;
       logic signed [39:0] beam_im;
-      beam_re = 40'($signed(rf_beam_data[n][27:0])) <<< 8;
-      beam_im = 40'($signed(rf_beam_data[n][55:28])) <<< 8;
+      beam_re = 40'($signed(rf_beam_data[n][29:0])) <<< 10;
+      beam_im = 40'($signed(rf_beam_data[n][59:30])) <<< 10;
       bias_load[n] = '0;
       bias_value[n] = {cov_bias_im, cov_bias_re};
       if (own_bias_7[n]) begin
         bias_load[n] = own_reg_7[n] ? 2'b10 : 2'b01;
-        bias_value[n] = {40'($signed(rf_read_data[n][55:28])), 40'($signed(rf_read_data[n][27:0]))};
+        bias_value[n] = {40'($signed(rf_read_data[n][59:30])), 40'($signed(rf_read_data[n][29:0]))};
       end else if (cov_load_4[n]) begin
         bias_load[n] = cov_reg_4[n] ? 2'b10 : 2'b01;
       end else if (lane_3[n].bias_valid && lane_3[n].bias_src == BiasBeam) begin

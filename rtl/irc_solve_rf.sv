@@ -7,24 +7,24 @@ module irc_solve_rf #(
   // lane write ports, each into its own bank
   input  logic [LANES-1:0]        lane_write,
   input  logic [LANES-1:0][4:0]   lane_write_addr,
-  input  logic [LANES-1:0][55:0]  lane_write_data,
+  input  logic [LANES-1:0][59:0]  lane_write_data,
   // pivot write port, diagonal entries
   input  logic                    pivot_write,
   input  logic [2:0]              pivot_write_addr,
-  input  logic [27:0]             pivot_write_data,
+  input  logic [29:0]             pivot_write_data,
   // lane read ports: 0 to 11 lower-triangle rows, 12 to 27 H/Z/W columns, 28 to 35 weight-store beams
   input  logic [LANES-1:0][5:0]   lane_read_addr,
-  output logic [LANES-1:0][55:0]  lane_read_data,
+  output logic [LANES-1:0][59:0]  lane_read_data,
   // beam registers for the second operand of matrix formation
   input  logic [LANES-1:0]        beam_load,
   input  logic [LANES-1:0][2:0]   beam_select,
-  output logic [LANES-1:0][55:0]  beam_data,
+  output logic [LANES-1:0][59:0]  beam_data,
   // shared read port over the lower triangle
   input  logic [5:0]              shared_read_addr,
-  output logic [55:0]             shared_read_data,
+  output logic [59:0]             shared_read_data,
   // pivot read port
   input  logic [2:0]              pivot_read_addr,
-  output logic [27:0]             pivot_read_data,
+  output logic [29:0]             pivot_read_data,
   input  logic [255:0]            ws_rdata
 );
 
@@ -57,10 +57,10 @@ module irc_solve_rf #(
 
   localparam int AEntries = 36;
 
-  logic signed [27:0] a_re [AEntries];
-  logic signed [27:0] a_im [AEntries];
-  logic signed [27:0] x_re [32];
-  logic signed [27:0] x_im [32];
+  logic signed [29:0] a_re [AEntries];
+  logic signed [29:0] a_im [AEntries];
+  logic signed [29:0] x_re [32];
+  logic signed [29:0] x_im [32];
 
   // Write the lower triangle; the diagonal keeps its real part only
   for (genvar i = 0; i < 8; i++) begin : g_row
@@ -82,7 +82,7 @@ module irc_solve_rf #(
           if (pivot_hit) begin
             a_re[E] <= pivot_write_data;
           end else if (lane_hit) begin
-            a_re[E] <= lane_write_data[Lane][27:0];
+            a_re[E] <= lane_write_data[Lane][29:0];
           end
         end
 
@@ -90,8 +90,8 @@ module irc_solve_rf #(
       end else begin : g_off_diagonal
         always_ff @(posedge clk) begin
           if (lane_hit) begin
-            a_re[E] <= lane_write_data[Lane][27:0];
-            a_im[E] <= lane_write_data[Lane][55:28];
+            a_re[E] <= lane_write_data[Lane][29:0];
+            a_im[E] <= lane_write_data[Lane][59:30];
           end
         end
       end
@@ -106,21 +106,21 @@ module irc_solve_rf #(
 
       always_ff @(posedge clk) begin
         if (lane_write[Lane] && lane_write_addr[Lane] == 5'(Local)) begin
-          x_re[8 * c + i] <= lane_write_data[Lane][27:0];
-          x_im[8 * c + i] <= lane_write_data[Lane][55:28];
+          x_re[8 * c + i] <= lane_write_data[Lane][29:0];
+          x_im[8 * c + i] <= lane_write_data[Lane][59:30];
         end
       end
     end
   end
 
   // Select beams at their 16-bit width and sign-extend after the register
-  function automatic logic [55:0] extend(input logic [31:0] beam);
-    return {{12{beam[31]}}, beam[31:16], {12{beam[15]}}, beam[15:0]};
+  function automatic logic [59:0] extend(input logic [31:0] beam);
+    return {{14{beam[31]}}, beam[31:16], {14{beam[15]}}, beam[15:0]};
   endfunction
 
   // Lane read ports, one-hot AND-OR over the lane's own bank
   for (genvar n = 0; n < LANES; n++) begin : g_lane_port
-    logic [55:0] data;
+    logic [59:0] data;
     logic [31:0] beam_word;
     logic [31:0] beam_held;
 
@@ -158,8 +158,8 @@ module irc_solve_rf #(
   end
 
   // Shared and pivot read ports
-  logic [55:0] shared;
-  logic [27:0] diagonal;
+  logic [59:0] shared;
+  logic [29:0] diagonal;
 
   always_comb begin
     shared = '0;

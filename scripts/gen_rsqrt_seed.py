@@ -2,8 +2,8 @@
 """Write rtl/irc_rsqrt_seed.sv, the reciprocal square root seed table of the pivot unit.
 
 Each entry holds S0 = rne(Y0 Y0, 14), the square of the seed Y0. The script also checks, for
-every normalized pivot n in [2^22, 2^24), that E = 2^38 - n S0 lies within 2^30 of zero, which
-lets the pivot unit carry rne(E, 12) in 20 bits.
+every normalized pivot n in [2^28, 2^30), that E = 2^44 - n S0 lies within 2^36 of zero, which
+lets the pivot unit carry rne(E, 12) in 26 bits and rne(|E|, 19) in 18.
 """
 import math
 import os
@@ -32,14 +32,14 @@ def seed(i):
 def check_residual(i, y0):
     square = rne(y0 * y0, 14)
     if i < 128:
-        low, high = (1 << 22) + (i << 15), (1 << 22) + ((i + 1) << 15)
+        low, high = (1 << 28) + (i << 21), (1 << 28) + ((i + 1) << 21)
     else:
-        low, high = (1 << 23) + ((i - 128) << 16), (1 << 23) + ((i - 127) << 16)
+        low, high = (1 << 29) + ((i - 128) << 22), (1 << 29) + ((i - 127) << 22)
     # E falls with n, so the ends of the range bound it
     for n in (low, high - 1):
-        residual = (1 << 38) - n * square
-        if abs(residual) > 1 << 30:
-            sys.exit(f"seed {i}: E {residual} is more than 2^30 from zero")
+        residual = (1 << 44) - n * square
+        if abs(residual) > 1 << 36:
+            sys.exit(f"seed {i}: E {residual} is more than 2^36 from zero")
     return square
 
 
