@@ -193,8 +193,15 @@ module irc_pivot (
   logic [61:0] rows_a [4];
   logic [61:0] addend_a;
   logic [61:0] half_a;
-  logic [61:0] sum_b;
-  logic [61:0] carry_b;
+  // Products stay below 2^58, so the rows' top bits are dropped after the reduction
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [61:0] sum_reduced;
+  logic [61:0] carry_reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [57:0] sum_b;
+  logic [57:0] carry_b;
+
+  assign {carry_reduced, sum_reduced} = reduce(rows_a, addend_a, half_a);
 
   always_ff @(posedge clk) begin
     rows_a <= rows;
@@ -208,35 +215,28 @@ module irc_pivot (
       addend_a <= 62'd1 << 44;
       half_a <= 62'd1 << 11;
     end
-    {carry_b, sum_b} <= reduce(rows_a, addend_a, half_a);
+    sum_b <= sum_reduced[57:0];
+    carry_b <= carry_reduced[57:0];
   end
 
-  // Round each product at its own point
-  logic [61:0] product;
-  logic [25:0] residual_full;
-  logic [61:0] y2_full;
-  logic [30:0] u_full;
-  logic [30:0] u;
-
-  assign product = sum_b + carry_b;
-  assign residual_full = 26'(round_even(product, 12));
-  assign y2_full = round_even(product, 19);
-  assign u_full = 31'(round_even(product, 27));
-
-  // Round E at 2^19 by magnitude and at 2^28 by value. The rows hold E + 2^11, so each sum adds its own half
-  // less 2^11, and the negative sum takes -(E + 2^11) as the inverted rows plus two.
+  // Round E in the cycle of its reduction. The rows hold E + 2^11, so the other sums add their own half less 2^11,
+  // and the negative sum takes -(E + 2^11) as the inverted rows plus two.
+  logic [37:0] low_value;
   logic [37:0] high_positive;
   logic [37:0] high_negative;
   logic [37:0] top_value;
+  logic [25:0] residual_full;
   logic [17:0] magnitude_full;
   logic [9:0]  top_full;
 
-  assign high_positive = add_constant(sum_b[37:0], carry_b[37:0], (38'd1 << 18) - (38'd1 << 11));
-  assign high_negative = add_constant(~sum_b[37:0], ~carry_b[37:0], (38'd1 << 18) + (38'd1 << 11) + 38'd2);
-  assign top_value = add_constant(sum_b[37:0], carry_b[37:0], (38'd1 << 27) - (38'd1 << 11));
+  assign low_value = sum_reduced[37:0] + carry_reduced[37:0];
+  assign high_positive = add_constant(sum_reduced[37:0], carry_reduced[37:0], (38'd1 << 18) - (38'd1 << 11));
+  assign high_negative = add_constant(~sum_reduced[37:0], ~carry_reduced[37:0], (38'd1 << 18) + (38'd1 << 11) + 38'd2);
+  assign top_value = add_constant(sum_reduced[37:0], carry_reduced[37:0], (38'd1 << 27) - (38'd1 << 11));
+  assign residual_full = 26'(round_even(62'(low_value), 12));
   assign magnitude_full = high_positive[37] ? 18'(round_even(62'(high_negative), 19))
                                             : 18'(round_even(62'(high_positive), 19));
-  assign top_full = 10'(round_even({{24{top_value[37]}}, top_value}, 28));
+  assign top_full = 10'(round_even(62'(top_value), 28));
 
   // E lies within 2^36 of zero for every pivot, so Ek = rne(E, 12) fits in 26 bits, Eh = rne(|E|, 19) in 18 and
   // Et = rne(E, 28) in 10
@@ -245,13 +245,26 @@ module irc_pivot (
   logic signed [9:0]  residual_top;
 
   always_ff @(posedge clk) begin
-    if (stage[4]) begin
+    if (stage[3]) begin
       residual <= residual_full;
       residual_magnitude <= magnitude_full;
       residual_top <= top_full;
     end
+  end
+
+  // Round Y2 and u
+  logic [57:0] product;
+  logic [61:0] y2_full;
+  logic [30:0] u_full;
+  logic [30:0] u;
+
+  assign product = sum_b + carry_b;
+  assign y2_full = round_even(62'(product), 19);
+  assign u_full = 31'(round_even(62'(product), 27));
+
+  always_ff @(posedge clk) begin
     if (stage[10]) begin
-      y2 <= (y2_full > 62'd536870911) ? 29'd536870911 : y2_full[28:0];
+      y2 <= (|y2_full[61:29]) ? 29'd536870911 : y2_full[28:0];
     end
     if (stage[13]) begin
       u <= u_full;
@@ -261,24 +274,27 @@ module irc_pivot (
     end
   end
 
-  // Square Eh, multiply the square by Et and add the terms to Ek, one step a cycle
-  logic [35:0]        magnitude_product;
-  logic signed [27:0] cube_product;
+  // Square Eh, round the square, multiply it by Et, and add the terms to Ek, one step a cycle. Ec is rounded inside
+  // the sum, by its round bit as a carry, so no cycle holds two carry chains in a row.
+  logic [35:0]        magnitude_square;
   logic [16:0]        residual_square;
-  logic signed [9:0]  residual_cube;
+  logic signed [27:0] cube;
+  logic               cube_round;
 
-  assign magnitude_product = residual_magnitude * residual_magnitude;
-  assign cube_product = $signed({1'b0, residual_square}) * residual_top;
+  assign cube_round = cube[15] & (cube[16] | (|cube[14:0]));
 
   always_ff @(posedge clk) begin
+    if (stage[4]) begin
+      magnitude_square <= residual_magnitude * residual_magnitude;
+    end
     if (stage[5]) begin
-      residual_square <= 17'(round_even({26'd0, magnitude_product} + (62'd1 << 17), 18));
+      residual_square <= 17'(round_even({26'd0, magnitude_square} + (62'd1 << 17), 18));
     end
     if (stage[6]) begin
-      residual_cube <= 10'(round_even({{34{cube_product[27]}}, cube_product} + (62'd1 << 15), 16));
+      cube <= $signed({1'b0, residual_square}) * residual_top;
     end
     if (stage[7]) begin
-      series <= residual + 26'(residual_square) + 26'(residual_cube);
+      series <= residual + 26'(residual_square) + 26'($signed(cube[27:16])) + 26'(cube_round);
     end
   end
 
@@ -291,9 +307,9 @@ module irc_pivot (
   assign next_valid = stage[14] & has_next;
 
   always_comb begin
-    if (difference > 33'sd536870911) begin
+    if (!difference[32] && (|difference[31:29])) begin
       next_value = 30'sd536870911;
-    end else if (difference < -33'sd536870912) begin
+    end else if (difference[32] && !(&difference[31:29])) begin
       next_value = -30'sd536870912;
     end else begin
       next_value = difference[29:0];
