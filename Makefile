@@ -341,11 +341,11 @@ bench-fold-copy-bad:
 
 # The runs at three lanes must fail on the s28 solve of commit db0e65a (its RTL, macros and model), in cholesky_range
 # alone and only once its case beam_weak_pivots has started, although that RTL matches its own model's vectors.
-# The target reads the commit from the repository's history.
+# The target reads the commit from the repository's history, so it stays out of make test, whose checkout may be
+# shallow.
 S28_COMMIT := db0e65a
 S28_WORK := $(BUILD)/bench_beam_pivots_bad
 .PHONY: bench-beam-pivots-bad
-test: bench-beam-pivots-bad
 
 bench-beam-pivots-bad:
 	@echo "== scripts/bench_lanes.py at 3 lanes on the s28 solve of $(S28_COMMIT), with its own model's vectors"

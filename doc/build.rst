@@ -50,6 +50,10 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``make bench-fold-copy-bad``
      - every bench run at three lanes on a copy of the fold engine that writes nothing for a subband it copies; the
        ``manyfold`` run alone must fail, in its case ``fold_copy``
+   * - ``make bench-beam-pivots-bad``
+     - every bench run at three lanes on the s28 solve of commit db0e65a with its own model's vectors; the
+       ``cholesky_range`` run alone must fail, in its case ``beam_weak_pivots``, on the layer bounds. It reads that
+       commit from the repository's history, so ``make test`` leaves it out
    * - ``make clock-gates``
      - the edges that each phase clock gate passes, on every bench run (specification, section Clock gating)
    * - ``make slvt-share``

@@ -130,19 +130,23 @@ Second review
        2^-14 factors A with pivot j off by that fraction, tens of units at a pivot near 2^22, and the error drives
        the weak pivots negative. A product narrowed to 24 bits with one exponent an RB would also underflow there.
        Even with an exact reciprocal, entries and q of 24 bits leave each update of a strong pivot off by up to 2.5
-       units, which at DIAG_LOAD 1 clamps weak pivots of a few units and ruins the layers. With 26 bits, the errors
-       that the updates carry from column to column still clamp a weak pivot or take a weight out of Wm's range on
-       about one draw in 700 of that case.
+       units, which at DIAG_LOAD 1 clamps weak pivots of a few units and ruins the layers. Where the channels are
+       concentrated on their own beams, two beams see nearly the same strong layer and the weak pivots fall to
+       2^-23 of the largest diagonal. With 28-bit entries, a reciprocal good to 2^-22 and four bits of a strong
+       pivot dropped by its normalization, about one draw in 35 of that case then clamps a pivot or saturates the
+       back substitution.
      - high
-     - The pivot unit forms Y2_j from S0 and the seed's residual E to first and second order, within one unit of
-       round(2^45 / n). The product is shifted by 24 - z_j, from the pivot's own normalization, before it is
-       narrowed, and scaled by Y2_j after. The solve entries, q and the lane operands are s28, with A formed so that
-       its largest diagonal lies in [2^26, 2^27), so the updates' rounding is a sixteenth of what it was with 24
-       bits against the weak pivots, and a strong pivot's weight has four times the range that 26 bits gave.
-     - ``cholesky_range``, ``weak_pivots``, ``weak_pivots_clamp`` and ``weak_pivots_range``; the model's self-test
-       of Y2 against round(2^45 / n), of three weak blocks under strong layers against a floating-point LDL^H, of
-       four slots with a weak interferer, and of 17 draws of four slots at DIAG_LOAD 1 against the floating-point
-       MMSE-IRC and a floating-point solve of each RB's own F; ``scripts/weak_pivot_sweep.py`` over 10,000 draws
+     - The pivot unit normalizes d by an even left shift, so no bit of it is lost, and completes the series of the
+       seed's residual to the third order, so Y2_j lies within 0.87 units of 2^57 / n. The product is shifted by
+       30 - z_j, from the pivot's own normalization, before it is narrowed, and scaled by Y2_j after. The solve
+       entries, q, T, Z, S, W and the lane operands are s30, with A formed so that its largest diagonal lies in
+       [2^28, 2^29).
+     - ``cholesky_range``, ``weak_pivots``, ``weak_pivots_clamp``, ``weak_pivots_range`` and
+       ``beam_weak_pivots`` (with layer bounds from floating-point solves and CLAMP_COUNT and SAT_COUNT of 0); the
+       model's self-test of Y2 for every n, of three weak blocks under strong layers against a floating-point
+       LDL^H, of four slots with a weak interferer, and of draws of four slots at DIAG_LOAD 1 with uniform and with
+       beam-concentrated channels against the floating-point MMSE-IRC and a floating-point solve of each RB's own
+       F; ``scripts/weak_pivot_sweep.py`` over 10,000 draws of each
    * - SR-4
      - After a core reset a slot can start on reset values before the configuration has been sent again.
      - medium

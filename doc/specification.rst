@@ -116,7 +116,7 @@ Formats
      - 2 x s30, one exponent an RB
    * - Pivot mantissas
      - Y0 and S0 u2.14 (16 bits), Ek s26, Esq u17 and Ec s10 (e, e^2 and e^3 at 2^-32), Y2 u2.27 (29 bits), shift z
-       even, -6 to 22
+       even, 0 to 28
    * - Weight
      - 2 x s16, with one 5-bit output exponent E an RB
    * - Layer output
@@ -729,21 +729,22 @@ checks the stream protocols, the pass-through latency in every cycle and the res
        after an idle source, an estimate set that follows data at once, and short estimate sets mixed with data and
        guard beats after a finished set. ``errors`` also resets the core in every window of the back substitution in
        which a lane holds a weight result, and ``cholesky_range`` also runs weak pivots after strong layers at
-       DIAG_LOAD 1 (``weak_pivots``, and the draws ``weak_pivots_clamp`` and ``weak_pivots_range``, whose weakest
-       pivot and largest weight an s26 solve clamps or overflows) and an interferer on one beam that alone sets the
-       block exponent. It ends with ``beam_weak_pivots``, a draw of the weak-pivot slots with beam-concentrated
-       channels on which the s28 solve clamps a pivot. For that case the testbench also checks two things that do
+       DIAG_LOAD 1 (``weak_pivots``, and the draws ``weak_pivots_clamp`` and ``weak_pivots_range``, chosen for a
+       small weak pivot and a large weight) and an interferer on one beam that alone sets
+       the block exponent. It ends with ``beam_weak_pivots``, a draw of the weak-pivot slots with beam-concentrated
+       channels, whose weak pivots come down to about 2^-23 of the largest diagonal. For that case the testbench also checks two things that do
        not come from the model's vectors: CLAMP_COUNT and SAT_COUNT read 0, and every layer value of slots 2 to 4
        lies within the bounds of the case's ``bounds.hex``. The generator writes those bounds from a float solve of
        each RB's own F, 128 LSB either side, or as far as a float32 LDL^H solve of F lies from it where that is
-       farther. So a design that matches a wrong model's vectors still fails (``make bench-beam-pivots-bad``).
+       farther. So a design that matches a wrong model's vectors still fails, which ``make bench-beam-pivots-bad``
+       shows on the s28 solve of commit db0e65a.
        ``manyfold`` also runs ``fold_copy``, in which two folds fill subbands 0 and 1 with different interferers and
        a third samples subband 0 alone, so subband 1 is copied, and the data that follows covers the RBs of both
        subbands
    * - ``make model-check``
      - the model against floating point: ``model/selftest.py`` checks Y2 against its bound in section Pivot unit for
        every n in (2^28, 2^30), and the weak-pivot slots at DIAG_LOAD 1 with uniform channels and with
-       beam-concentrated channels (64 draws and ten on which the s28 solve failed). Every draw must give no clamp,
+       beam-concentrated channels (draws 0 to 63 and ten further draws that the script names). Every draw must give no clamp,
        no saturated value, layers of slots 2 to 4 within a relative rms error of 2e-3 of the float MMSE-IRC, and
        every layer value within the bounds that ``beam_weak_pivots`` uses. ``scripts/weak_pivot_sweep.py`` applies
        the same rule to 10,000 draws of each kind

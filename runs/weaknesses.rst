@@ -168,13 +168,17 @@ Function and verification
   every flavour, on the synthesized netlist only.
 - Weak pivots that follow strong layers are not as accurate as the weights. In the model's self-test, with strong
   layers leaking into weak beams the weak pivots deviate by up to 1% from a floating-point LDL^H of the same matrix,
-  and under four strong layers by up to 2% (interferer of 40 at DIAG_LOAD 1) and 10% (layers of amplitude 14000 over
-  an interferer of 200 at DIAG_LOAD 1, float pivots 171 to 974 units of A), with no pivot clamped. The layers are
-  insensitive to these deviations, because the data has only noise in the weak directions: over draws 0 to 9,999 of
-  the weak-pivot slots at DIAG_LOAD 1 (``scripts/weak_pivot_sweep.py`` at 0ac1df7) no pivot clamps, no solve entry
-  or layer saturates, and slots 2 to 4 stay within 7.27e-4 rms and 74.3 LSB of the floating-point MMSE-IRC and within
-  63.8 LSB of a floating-point solve of each RB's own F. Entries of 27 bits and more gave the same 10% on the amplitude-14000 block in a
-  trial of the model, so the reciprocal's precision, not the entries, sets the pivots' deviation there.
+  and under four strong layers by up to 4% (interferer of 40 at DIAG_LOAD 1, float pivots 495 to 2,280 units of A)
+  and 3% (layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1, float pivots 684 to 3,897 units of A),
+  with no pivot clamped. The layers are insensitive to these deviations, because the data has only noise in the weak
+  directions: over draws 0 to 9,999 of the weak-pivot slots at DIAG_LOAD 1 (``scripts/weak_pivot_sweep.py``, model
+  at 751d4eb) no pivot clamps and nothing saturates, and slots 2 to 4 stay within 5.17e-4 rms of the floating-point
+  MMSE-IRC and 13.0 LSB of a floating-point solve of each RB's own F with uniform channels, and within 2.89e-4 rms
+  and 15.1 LSB with beam-concentrated channels.
+- The bounds of ``beam_weak_pivots`` and the self-test's rule allow a layer value as far from the solve of the own F
+  as a float32 LDL^H solve lies, where that is over 128 LSB. On beam-concentrated draws a float32 solve lies up to
+  804.7 LSB from the own F, so on such RBs the rule is much looser than 128 LSB. The model's layers stay within
+  15.1 LSB on every draw swept, so the looser bound is not used by the current arithmetic.
 - Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
 
 Code

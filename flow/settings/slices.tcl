@@ -24,7 +24,7 @@ set slice_passthru {
 
 # Spacing: bits closer than the minimum pitch go to interleaved rows
 set slice_margin 6.0
-set slice_lane_columns 58
+set slice_lane_columns 62
 set slice_min_pitch 2.16
 
 # Map and placement status
