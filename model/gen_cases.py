@@ -574,7 +574,9 @@ def case_weak_pivots_range():
 
 
 def case_beam_interferer():
-    """An interferer on beam 2 alone, 39 dB over the noise, so that 64 C[2,2] alone sets the block exponent to 1."""
+    """An interferer on beam 2 alone, 39 dB over the noise, so that 64 C[2,2] sets the largest diagonal; then the same
+    interferer over a channel of 0.85 2^29 on beam 2, so that 64 C[2,2] lifts F_22 over 2^29 and sets the block
+    exponent to 1, which F_22 with any other beam's covariance would leave at 0."""
     stream = Stream()
     stream.reset("both_reset")
     stream.config(num_rb=4)
@@ -583,6 +585,14 @@ def case_beam_interferer():
     # Keep the interferer's phase on beam 2 and take it off the other beams
     scene.signatures = [[[g if i == 2 else 0j for i, g in enumerate(signature)] for signature in subband]
                         for subband in scene.signatures]
+    slot(stream, scene)
+    stream.status()
+
+    # Second slot: the channel of beam 2 at 0.85 2^29 over its four layers, each with a random phase
+    amplitude = math.sqrt(0.85 * 2.0 ** 29 / m.NUM_LAYERS)
+    for r in range(scene.num_rb):
+        for l in range(m.NUM_LAYERS):
+            scene.H[r][2][l] = amplitude * cmath.exp(2j * math.pi * scene.rng.random())
     slot(stream, scene)
     stream.status()
     return stream, [scene]

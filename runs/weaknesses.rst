@@ -146,10 +146,24 @@ Reproducibility
 Function and verification
 -------------------------
 
-- Sign-off's mutant check keeps one survivor: ``solve_busy`` stuck at 1 in the solve clock gate's enable. No port of
-  the block shows it, and sign-off's bench may not look inside the design. The specification (section Clock gating)
-  now states the edges that each phase gate passes, and ``make clock-gates`` checks them on every bench run by
-  hierarchical reference and rejects that mutant.
+- Sign-off's mutant check keeps survivors on the s30 RTL. Its run in the continuous-integration rehearsal of fe58ee5
+  caught 27 of 30 (control 20 of 20) and left three:
+
+  - ``solve_busy`` stuck at 1 in the solve clock gate's enable. No port of the block shows it, and sign-off's bench
+    may not look inside the design. The specification (section Clock gating) states the edges that each phase gate
+    passes, and ``make clock-gates`` checks them on every bench run by hierarchical reference and rejects that mutant.
+  - ``difference[30]`` stuck at 0 in the pivot unit's test for a positive overflow of the next pivot. That arm is
+    unreachable: the register file's d_j+1 is s30, so at most 2^29 - 1, and u is unsigned, so the difference never
+    reaches 2^29 and bits 31 to 29 of a non-negative difference are always 0. No input can show the mutant; the arm
+    is also among the branches that coverage lists as unreached. This rests on that reasoning, not on a proof run.
+  - Bit 5 of the diagonal pass's beam index inverted in its compare with 2, which adds C[0,0] in place of C[2,2] to
+    F_22 when the block exponent is found. Case ``beam_interferer`` caught it at the s28 solve, where 64 C[2,2] alone
+    set the exponent; at s30 the exponent starts two bits higher, so it no longer did. The case now has a second slot,
+    a channel of 0.85 2^29 on beam 2 under the same interferer, whose F_22 crosses 2^29 only with C[2,2]. The same
+    compare patched into the RTL of a scratch copy fails the bench there (run ``cholesky_range``, data beat 176 of
+    the case), and the unpatched RTL passes 16 of 16 items and 12 of 12 runs at four lanes. Sign-off's own mutant
+    run on the new vectors is recorded in the README once it has run.
+
 - Coverage passes (99.60% of lines, 98.83% of branches at 9c14be7), and 13 lines and branches stay unreached
   (``coverage/uncovered.txt`` of the sign-off run): among them the saturations of the fold engine's scaled value and
   forgetting sum, of the guard accumulators' sums and of the pivot unit's difference, and the solve's weight excess
