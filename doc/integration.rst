@@ -7,7 +7,7 @@ programmed with NUM_RB = 136. This note gives what you need to place, power, con
 function and the register map are in the specification and the interface description.
 
 The views in ``views/`` come from run R23's final database (RTL 8345f0c, flow e83136f), whose sign-off ended
-SIGNOFF PASS. That RTL is older than the current one (3e6cf84, whose solve is wider), so the views and the figures
+SIGNOFF PASS. That RTL is older than the current one (d04395d, whose solve is s30), so the views and the figures
 below are of the older layout until a layout of the current RTL is signed off; the ports, pins and outline did not
 change. Each figure below names the run that gave it: R23 for the views, the
 clocks, the port budgets' means, the model check, power, IR drop and scan, and R17 (the RTL before the six port

@@ -312,6 +312,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router violations; ECO routing stopped, not signed off
      - 134,133 synthesized; 138,828 core cells at detailed placement
      - 17,228.2 synthesized (standard cells)
+   * - R27 (the s30 solve, by ``make`` from synthesis; in progress)
+     - d04395d (tests a988eff), flow a24d993
+     - detailed routing started (``runs/r27_s30_solve.rst``)
+     - -37.3 at global routing (-12.2 after the tree's repair, -16.1 at detailed placement)
+     - -517.5
+     - +731.9 at global routing
+     - not analysed
+     - 0, 35.89% of the resources
+     - not routed yet
+     - 147,940 synthesized
+     - 18,934.3 synthesized (standard cells)
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

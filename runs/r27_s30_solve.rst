@@ -85,3 +85,102 @@ Sweeps of the mended model over draws 0 to 9,999 (``scripts/weak_pivot_sweep.py`
 
 A draw passes with no clamp and no saturation, slots 2 to 4 within 2e-3 rms of the floating-point MMSE-IRC, and
 every layer value within 128 LSB of the solve of the own F or no further from it than a float32 LDL^H solve of F.
+
+Tests before and after the mend
+-------------------------------
+
+The model's self-test and the testbench each gained a check that the s28 solve fails and the s30 solve passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s28 solve (db0e65a)
+     - s30 solve (model 751d4eb, RTL d04395d)
+   * - ``model/selftest.py``, beam-concentrated weak pivots: draws 491, 9531, 272, 17, 42, 3560, 583, 324, 2806 and
+       4088, then draws 0 to 63
+     - all eleven checks fail (the current self-test run with the model file of db0e65a): draw 491 0.440 rms and
+       49,166.1 LSB from the own F; draw 324 by its clamp in slot 1; draws 0 to 63: 3 of 64 fail (11, 17, 42).
+       The same run fails three checks more that test the s30 formats themselves (the pivot unit's range, and the
+       two constructed factorization ranges): 14 of 42 checks fail
+     - 43 of 43 checks pass with ``--every-pivot`` (continuous-integration rehearsal of fe58ee5); draw 491 1.88e-4
+       rms and 5.8 LSB from the own F, draws 0 to 63 0 of 64 failing, worst 10.8 LSB
+   * - Testbench case ``beam_weak_pivots`` (draw 491 drawn from the bench's own source, chained in run
+       ``cholesky_range``), 3 lanes
+     - fails (``make bench-beam-pivots-bad``): 96 of 4,608 layer values outside the float solve's bounds, up to
+       49,039 LSB past; CLAMP_COUNT 1, SAT_COUNT 12; the other eleven runs pass
+     - sign-off bench 16 of 16 items (continuous-integration rehearsal of fe58ee5)
+   * - The same, 4 lanes
+     - fails the same way: 96 of 4,608 values, up to 49,039 LSB past (``scripts/bench_lanes.py --lanes 4`` on the
+       same copy of db0e65a)
+     - 12 of 12 runs (``make bench-lanes4`` in the same rehearsal)
+
+The bench's bounds for ``beam_weak_pivots`` come from floating-point solves of each RB's own F, not from the model, so
+the s28 solve fails them although its layers match its own model bit for bit. The testbench figures of the s30 solve
+are unchanged: ``re_cycles`` 10.995, ``solve_cycles`` 57,146, ``passthru_latency`` 2. Coverage is 99.60% of lines and
+98.83% of branches; the mutant check catches 27 of 30 (control 20 of 20), and its three survivors are listed in the
+weakness list.
+
+RTL and synthesis
+-----------------
+
+RTL d04395d: entries, q and the lane operands s30 (31 bits after the pre-add), 62-bit accumulators, fifteen Booth
+digits, and the pivot unit of the specification's section Pivot unit, with its carry chains split over its cycles.
+The pivot loop keeps 16 cycles (13 for an RB's last pivot; ``make pivot-loop``). Synthesis gives 147,940 cells and
+18,934.3 um2 of standard cells (s28: 134,133 and 17,228.2), and the scan netlist fills the frozen outline to 0.600
+at the floorplan (s28: 0.568). The slice map has 5,561 registers (s28: 5,252; a24d993).
+
+Layout
+------
+
+``make`` from synthesis with the flow of a24d993 (the stages are the same at fe58ee5), 8 threads a stage, 12 for the
+detailed router. Setup of ``core_clk`` at the slow corner, from each stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Endpoints
+     - Wall time
+   * - global placement
+     - -663.6
+     - -481,740.1
+     - 3,825
+     - 170 s
+   * - timing repair
+     - -6.7
+     - -25.2
+     - 4
+     - 2,674 s
+   * - detailed placement (5,561 slice registers within 1 um)
+     - -16.1
+     - -64.2
+     - 5
+     - 31 s
+   * - clock tree
+     - -122.8
+     - -2,773.5
+     - 230
+     - 287 s
+   * - the tree's repair
+     - -12.2
+     - -39.0
+     - 8
+     - 403 s
+   * - global routing, before its repair
+     - -49.3
+     - -1,002.2
+     - 65
+     -
+   * - global routing
+     - -37.3
+     - -517.5
+     - 44
+     - 2,578 s
+
+Global routing ends with no overflow (M2 54.1%, M4 50.2%, M6 41.3% used, 35.89% of the resources, 1,841,361 um). The
+worst path at global routing runs from the pivot read register ``u_rf.pivot_read_data[1]`` through the subtraction
+of the next pivot and its saturation into the register file (``a_re[20][27]``), 966 ps of data against a capture
+clock 73 ps earlier than the launch; the lanes' complex products follow at -29.3 ps.

@@ -9,37 +9,39 @@ macros. The design is described in [doc/specification.rst](doc/specification.rst
 
 ![Routed layout of run R26 by unit](runs/r26_routed.png)
 
-*Run R26's routed layout before its ECO, of the current RTL 3e6cf84 with flow d0d4dea, not signed off: cells
-coloured by unit, macros outlined and named, pins marked by port group on the die edge (`scripts/layout_map_png.py`
-on a DEF of `6_2_detail_route.odb`). The signed-off layout of the older RTL is run R23's
-([runs/r23_layout.png](runs/r23_layout.png)).*
+*Run R26's routed layout before its ECO, of the s28 RTL 3e6cf84 with flow d0d4dea, not signed off and superseded by
+the s30 RTL, whose layout R27 has no picture yet: cells coloured by unit, macros outlined and named, pins marked by
+port group on the die edge (`scripts/layout_map_png.py` on a DEF of `6_2_detail_route.odb`). The signed-off layout of
+an older RTL is run R23's ([runs/r23_layout.png](runs/r23_layout.png)).*
 
 ## Status
 
-The current RTL is **not signed off**. Its solve is s28 (entries A, T, Z and W, q and the lane operands, commits
-d6105a0 and 3e6cf84), because at DIAG_LOAD 1 strong channels over a weak interferer left the weak pivots of the
-narrower solves too small or negative, or a weight out of its format (design review case SR-3), and the layers of
-such an RB were wrong. Over draws 0 to 9,999 of that case (`scripts/weak_pivot_sweep.py`) the model clamps no pivot
-and saturates nothing, and the layers of slots 2 to 4 stay within 7.27e-4 rms and 74.3 LSB of the floating-point
-MMSE-IRC and within 63.8 LSB of a floating-point solve of each RB's own matrix. The model's self-test and the
-testbench cases `weak_pivots`, `weak_pivots_clamp` and `weak_pivots_range` cover it at 3 and 4 lanes (record
-[runs/r25_s28_solve.rst](runs/r25_s28_solve.rst)). The layout of this RTL, run R26 from an empty build folder, routes
-globally with no overflow since M4 and M6 keep almost no capacity back for the detailed router (d0d4dea; before it,
-`make signoff` stopped in global routing with GRT-0116), with setup at -27.0 ps at SS on one endpoint
-([runs/r26_route_layers.rst](runs/r26_route_layers.rst)). Its detailed routing ended with no violation after 20
-iterations (100 minutes). On that routing's extraction setup was -79.9 ps at SS over 48 endpoints and hold -7.8 ps,
-and the ECO's first round repaired them in its estimates (+23.1 ps, 6,842 cells added). The ECO's routing, its second
-round, the final stages and sign-off of R26 are not recorded yet, so no layout of this RTL has been signed off. RTL freeze: commit 3e6cf84.
+The current RTL, d04395d, is **not signed off**. Its solve is s30: the entries A, T, Z, S and W, q and the lane
+operands are 30 bits wide, and the pivot unit normalizes each pivot by an even shift that drops none of its bits and
+gives a reciprocal within 6.5e-9 (commits 751d4eb, 3064cbe and d04395d). The s28 solve before it clamped weak pivots
+or saturated the back substitution on 284 of 10,000 draws of the weak-pivot case with channels concentrated on their
+own beams (design review case SR-3), and the layers of those RBs were wrong by up to 49,182 LSB. Over draws 0 to 9,999
+(`scripts/weak_pivot_sweep.py`, with and without `--beam-channel`) the s30 model clamps no pivot and saturates
+nothing, and the layers of slots 2 to 4 stay within 2.89e-4 rms of the floating-point MMSE-IRC and 15.1 LSB of a
+floating-point solve of each RB's own matrix with beam-concentrated channels, and within 5.17e-4 rms and 13.0 LSB
+with uniform ones. The model's self-test and the testbench case `beam_weak_pivots` fail on the s28 solve and pass on
+the s30 one, at 3 and 4 lanes (record [runs/r27_s30_solve.rst](runs/r27_s30_solve.rst)).
+
+The layout of this RTL is run R27, made by `make` from synthesis with the flow of a24d993. It reached detailed routing
+with no global-routing overflow and setup at -37.3 ps at SS over 44 endpoints at global routing; the detailed routing,
+the ECO, the final stages and sign-off of R27 are not recorded yet, so no layout of this RTL has been signed off, and
+`signoff/pending` lists the open sign-off and the utilization miss. The earlier layout R26, of the s28 RTL 3e6cf84,
+was routed but not signed off and is superseded. RTL freeze: commit d04395d.
 
 The last signed-off layout, run R23 (SIGNOFF PASS, 29 passed; RTL 8345f0c, flow e83136f, signed at ce8e091;
-[runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of the RTL before the mend, and `views/` still holds its
+[runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of an RTL two solve widths back, and `views/` still holds its
 timing models and abstract. Its layout figures in the table below are of that RTL, not of the current one. Release
 1.0 has not been made: it needs a clean `make signoff` from an empty build folder at the release commit with SIGNOFF
 PASS.
 
-On the tree of 9c14be7 the testbench, coverage and mutant checks pass, with the figures that the table marks as at
-that commit. Its testbench case `fold_copy` forms weights for RBs of a subband that the fold copies, and
-`make bench-fold-copy-bad` shows that it catches a fold engine that leaves such a subband unwritten.
+On the tree of 237a509 the sign-off bench passes 16 of 16 items and `make bench-lanes4` 12 of 12 runs. Coverage and
+the mutant check were last run at fe58ee5 (continuous-integration rehearsal), before case `beam_interferer` gained
+the slot that catches the bit-5 mutant of the diagonal pass (weakness list).
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
@@ -52,12 +54,12 @@ that commit. Its testbench case `fold_copy` forms weights for RBs of a subband t
 | DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `re_cycles` | at most 11 | 10.995 | 9c14be7 (bench); R23 (RTL 8345f0c) the same |
-| `solve_cycles` | at most 80,000 | 57,146 | 9c14be7 (bench); R23 (RTL 8345f0c) the same |
-| `passthru_latency` | exactly 2 | 2 | 9c14be7 (bench); R23 (RTL 8345f0c) the same |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | 157c899 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | 9c14be7 (`signoff run --only lock,design,bench,coverage,mutants` in `make test`) |
-| Mutants | 85% caught | 29 of 30, control 20 of 20 | 9c14be7 (mutants check) |
+| `re_cycles` | at most 11 | 10.995 | 237a509 (bench); R23 (RTL 8345f0c) the same |
+| `solve_cycles` | at most 80,000 | 57,146 | 237a509 (bench); R23 (RTL 8345f0c) the same |
+| `passthru_latency` | exactly 2 | 2 | 237a509 (bench); R23 (RTL 8345f0c) the same |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | fe58ee5 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | fe58ee5 (`signoff run --only lock,design,bench,coverage,mutants` in `make test`) |
+| Mutants | 85% caught | 27 of 30, control 20 of 20 (survivors in the weakness list) | fe58ee5 (mutants check) |
 | SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
@@ -69,21 +71,21 @@ that commit. Its testbench case `fold_copy` forms weights for RBs of a subband t
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
   clock-pin count leaves out, read over 60 ps at TT on R22 (weakness list).
-- **Layout and sign-off of RTL 3e6cf84**: run R26, from an empty build folder, is routed with no router violation
-  (+16.7 ps at detailed placement, -6.5 ps on 2 endpoints after the tree's repair, -27.0 ps on 1 endpoint at global
-  routing, 5,252 slice registers within 1 um). Global routing passes only since d0d4dea, which leaves M4 0.05 and
-  M6 none of their capacity for the detailed router; before it every overflowed edge was horizontal, over and above
-  the inner west weight macro. The remaining detailed-routing markers lay in the same rows until the last passes.
-  The routed design missed setup by 79.9 ps and hold by 7.8 ps before the ECO; the ECO's routing, fill, final
-  stages, hand-off views and sign-off of R26 are not recorded, so setup, hold, slew and every sign-off check of this
-  RTL are open.
-- **Utilization on the frozen outline**: the s28 netlist fills the outline to 56.8% at the floorplan (cells, taps
-  and macros over the core), against the 52% within 3 points at which it was sized from the first full-size
-  synthesis. The die area is a locked limit, so the floorplan check reports this as a listed miss up to 57% and
-  fails above it.
-- **Weak pivots' precision**: no pivot clamps over 10,000 draws of the weak-pivot case, but the weak pivots deviate by
-  up to 10% from a floating-point LDL^H, set by the reciprocal's precision (weakness list); the layers stay within
-  63.8 LSB of a floating-point solve of each RB's own matrix.
+- **Layout and sign-off of RTL d04395d**: run R27, made by `make` from synthesis, reached detailed routing (-6.7 ps
+  on 4 endpoints after placement's repair, -12.2 ps on 8 after the tree's repair, -37.3 ps on 44 at global
+  routing, no overflow, 5,561 slice registers within 1 um). The worst paths at global routing run from the pivot's
+  register-file read through the next pivot's subtraction into the register file, with a capture clock 73 ps
+  earlier than the launch. Its detailed routing, ECO, fill, final stages, hand-off views and sign-off are not
+  recorded, so setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row
+  `layout-signoff`).
+- **Utilization on the frozen outline**: the s30 scan netlist fills the outline to 60.0% at the floorplan (cells,
+  taps and macros over the core), against the 52% within 3 points at which it was sized from the first full-size
+  synthesis (s28: 56.8%). The die area is a locked limit, so the floorplan check reports this as a listed miss up to
+  0.601 and fails above it, and `signoff/pending` lists it (row `floorplan-utilization`).
+- **Weak pivots' precision**: no pivot clamps and no solve value saturates over 10,000 draws of the weak-pivot case
+  with uniform and with beam-concentrated channels. The weak pivots of the self-test's constructed weak blocks
+  deviate by up to 4% from a floating-point LDL^H (weakness list); the layers stay within 15.1 LSB of a
+  floating-point solve of each RB's own matrix.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -123,8 +125,8 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate, four-lane bench and fold-copy checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 24 minutes (1,418 s) on the tree of commit 9c14be7, beside a
-global routing. The model's self-test is `make model-check`; `scripts/weak_pivot_sweep.py` runs its weak-pivot
+From a clean checkout with an empty `HOME` it took 29 minutes (1,731 s) on the tree of commit fe58ee5, beside a
+clock-tree stage and a global routing. The model's self-test is `make model-check`; `scripts/weak_pivot_sweep.py` runs its weak-pivot
 figures over many draws (10,000 took about half an hour on four processes) and is not part of `make test`.
 
 | Command | What it does |
@@ -143,7 +145,7 @@ own checks one by one among them.
 
 ## Records
 
-Open items stand in the list above (`signoff/pending` is empty), and the locked limits in `signoff/irc.limits.toml`.
+Open items stand in the list above and in `signoff/pending`, and the locked limits in `signoff/irc.limits.toml`.
 [doc/design_review.rst](doc/design_review.rst) keeps the review findings and the tests that cover them.
 
 Probe scripts of earlier runs stay in `scripts/`, outside the build and continuous integration, and run on the
