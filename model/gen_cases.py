@@ -598,6 +598,57 @@ def case_beam_interferer():
     return stream, [scene]
 
 
+CLOSE_LAYER_DELTAS = (8000, 4000, 2000, 500)
+
+
+def close_layer_slot(seed):
+    """Two layers on the same strong beams that differ by delta on beam 4 only, delta 8000, 4000, 2000 and 500 in RBs
+    0 to 3, at the reset's DIAG_LOAD: the weights that separate them are about 1/delta on beams 0 and 4, and beam 0
+    has a strong pivot. One guard symbol, 16 estimate beats and one data symbol, parts of the noise in [-8, 8]."""
+    rng = random.Random(seed)
+    stream = Stream()
+    stream.reset("both_reset")
+    stream.config(num_rb=len(CLOSE_LAYER_DELTAS))
+
+    def noise():
+        return [(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(m.NUM_BEAMS)]
+
+    for sc in range(12 * len(CLOSE_LAYER_DELTAS)):
+        stream.beat(noise(), m.TAG_GUARD, sc == 12 * len(CLOSE_LAYER_DELTAS) - 1)
+    channels = []
+    for r, delta in enumerate(CLOSE_LAYER_DELTAS):
+        H = [[0j] * m.NUM_LAYERS for _ in range(m.NUM_BEAMS)]
+        H[0][0] = H[4][0] = complex(16000, 16000)
+        H[0][1] = complex(16000, 16000)
+        H[4][1] = complex(16000 - delta, 16000)
+        H[1][2] = complex(16000, 0)
+        H[5][2] = complex(0, 16000)
+        H[2][3] = complex(16000, 0)
+        H[6][3] = complex(0, -16000)
+        channels.append(H)
+        for l in range(m.NUM_LAYERS):
+            column = [(int(H[i][l].real), int(H[i][l].imag)) for i in range(m.NUM_BEAMS)]
+            stream.beat(column, m.TAG_ESTIMATE, r == len(CLOSE_LAYER_DELTAS) - 1 and l == m.NUM_LAYERS - 1)
+    for sc in range(12 * len(CLOSE_LAYER_DELTAS)):
+        H = channels[sc // m.RB_SUBCARRIERS]
+        x = [rng.choice((1, -1, 1j, -1j)) for _ in range(m.NUM_LAYERS)]
+        n = noise()
+        y = []
+        for i in range(m.NUM_BEAMS):
+            v = sum(H[i][l] * x[l] for l in range(m.NUM_LAYERS)) + complex(*n[i])
+            y.append((int(v.real), int(v.imag)))
+        stream.beat(y, m.TAG_DATA, sc == 12 * len(CLOSE_LAYER_DELTAS) - 1)
+    return stream
+
+
+def case_close_layers():
+    """The close-layer slot of seed 1: every layer value is bounded by the float solve of its RB's own F."""
+    stream = close_layer_slot(1)
+    stream.status()
+    stream.bounds_first_solve = 0
+    return stream, [DrawScene()]
+
+
 SOLVE_RESET_IDLE = range(298, 401, 6)
 
 
@@ -642,6 +693,7 @@ CASES = {
     "weak_pivots_range": case_weak_pivots_range,
     "beam_interferer": case_beam_interferer,
     "beam_weak_pivots": case_beam_weak_pivots,
+    "close_layers": case_close_layers,
     "solve_reset": case_solve_reset,
 }
 

@@ -179,7 +179,16 @@ def fold_subband(G, N, old, old_valid, k, inject_gain=False):
 SOLVE_BITS = 30  # solve entries (A, q, T, Z, S, W) and lane operands are s30
 RECIPROCAL_BITS = 27  # Y2 is u2.27, about 2^57 / n
 FORWARD_SHIFT = 10  # T starts from H 2^10
-WEIGHT_POWER = 40  # Wc = Wm 2^z holds the weight w as w 2^(40 + e_r)
+WEIGHT_POWER = 40  # Wc = Wm 2^z' holds the weight w as w 2^(40 + e_r)
+WEIGHT_FLOOR = 9  # the back substitution holds row i at z'_i >= 9 + e_r - p, p from DIAG_LOAD
+
+
+def weight_floor(e, diag_load):
+    """Least scale shift z' of the back substitution's rows: every weight of F^-1 H is below
+    1 / (16 sqrt(DIAG_LOAD)) for a positive semidefinite covariance, which is 2^(36 + e_r - z') / 2^p in Wm with
+    2^p <= sqrt(DIAG_LOAD), so z' = 9 + e_r - p keeps it below 2^27."""
+    p = (bitlen(diag_load) - 1) // 2 if diag_load > 0 else 0
+    return min(max(WEIGHT_FLOOR + e - p, 0), 27)
 
 
 def pivot(d):
@@ -258,11 +267,14 @@ def factorize(a, saturations):
     return a, pivots
 
 
-def substitute(a, pivots, H, saturations):
+def substitute(a, pivots, H, saturations, floor=0):
     z = [pv["z"] for pv in pivots]
     Y2 = [pv["Y2"] for pv in pivots]
+    # Scale shifts of the back substitution: z'_i = max(z_i, floor), x_i = z'_i - z_i
+    zb = [max(z[i], floor) for i in range(NUM_BEAMS)]
     Zm = [[None] * NUM_LAYERS for _ in range(NUM_BEAMS)]
     Wm = [[None] * NUM_LAYERS for _ in range(NUM_BEAMS)]
+    peaks = dict(S=0, Wm=0, Wm_own=0)
     for l in range(NUM_LAYERS):
         for i in range(NUM_BEAMS):
             re = H[i][l][0] << FORWARD_SHIFT
@@ -273,17 +285,28 @@ def substitute(a, pivots, H, saturations):
                 im -= t[1]
             T = fit((re, im), saturations)
             Zm[i][l] = fit(crne((T[0] * Y2[i], T[1] * Y2[i]), RECIPROCAL_BITS), saturations)
+        T7 = T
         for i in reversed(range(NUM_BEAMS)):
+            x = zb[i] - z[i]
             re = 0
             im = 0
             for k in range(i + 1, NUM_BEAMS):
-                t = crne(cmul_conj(Wm[k][l], a[k, i]), 30 - z[k])
+                t = crne(cmul_conj(Wm[k][l], a[k, i]), 30 - zb[k] + x)
                 re += t[0]
                 im += t[1]
+            peaks["S"] = max(peaks["S"], abs(re), abs(im))
             S = fit((re, im), saturations)
-            v = crne((S[0] * Y2[i], S[1] * Y2[i]), RECIPROCAL_BITS)
-            Wm[i][l] = fit((Zm[i][l][0] - v[0], Zm[i][l][1] - v[1]), saturations)
-    return Zm, Wm
+            if i == NUM_BEAMS - 1:
+                # Row 7 has no back sum: its weight is T_7 Y2_7, rounded once at 2^(x - 27) and once by x
+                w = crne(crne((T7[0] * Y2[i], T7[1] * Y2[i]), RECIPROCAL_BITS - x), x)
+            else:
+                v = crne((S[0] * Y2[i], S[1] * Y2[i]), RECIPROCAL_BITS)
+                Zb = crne(Zm[i][l], x)
+                w = (Zb[0] - v[0], Zb[1] - v[1])
+            peaks["Wm"] = max(peaks["Wm"], abs(w[0]), abs(w[1]))
+            peaks["Wm_own"] = max(peaks["Wm_own"], (abs(w[0]) << x), (abs(w[1]) << x))
+            Wm[i][l] = fit(w, saturations)
+    return Zm, Wm, zb, peaks
 
 
 def weight_words(w, E):
@@ -313,10 +336,11 @@ def solve_rb(H, C, diag_load, out_shift):
     F, e, a_formed = form_matrix(H, C, diag_load)
     saturations = [0]
     a, pivots = factorize(a_formed, saturations)
-    Zm, Wm = substitute(a, pivots, H, saturations)
+    floor = weight_floor(e, diag_load)
+    Zm, Wm, zb, peaks = substitute(a, pivots, H, saturations, floor)
     z = [pv["z"] for pv in pivots]
     clamps = sum(1 for pv in pivots if pv["clamped"])
-    Wc = [[(Wm[i][l][0] << z[i], Wm[i][l][1] << z[i])
+    Wc = [[(Wm[i][l][0] << zb[i], Wm[i][l][1] << zb[i])
            for l in range(NUM_LAYERS)] for i in range(NUM_BEAMS)]
     b = max(signed_bitlen(part) for row in Wc for c in row for part in c)
     sh = max(0, b - 15)
@@ -326,7 +350,7 @@ def solve_rb(H, C, diag_load, out_shift):
     if E != X:
         clamps += 1
     return dict(words=weight_words(w, E), e=e, z=z, clamps=clamps, a=a_formed, factor=a,
-                pivots=pivots, Zm=Zm, Wm=Wm, w=w, sh=sh, E=E, X=X, F=F, saturations=saturations[0])
+                pivots=pivots, Zm=Zm, Wm=Wm, zb=zb, floor=floor, peaks=peaks, w=w, sh=sh, E=E, X=X, F=F, saturations=saturations[0])
 
 
 # Data combining

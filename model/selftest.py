@@ -408,6 +408,9 @@ def weak_pivot_figures(seed, beam_channel=None):
     return dict(seed=seed, rms=rms, worst=worst, own_worst=own_worst, single_worst=single_worst, own_excess=excess,
                 clamps=registers["CLAMP_COUNT"], sat=registers["SAT_COUNT"],
                 saturations=sum(result["saturations"] for result in solved),
+                wm_peak=max(result["peaks"]["Wm"] for result in solved) / 2.0 ** (m.SOLVE_BITS - 1),
+                s_peak=max(result["peaks"]["S"] for result in solved) / 2.0 ** (m.SOLVE_BITS - 1),
+                own_scale_peak=max(result["peaks"]["Wm_own"] for result in solved) / 2.0 ** (m.SOLVE_BITS - 1),
                 float_pivot=min(min(float_ldl_pivots(result)) for result in solved))
 
 

@@ -60,6 +60,7 @@ module irc_compute #(
   logic [LANES-1:0][7:0]  sol_tag;
   logic [LANES-1:0][1:0]  bias_load;
   logic [LANES-1:0][79:0] bias_value;
+  logic [LANES-1:0][4:0]  bias_shift;
   logic [LANES-1:0]       res_valid;
   logic [LANES-1:0]       res_ext;
   logic [LANES-1:0][61:0] res_re;
@@ -98,6 +99,7 @@ module irc_compute #(
     .sol_tag    (sol_tag),
     .bias_load  (bias_load),
     .bias_value (bias_value),
+    .bias_shift (bias_shift),
     .res_valid  (res_valid),
     .res_ext    (res_ext),
     .res_re     (res_re),
@@ -173,6 +175,7 @@ module irc_compute #(
     .sol_tag       (sol_tag),
     .bias_load     (bias_load),
     .bias_value    (bias_value),
+    .bias_shift    (bias_shift),
     .res_valid     (res_valid),
     .res_ext       (res_ext),
     .res_re        (res_re),

@@ -33,6 +33,7 @@ module irc_lane (
   input  logic [1:0]         bias_load,
   input  logic signed [39:0] bias_re,
   input  logic signed [39:0] bias_im,
+  input  logic [4:0]         bias_shift,
   // result
   output logic               res_valid,
   output logic               res_ext,
@@ -251,11 +252,35 @@ module irc_lane (
   logic signed [39:0] bias0_im;
   logic signed [39:0] bias1_re;
   logic signed [39:0] bias1_im;
+  logic [4:0]         bias0_shift;
+  logic [4:0]         bias1_shift;
+  logic signed [39:0] held_bias_re;
+  logic signed [39:0] held_bias_im;
+  logic [4:0]         held_bias_shift;
   logic signed [61:0] base_re;
   logic signed [61:0] base_im;
   logic signed [61:0] sum_re;
   logic signed [61:0] sum_im;
   logic               forward_sum;
+
+  // A bias taken from its register is rounded to nearest even by the shift loaded with it (the back substitution's
+  // Z at the row's scale); a bias taken in the cycle of its load has shift zero, which the check below holds
+  function automatic logic signed [39:0] round_bias(input logic signed [39:0] x, input logic [4:0] s);
+    logic signed [39:0] q;
+    logic [39:0]        r;
+    logic [39:0]        half;
+    q = x >>> s;
+    r = x & 40'((41'd1 << s) - 41'd1);
+    half = 40'((41'd1 << s) >> 1);
+    if (s != 5'd0 && (r > half || (r == half && q[0]))) begin
+      q = q + 40'sd1;
+    end
+    return q;
+  endfunction
+
+  assign held_bias_re = ctl_3.acc ? bias1_re : bias0_re;
+  assign held_bias_im = ctl_3.acc ? bias1_im : bias0_im;
+  assign held_bias_shift = ctl_3.acc ? bias1_shift : bias0_shift;
 
   assign rounded_re = finish(term_re, term_low_re, shift_4);
   assign rounded_im = finish(term_im, term_low_im, shift_4);
@@ -280,8 +305,8 @@ module irc_lane (
         base_re <= 62'(bias_re);
         base_im <= 62'(bias_im);
       end else begin
-        base_re <= 62'(ctl_3.acc ? bias1_re : bias0_re);
-        base_im <= 62'(ctl_3.acc ? bias1_im : bias0_im);
+        base_re <= 62'(round_bias(held_bias_re, held_bias_shift));
+        base_im <= 62'(round_bias(held_bias_im, held_bias_shift));
       end
     end else begin
       base_re <= '0;
@@ -315,10 +340,12 @@ module irc_lane (
     if (bias_load[0]) begin
       bias0_re <= bias_re;
       bias0_im <= bias_im;
+      bias0_shift <= bias_shift;
     end
     if (bias_load[1]) begin
       bias1_re <= bias_re;
       bias1_im <= bias_im;
+      bias1_shift <= bias_shift;
     end
   end
 
@@ -351,6 +378,9 @@ module irc_lane (
       reset_seen <= 1'b1;
     end
   end
+
+  bias_direct_unrounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(valid_3 && ctl_3.first && ctl_3.bias && bias_load[ctl_3.acc] && bias_shift != 5'd0));
 
   flush_read_early: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(valid_2 && ctl_2.flush && valid_4 && !last_4 && acc_4 == ctl_2.acc));

@@ -38,6 +38,7 @@ module irc_solve #(
   output logic [LANES-1:0][7:0]        sol_tag,
   output logic [LANES-1:0][1:0]        bias_load,
   output logic [LANES-1:0][79:0]       bias_value,
+  output logic [LANES-1:0][4:0]        bias_shift,
   input  logic [LANES-1:0]             res_valid,
   input  logic [LANES-1:0]             res_ext,
   input  logic [LANES-1:0][61:0]       res_re,
@@ -62,10 +63,13 @@ module irc_solve #(
   localparam logic [1:0] BBeam = 2'd1;
   localparam logic [1:0] BPivot = 2'd2;
   localparam logic [1:0] BPower = 2'd3;
-  localparam logic [1:0] ShiftLiteral = 2'd0;
-  localparam logic [1:0] ShiftPivot = 2'd1;
-  localparam logic [1:0] ShiftExponent = 2'd2;
-  localparam logic [1:0] ShiftWeight = 2'd3;
+  localparam logic [2:0] ShiftLiteral = 3'd0;
+  localparam logic [2:0] ShiftPivot = 3'd1;
+  localparam logic [2:0] ShiftExponent = 3'd2;
+  localparam logic [2:0] ShiftWeight = 3'd3;
+  localparam logic [2:0] ShiftBack = 3'd4;
+  localparam logic [2:0] ShiftLastScale = 3'd5;
+  localparam logic [2:0] ShiftLastRound = 3'd6;
   localparam logic [1:0] BiasCovariance = 2'd0;
   localparam logic [1:0] BiasBeam = 2'd1;
   localparam logic [1:0] BiasOwn = 2'd2;
@@ -73,7 +77,7 @@ module irc_solve #(
   // Phase lengths in slots; formation starts at its slot 4, because slots 0 to 3 hold no request
   localparam int FormSlots = 84;
   localparam int FactSlots = 117;
-  localparam int SubSlots = 201;
+  localparam int SubSlots = 204;
   localparam int WeightSlots = 25;
   localparam int ZeroSlots = 6;
   localparam int PivotLastStart = 126;
@@ -93,8 +97,9 @@ module irc_solve #(
     logic       acc;
     logic       bias;
     logic       flush;
-    logic [1:0] shift_mode;
+    logic [2:0] shift_mode;
     logic [4:0] shift;
+    logic [2:0] row;
     logic [7:0] tag;
   } op_t;
 
@@ -106,6 +111,8 @@ module irc_solve #(
     logic [1:0] bias_src;
     logic       bias_reg;
     logic [5:0] bias_addr;
+    logic       bias_round;
+    logic [2:0] bias_row;
   } lane_desc_t;
 
   typedef struct packed {
@@ -272,11 +279,15 @@ module irc_solve #(
     return (w <= 14) ? w - 8 : 0;
   endfunction
 
+  // Window 8 scales row 7 in two passes, so its one term, which takes W of row 7, waits three slots more
   function automatic int window_last(input int w);
     int early;
     early = window_early(w);
     if (w == 0) begin
       return 0;
+    end
+    if (w == 8) begin
+      return 9;
     end
     return (early <= 4) ? 6 : 2 * early - 2;
   endfunction
@@ -301,6 +312,7 @@ module irc_solve #(
     logic              scale;
     logic              scale_back;
     logic              scale_final;
+    logic              scale_last_row;
     logic [2:0]        scale_row;
     logic [2:0]        row;
     logic [2:0]        early;
@@ -328,6 +340,7 @@ module irc_solve #(
       t.scale = (w >= 1);
       t.scale_back = (w >= 9);
       t.scale_final = (w >= 8);
+      t.scale_last_row = (w == 8);
       t.scale_row = 3'((w <= 8) ? w - 1 : 15 - w);
       t.row = 3'((w <= 7) ? w : 14 - w);
       t.early = 3'(window_early(w));
@@ -410,27 +423,37 @@ module irc_solve #(
     r = int'(t.row);
     d.acc = (c == 3);
     if (v == 0 && t.scale) begin
-      // Scale by Y2 of the previous row
+      // Scale by Y2 of the previous row; row 7 accumulates T Y2 at 2^(x_7 - 27) for the rounding pass below
       d.valid = 1'b1;
       d.a_sel = ASelForward;
       d.b_src = BShared;
       d.neg = t.scale_back;
       d.bias = t.scale_back;
       d.first = 1'b1;
-      d.last = 1'b1;
+      d.last = !t.scale_last_row;
       d.shift = 5'd27;
+      d.shift_mode = t.scale_last_row ? ShiftLastScale : ShiftLiteral;
       d.tag = {t.scale_final ? KindWriteFinal : KindWrite, 5'(column_local(c, int'(t.scale_row)))};
       shared = a_global(int'(t.scale_row), int'(t.scale_row));
+    end else if (v == 3 && t.scale_last_row) begin
+      // Round the accumulated row 7 by x_7 to W of row 7
+      d.valid = 1'b1;
+      d.flush = 1'b1;
+      d.first = 1'b1;
+      d.last = 1'b1;
+      d.shift_mode = ShiftLastRound;
+      d.tag = {KindWriteFinal, 5'(column_local(c, int'(t.scale_row)))};
     end else if ((t.forward || t.back) && v == int'(t.last)) begin
       d.valid = 1'b1;
       d.last = 1'b1;
       d.first = (t.early == 3'd0);
       k = t.forward ? r - 1 : r + 1;
-      d.a_sel = (t.last == 4'd6) ? ASelForward : ASelOwn;
+      d.a_sel = (t.last == 4'd6 || t.scale_last_row) ? ASelForward : ASelOwn;
       d.own_addr = column_local(c, k);
       d.b_src = BShared;
-      d.shift_mode = ShiftPivot;
+      d.shift_mode = t.back ? ShiftBack : ShiftPivot;
       d.shift = 5'(k);
+      d.row = 3'(r);
       shared = t.forward ? a_global(r, r - 1) : a_global(r + 1, r);
       if (t.zero) begin
         // H 2^10 of row 0 alone
@@ -451,8 +474,9 @@ module irc_solve #(
       d.first = (e == 0);
       d.own_addr = column_local(c, k);
       d.b_src = BShared;
-      d.shift_mode = ShiftPivot;
+      d.shift_mode = t.back ? ShiftBack : ShiftPivot;
       d.shift = 5'(k);
+      d.row = 3'(r);
       d.neg = t.forward;
       d.conj = t.back;
       d.bias = t.forward && e == 0;
@@ -803,6 +827,8 @@ module irc_solve #(
                 sub_next_lane[n].bias_src = BiasOwn;
                 sub_next_lane[n].bias_reg = (c == 3);
                 sub_next_lane[n].bias_addr = column_local(c, int'(win.scale_row));
+                sub_next_lane[n].bias_round = 1'b1;
+                sub_next_lane[n].bias_row = win.scale_row;
               end
             end
           end
@@ -1056,6 +1082,12 @@ module irc_solve #(
   // register-file reads, stage 3 the lane issue, stage 4 the pivot start and the covariance bias
   // loads, stages 6 and 7 the own-port bias reads and loads
 
+  // Pivot shifts z, from 0 to 28, and the back substitution's scale shifts z' = max(z, floor) and x = z' - z
+  logic [4:0] shift_table [8];
+  logic [4:0] row_scale [8];
+  logic [4:0] row_extra [8];
+  logic [4:0] weight_floor;
+
   lane_desc_t   [LANES-1:0] lane_1;
   lane_desc_t   [LANES-1:0] lane_2;
   lane_desc_t   [LANES-1:0] lane_3;
@@ -1080,6 +1112,13 @@ module irc_solve #(
   logic [LANES-1:0][5:0]    own_addr_4;
   logic [LANES-1:0][5:0]    own_addr_5;
   logic [LANES-1:0][5:0]    own_addr_6;
+  logic [LANES-1:0]         own_round_4;
+  logic [LANES-1:0]         own_round_5;
+  logic [LANES-1:0]         own_round_6;
+  logic [LANES-1:0][2:0]    own_row_4;
+  logic [LANES-1:0][2:0]    own_row_5;
+  logic [LANES-1:0][2:0]    own_row_6;
+  logic [LANES-1:0][4:0]    own_shift_7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1121,6 +1160,15 @@ module irc_solve #(
     for (int n = 0; n < LANES; n++) begin
       own_reg_4[n] <= lane_3[n].bias_reg;
       own_addr_4[n] <= lane_3[n].bias_addr;
+      own_round_4[n] <= lane_3[n].bias_round;
+      own_row_4[n] <= lane_3[n].bias_row;
+    end
+    own_round_5 <= own_round_4;
+    own_round_6 <= own_round_5;
+    own_row_5 <= own_row_4;
+    own_row_6 <= own_row_5;
+    for (int n = 0; n < LANES; n++) begin
+      own_shift_7[n] <= own_round_6[n] ? row_extra[own_row_6[n]] : 5'd0;
     end
     own_reg_5 <= own_reg_4;
     own_reg_6 <= own_reg_5;
@@ -1278,12 +1326,12 @@ module irc_solve #(
     .busy        (pivot_busy)
   );
 
-  // Pivot shifts z, from 0 to 28
-  logic [4:0] shift_table [8];
-
+  // Write the pivot shifts and the scale shifts as each pivot's z arrives
   always_ff @(posedge clk) begin
     if (pivot_shift_valid) begin
       shift_table[pivot_index] <= pivot_shift;
+      row_scale[pivot_index] <= (weight_floor > pivot_shift) ? weight_floor : pivot_shift;
+      row_extra[pivot_index] <= (weight_floor > pivot_shift) ? weight_floor - pivot_shift : 5'd0;
     end
   end
 
@@ -1345,7 +1393,7 @@ module irc_solve #(
       for (int part = 0; part < 2; part++) begin
         part_value = (part == 0) ? res_re[n] : res_im[n];
         weight_valid[n][part] <= res_valid[n] && res_tag[n][7:5] == KindWriteFinal && part_value != 62'd0;
-        weight_length[n][6 * part +: 6] <= {1'b0, signed_length(part_value)} + {1'b0, shift_table[row]};
+        weight_length[n][6 * part +: 6] <= {1'b0, signed_length(part_value)} + {1'b0, row_scale[row]};
       end
     end
   end
@@ -1388,6 +1436,25 @@ module irc_solve #(
     end
     block_exponent <= (diagonal_bits > 6'd29) ? 5'(diagonal_bits - 6'd29) : 5'd0;
     weight_shift <= (weight_bits > 6'd15) ? weight_bits - 6'd15 : 6'd0;
+  end
+
+  // Floor of the back substitution's scale shift: 9 + e_r - p, clamped to 0 to 27, with p = floor((bitlen(DIAG_LOAD)
+  // - 1) / 2), or 0 at DIAG_LOAD 0
+  function automatic logic [3:0] load_half_bits(input logic [23:0] x);
+    logic [3:0] half;
+    half = '0;
+    for (int b = 1; b < 24; b++) begin
+      if (x[b]) begin
+        half = 4'(b / 2);
+      end
+    end
+    return half;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic signed [6:0] floor_value;
+    floor_value = 7'sd9 + $signed({2'd0, block_exponent}) - $signed({3'd0, load_half_bits(cfg_diag_load)});
+    weight_floor <= (floor_value < 7'sd0) ? 5'd0 : (floor_value > 7'sd27) ? 5'd27 : floor_value[4:0];
   end
 
   always_comb begin
@@ -1436,13 +1503,15 @@ module irc_solve #(
   // zero at 31 bits as it does at the full shift.
   logic [3:0]            weight_excess;
   logic [LANES-1:0][4:0] power_3;
+  logic [LANES-1:0][4:0] back_shift_3;
+  logic [4:0]            last_scale_shift;
 
   assign weight_excess = (weight_bits > 6'd46) ? 4'(weight_bits - 6'd46) : 4'd0;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
       logic [4:0] power;
-      power = shift_table[lane_2[n].op.b_exp[2:0]];
+      power = row_scale[lane_2[n].op.b_exp[2:0]];
       if (!lane_2[n].op.b_exp_table) begin
         power_3[n] <= lane_2[n].op.b_exp;
       end else if (power > 5'(weight_excess)) begin
@@ -1450,7 +1519,10 @@ module irc_solve #(
       end else begin
         power_3[n] <= 5'd0;
       end
+      // A back term of row i with W of row k: 30 - z'_k + x_i, from 2 to 30 since z'_k >= floor >= x_i
+      back_shift_3[n] <= 5'd30 - row_scale[lane_2[n].op.shift[2:0]] + row_extra[lane_2[n].op.row];
     end
+    last_scale_shift <= 5'd27 - row_extra[7];
   end
 
   // Lane issue
@@ -1472,6 +1544,9 @@ module irc_solve #(
         ShiftPivot: sol_shift[n] = 5'd30 - shift_table[lane_3[n].op.shift[2:0]];
         ShiftExponent: sol_shift[n] = block_exponent;
         ShiftWeight: sol_shift[n] = weight_shift[5] ? 5'd31 : weight_shift[4:0];
+        ShiftBack: sol_shift[n] = back_shift_3[n];
+        ShiftLastScale: sol_shift[n] = last_scale_shift;
+        ShiftLastRound: sol_shift[n] = row_extra[7];
         ShiftLiteral: sol_shift[n] = lane_3[n].op.shift;
         default: sol_shift[n] = lane_3[n].op.shift;
       endcase
@@ -1493,6 +1568,7 @@ module irc_solve #(
       beam_im = 40'($signed(rf_beam_data[n][59:30])) <<< 10;
       bias_load[n] = '0;
       bias_value[n] = {cov_bias_im, cov_bias_re};
+      bias_shift[n] = own_bias_7[n] ? own_shift_7[n] : 5'd0;
       if (own_bias_7[n]) begin
         bias_load[n] = own_reg_7[n] ? 2'b10 : 2'b01;
         bias_value[n] = {40'($signed(rf_read_data[n][59:30])), 40'($signed(rf_read_data[n][29:0]))};

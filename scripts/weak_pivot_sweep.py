@@ -34,8 +34,9 @@ def main():
     beam_channel = gen_cases.BEAM_CHANNEL if args.beam_channel else None
     channel = ("beam-concentrated channels %d and %d" % beam_channel if beam_channel else
                "uniform channels")
-    print("weak-pivot sweep: draws %d to %d, %s, s%d solve entries, Y2 u2.%d, %d processes"
-          % (args.first, args.first + args.draws - 1, channel, m.SOLVE_BITS, m.RECIPROCAL_BITS, args.processes),
+    print("weak-pivot sweep: draws %d to %d, %s, s%d solve entries, Y2 u2.%d, back-substitution floor %d + e_r - p, "
+          "%d processes" % (args.first, args.first + args.draws - 1, channel, m.SOLVE_BITS, m.RECIPROCAL_BITS,
+                            m.WEIGHT_FLOOR, args.processes),
           flush=True)
 
     # Run every draw and keep the failures
@@ -52,8 +53,13 @@ def main():
             counts["over own-F limit"] += result["own_worst"] > selftest.WEAK_LAYER_OWN_LIMIT
             counts["past the float32 solve"] += result["own_excess"] > 0
             counts["float pivot not positive"] += result["float_pivot"] <= 0
-            for key in ("rms", "worst", "own_worst", "single_worst"):
+            for key in ("rms", "worst", "own_worst", "single_worst", "wm_peak", "s_peak", "own_scale_peak"):
                 worst[key] = max(worst[key], result[key])
+            if result["own_scale_peak"] >= 1:
+                counts["weights past 2^29 at the own pivot's scale"] += 1
+                print("draw %d: a weight needs %.3f of 2^29 at its own pivot's scale; rms %.2e, own F %.1f LSB "
+                      "(float32 %.1f)" % (result["seed"], result["own_scale_peak"], result["rms"], result["own_worst"],
+                                          result["single_worst"]), flush=True)
             if not selftest.weak_pivot_passed(result):
                 failed.append(result)
                 print("FAIL draw %d: rms %.2e, worst %.1f LSB, own F %.1f LSB (float32 %.1f), CLAMP_COUNT %d, "
@@ -67,6 +73,8 @@ def main():
     print("draws with: " + ", ".join("%s %d" % (key, value) for key, value in sorted(counts.items())))
     print("largest rms %.2e, worst layer %.1f LSB against the float MMSE-IRC, %.1f LSB against the own F "
           "(float32 LDL^H solve %.1f)" % (worst["rms"], worst["worst"], worst["own_worst"], worst["single_worst"]))
+    print("largest |Wm| part %.4f of 2^29, largest |S| part %.4f of 2^29, before saturation; largest weight at its "
+          "own pivot's scale %.4f of 2^29" % (worst["wm_peak"], worst["s_peak"], worst["own_scale_peak"]))
     print("%s: %d draws, %d failed" % ("PASS" if not failed else "FAIL", args.draws, len(failed)))
     sys.exit(1 if failed else 0)
 

@@ -2380,6 +2380,7 @@ module irc_tb;
         if (error_count == 0) run_case("weak_pivots_clamp");
         if (error_count == 0) run_case("weak_pivots_range");
         if (error_count == 0) run_bounded_case("beam_weak_pivots");
+        if (error_count == 0) run_bounded_case("close_layers");
       end
       "back_to_back": begin
         test_back_to_back();
