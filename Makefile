@@ -30,7 +30,8 @@ function:
 	@echo "== signoff run --only lock,design,bench,coverage,mutants"
 	signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j 8
 
-# The reference model's own checks with the pivot unit over every pivot, and its failure on the fold with the old gain
+# The reference model's own checks with the pivot unit over every pivot, and its failures on the fold with the old gain
+# and on the back substitution at each row's own pivot scale
 model-check:
 	@mkdir -p $(BUILD)
 	@echo "== model/selftest.py --every-pivot"
@@ -40,6 +41,13 @@ model-check:
 	else \
 	  echo "model/selftest.py rejected the fold with the old gain, as it must"; \
 	fi
+	@echo "== model/selftest.py --inject-row-scale"
+	@if python3 model/selftest.py --inject-row-scale > $(BUILD)/selftest_row_scale.log 2>&1; then \
+	  echo "model/selftest.py passed the back substitution at each row's own pivot scale"; exit 1; \
+	fi
+	@grep -q '^FAIL close layers, vector case:' $(BUILD)/selftest_row_scale.log || { \
+	  echo "model/selftest.py failed, but not on the close-layers vector case"; exit 1; }
+	@echo "model/selftest.py rejected the back substitution at each row's own pivot scale, as it must"
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/3_5_slices.odb
@@ -371,6 +379,38 @@ bench-beam-pivots-bad:
 	  echo "beam_weak_pivots failed, but not on the layer bounds"; exit 1; \
 	fi
 	@echo "bench_lanes rejected the s28 solve, as it must"
+
+# The runs at three lanes must fail on the s30 solve as committed at 2fc5cfc (RTL of d04395d, its macros and model), in
+# cholesky_range alone and only once its case close_layers has started, on the layer bounds, although that RTL matches
+# its own model's vectors. Like bench-beam-pivots-bad, it reads the repository's history and stays out of make test.
+S30_COMMIT := 2fc5cfc
+S30_WORK := $(BUILD)/bench_close_layers_bad
+.PHONY: bench-close-layers-bad
+
+bench-close-layers-bad:
+	@echo "== scripts/bench_lanes.py at 3 lanes on the s30 solve of $(S30_COMMIT), with its own model's vectors"
+	@git cat-file -e '$(S30_COMMIT)^{commit}' || { echo "commit $(S30_COMMIT) is not in this checkout"; exit 1; }
+	@mkdir -p $(S30_WORK)
+	rm -rf $(S30_WORK)/design.json $(S30_WORK)/rtl $(S30_WORK)/tb $(S30_WORK)/model $(S30_WORK)/tests
+	git archive $(S30_COMMIT) design.json rtl tb/macros model/irc_model.py tests/cases | tar -x -C $(S30_WORK)
+	cp tb/irc_tb.sv $(S30_WORK)/tb/
+	cp model/gen_cases.py $(S30_WORK)/model/
+	cd $(S30_WORK) && python3 model/gen_cases.py close_layers
+	@if (cd $(S30_WORK) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 3 --work bench) \
+	  | tee $(S30_WORK)/bench_lanes.log; then \
+	  echo "bench_lanes passed the s30 solve"; exit 1; \
+	fi
+	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 3 lanes: test=cholesky_range$$' $(S30_WORK)/bench_lanes.log; then \
+	  echo "bench_lanes failed, but not on cholesky_range alone"; exit 1; \
+	fi
+	@if ! awk '/^PASS close_layers: case close_layers starts/ {seen = 1} /^ERROR/ {if (seen) caught = 1; else early = 1} \
+	  END {exit !(caught && !early)}' "$(S30_WORK)/bench/test=cholesky_range.log"; then \
+	  echo "cholesky_range failed, but not in its case close_layers"; exit 1; \
+	fi
+	@if ! grep -q "close_layers: .* layer values outside the float solve's bounds" "$(S30_WORK)/bench/test=cholesky_range.log"; then \
+	  echo "close_layers failed, but not on the layer bounds"; exit 1; \
+	fi
+	@echo "bench_lanes rejected the s30 solve, as it must"
 
 # SLVT share of the standard cells, on the final database unless SLVT_ODB names another
 SLVT_ODB ?= $(BUILD)/final.odb

@@ -134,19 +134,25 @@ Second review
        concentrated on their own beams, two beams see nearly the same strong layer and the weak pivots fall to
        2^-23 of the largest diagonal. With 28-bit entries, a reciprocal good to 2^-22 and four bits of a strong
        pivot dropped by its normalization, about one draw in 35 of that case then clamps a pivot or saturates the
-       back substitution.
+       back substitution. A back substitution that keeps each row's weights at the scale of its own pivot holds a
+       strong pivot's weights only below 2^(-11 - e_r), while an MMSE weight is bounded by the load, up to
+       1/(16 sqrt(DIAG_LOAD)): two layers that differ by a few percent on a strong beam saturate S and W there.
      - high
      - The pivot unit normalizes d by an even left shift, so no bit of it is lost, and completes the series of the
        seed's residual to the third order, so Y2_j lies within 0.87 units of 2^57 / n. The product is shifted by
        30 - z_j, from the pivot's own normalization, before it is narrowed, and scaled by Y2_j after. The solve
        entries, q, T, Z, S, W and the lane operands are s30, with A formed so that its largest diagonal lies in
-       [2^28, 2^29).
-     - ``cholesky_range``, ``weak_pivots``, ``weak_pivots_clamp``, ``weak_pivots_range`` and
-       ``beam_weak_pivots`` (with layer bounds from floating-point solves and CLAMP_COUNT and SAT_COUNT of 0); the
-       model's self-test of Y2 for every n, of three weak blocks under strong layers against a floating-point
-       LDL^H, of four slots with a weak interferer, and of draws of four slots at DIAG_LOAD 1 with uniform and with
-       beam-concentrated channels against the floating-point MMSE-IRC and a floating-point solve of each RB's own
-       F; ``scripts/weak_pivot_sweep.py`` over 10,000 draws of each
+       [2^28, 2^29). The back substitution holds S and W of row i at z'_i = max(z_i, 9 + e_r - p), with
+       2^p <= sqrt(DIAG_LOAD), which keeps every weight of a positive semidefinite covariance at DIAG_LOAD >= 1
+       below 2^27 in W (specification, section Substitution).
+     - ``cholesky_range``, ``weak_pivots``, ``weak_pivots_clamp``, ``weak_pivots_range``, and
+       ``beam_weak_pivots`` and ``close_layers`` (with layer bounds from floating-point solves and CLAMP_COUNT and
+       SAT_COUNT of 0); the model's self-test of Y2 for every n, of three weak blocks under strong layers against a
+       floating-point LDL^H, of four slots with a weak interferer, of draws of four slots at DIAG_LOAD 1 with
+       uniform and with beam-concentrated channels against the floating-point MMSE-IRC and a floating-point solve
+       of each RB's own F, and of close layers on strong beams at the reset's DIAG_LOAD and at DIAG_LOAD 1;
+       ``scripts/weak_pivot_sweep.py`` over 10,000 draws with uniform channels and 100,000 with beam-concentrated
+       ones
    * - SR-4
      - After a core reset a slot can start on reset values before the configuration has been sent again.
      - medium

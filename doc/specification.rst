@@ -57,8 +57,8 @@ Units
      - skid buffer, tag and order checks, phase control, the 256-bit broadcast register
    * - Lane array
      - ``LANES`` lanes (3, range 3 to 4). Each lane has operand registers, a complex multiplier of three 31x30 signed
-       multipliers, a rounding shifter, two 62-bit complex accumulators and a forward path to its own and the pivot
-       unit's operand inputs
+       multipliers, a rounding shifter, two 62-bit complex accumulators, two bias registers that round their value
+       by a shift loaded with it, and a forward path to its own and the pivot unit's operand inputs
    * - Guard-period accumulator
      - read-modify-write of each lane's 128x64 regfile, one term a lane a cycle
    * - Fold engine
@@ -113,7 +113,7 @@ Formats
    * - Guard-period entry, covariance entry
      - 2 x s32
    * - Solve entries (A, q, T, Z, S, W)
-     - 2 x s30, one exponent an RB
+     - 2 x s30, one exponent an RB; the back substitution holds S and W of row i at a scale shift z'_i of the row
    * - Pivot mantissas
      - Y0 and S0 u2.14 (16 bits), Ek s26, Esq u17 and Ec s10 (e, e^2 and e^3 at 2^-32), Y2 u2.27 (29 bits), shift z
        even, 0 to 28
@@ -219,23 +219,43 @@ some tens to hundreds of units of A, well above the errors.
 Substitution
 ~~~~~~~~~~~~
 
+The back substitution holds row i at the scale shift z'_i = max(z_i, f), with the floor f = 9 + e_r - p clamped to 0
+to 27, where p = floor((bitlen(DIAG_LOAD) - 1) / 2) for DIAG_LOAD >= 1 and p = 0 for DIAG_LOAD = 0, so that
+2^p <= sqrt(DIAG_LOAD). Write x_i = z'_i - z_i.
+
 For each layer l (0 to 3), forward substitution for i from 0 to 7:
 
 * T = sat30((H[i][l] 2^10) - sum over k < i of rne(a_ik Zm[k][l], 30 - z_k))
 * Zm[i][l] = sat30(rne(T Y2_i, 27))
 
-Back substitution for i from 7 down to 0:
+Back substitution, first row 7, whose T is T_7:
 
-* S = sat30(sum over k > i of rne(Wm[k][l] conj(a_ki), 30 - z_k))
-* Wm[i][l] = sat30(Zm[i][l] - rne(S Y2_i, 27))
+* Wm[7][l] = sat30(rne(rne(T_7 Y2_7, 27 - x_7), x_7))
 
-Each sum is exact before the saturation. Wm[i][l] 2^(z_i - 40 - e_r) is the weight of beam i for layer l, the entry of
-A^-1 H. For a strong pivot (z_i = 0), a weight must stay below 2^(-11 - e_r) to fit in Wm.
+then for i from 6 down to 0:
+
+* S = sat30(sum over k > i of rne(Wm[k][l] conj(a_ki), 30 - z'_k + x_i))
+* Wm[i][l] = sat30(rne(Zm[i][l], x_i) - rne(S Y2_i, 27))
+
+Each sum is exact before the saturation. Every shift 30 - z'_k + x_i lies in 2 to 30, since z'_k >= f >= x_i.
+Wm[i][l] 2^(z'_i - 40 - e_r) is the weight of beam i for layer l, the entry of A^-1 H, and S is the row's back sum at
+the same scale, times d_i 2^z_i 2^-30, which lies in [1/4, 1).
+
+The size of a weight is set by the load and by how close the layers are, not by the pivot of its row. For a
+positive semidefinite covariance, F^-1 H = Q^-1/2 G (I + G^H G)^-1 with Q = 64 C + 64 DIAG_LOAD I and G = Q^-1/2 H,
+and the last two factors have a norm of at most 1/2, so every weight is below 1/(16 sqrt(DIAG_LOAD)). In Wm that is
+below 2^(36 + e_r - z'_i - p), which z'_i >= f keeps below 2^27, a quarter of the range, for every row at
+DIAG_LOAD >= 1. A row whose pivot needs no floor (z_i >= f) keeps Wm at its own pivot's scale, as the forward
+substitution does, so weak pivots lose no precision; a row held at the floor keeps its weight to
+2^(f - 40 - e_r) = 2^(-31 - p) of a weight unit. The bound assumes the covariance as held is positive semidefinite;
+rounding of C and of A can take a little off the load, which the factor of four below the range covers at DIAG_LOAD
+1 only where it is small against 64 DIAG_LOAD 2^-e_r units of A. At DIAG_LOAD 0 nothing bounds the weights, and
+Wm, S and the layers saturate where they must.
 
 Weight words
 ~~~~~~~~~~~~
 
-For RB r, Wc[i][l] = Wm[i][l] 2^z_i, which is exact in 58 bits. With bl(x) = bitlen(x) for x >= 0 and
+For RB r, Wc[i][l] = Wm[i][l] 2^z'_i, which is exact in 58 bits. With bl(x) = bitlen(x) for x >= 0 and
 bitlen(-x - 1) for x < 0, b is the largest bl over the 64 parts, and sh = max(0, b - 15). Then:
 
 * w[i][l] = sat16(rne(Wc[i][l], sh))
@@ -304,12 +324,12 @@ The solve handles one RB at a time. At three lanes the planned cost of an RB is:
      - 128
    * - Forward substitution, 4 columns interleaved
      - 56
-   * - Back substitution
-     - 56
+   * - Back substitution, row 7 in two passes
+     - 59
    * - Write 5 weight words
      - 5
    * - Total
-     - 305, or 41,800 cycles for 137 RBs
+     - 308, or 42,196 cycles for 137 RBs
 
 A slot's weights must be complete within 80,000 cycles of its last estimate beat (583 cycles an RB). The pivot loop,
 from the register-file read of pivot d_j to the write-back of d_j+1, takes at most 18 cycles including any wait for a

@@ -601,22 +601,23 @@ def case_beam_interferer():
 CLOSE_LAYER_DELTAS = (8000, 4000, 2000, 500)
 
 
-def close_layer_slot(seed):
+def close_layer_slot(seed, deltas=CLOSE_LAYER_DELTAS, diag_load=None):
     """Two layers on the same strong beams that differ by delta on beam 4 only, delta 8000, 4000, 2000 and 500 in RBs
     0 to 3, at the reset's DIAG_LOAD: the weights that separate them are about 1/delta on beams 0 and 4, and beam 0
-    has a strong pivot. One guard symbol, 16 estimate beats and one data symbol, parts of the noise in [-8, 8]."""
+    has a strong pivot. One guard symbol, 16 estimate beats and one data symbol, parts of the noise in [-8, 8]. Other
+    deltas and DIAG_LOAD may be given."""
     rng = random.Random(seed)
     stream = Stream()
     stream.reset("both_reset")
-    stream.config(num_rb=len(CLOSE_LAYER_DELTAS))
+    stream.config(num_rb=len(deltas), diag_load=diag_load)
 
     def noise():
         return [(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(m.NUM_BEAMS)]
 
-    for sc in range(12 * len(CLOSE_LAYER_DELTAS)):
-        stream.beat(noise(), m.TAG_GUARD, sc == 12 * len(CLOSE_LAYER_DELTAS) - 1)
+    for sc in range(12 * len(deltas)):
+        stream.beat(noise(), m.TAG_GUARD, sc == 12 * len(deltas) - 1)
     channels = []
-    for r, delta in enumerate(CLOSE_LAYER_DELTAS):
+    for r, delta in enumerate(deltas):
         H = [[0j] * m.NUM_LAYERS for _ in range(m.NUM_BEAMS)]
         H[0][0] = H[4][0] = complex(16000, 16000)
         H[0][1] = complex(16000, 16000)
@@ -628,8 +629,8 @@ def close_layer_slot(seed):
         channels.append(H)
         for l in range(m.NUM_LAYERS):
             column = [(int(H[i][l].real), int(H[i][l].imag)) for i in range(m.NUM_BEAMS)]
-            stream.beat(column, m.TAG_ESTIMATE, r == len(CLOSE_LAYER_DELTAS) - 1 and l == m.NUM_LAYERS - 1)
-    for sc in range(12 * len(CLOSE_LAYER_DELTAS)):
+            stream.beat(column, m.TAG_ESTIMATE, r == len(deltas) - 1 and l == m.NUM_LAYERS - 1)
+    for sc in range(12 * len(deltas)):
         H = channels[sc // m.RB_SUBCARRIERS]
         x = [rng.choice((1, -1, 1j, -1j)) for _ in range(m.NUM_LAYERS)]
         n = noise()
@@ -637,7 +638,7 @@ def close_layer_slot(seed):
         for i in range(m.NUM_BEAMS):
             v = sum(H[i][l] * x[l] for l in range(m.NUM_LAYERS)) + complex(*n[i])
             y.append((int(v.real), int(v.imag)))
-        stream.beat(y, m.TAG_DATA, sc == 12 * len(CLOSE_LAYER_DELTAS) - 1)
+        stream.beat(y, m.TAG_DATA, sc == 12 * len(deltas) - 1)
     return stream
 
 

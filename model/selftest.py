@@ -1,7 +1,8 @@
 """Fuengirola-IRC model self-test
 
-Usage: python3 model/selftest.py [--inject-gain] [--every-pivot]
+Usage: python3 model/selftest.py [--inject-gain] [--inject-row-scale] [--every-pivot]
   --inject-gain uses the superseded fold and must FAIL
+  --inject-row-scale holds every back-substitution row at its own pivot's scale, as the s30 solve did, and must FAIL
   --every-pivot adds the pivot unit's check over every normalized pivot (about a minute)
 """
 
@@ -453,11 +454,56 @@ def check_beam_weak_pivot_slots():
            % (len(failed), BEAM_PIVOT_DRAWS, failed, worst["rms"], worst["own_worst"], worst["single_worst"]))
 
 
+# Close layers on strong beams
+
+CLOSE_LAYER_DRAWS = [
+    ("close layers, vector case", g.CLOSE_LAYER_DELTAS, None),
+    ("close layers, deltas 500 to 1, DIAG_LOAD 1", (500, 100, 20, 1), 1),
+    ("close layers, deltas 4 to 0, DIAG_LOAD 1", (4, 2, 1, 0), 1),
+]
+
+
+def check_close_layers():
+    """Two layers that differ by delta on a strong beam: every layer value within the own-F limit of the float solve
+    of its RB's own F, or no further from it than a float32 LDL^H solve, with no solve value saturated."""
+    for name, deltas, diag_load in CLOSE_LAYER_DRAWS:
+        stream = g.close_layer_slot(1, deltas, diag_load)
+        stream.end()
+        model = m.IrcModel()
+        _, registers = model.run(stream.commands)
+        solved = [r for r in model.solve_log[0]["results"] if r is not None]
+        own = g.own_solve_layers(stream.commands, model)
+        fixed = [numpy.array([complex(*c) for c in m.unpack_layers(value)]) for value, _, _ in model.outputs]
+        worst = [0.0] * len(deltas)
+        excess = -float("inf")
+        for n, (exact, single) in own.items():
+            rb = n // m.RB_SUBCARRIERS
+            for part in (numpy.real, numpy.imag):
+                distance = abs(part(fixed[n] - exact))
+                allowed = numpy.maximum(WEAK_LAYER_OWN_LIMIT, g.single_distance(part(single), part(exact)))
+                worst[rb] = max(worst[rb], float(distance.max()))
+                excess = max(excess, float((distance - allowed).max()))
+        saturations = sum(r["saturations"] for r in solved)
+        passed = (len(own) == len(fixed) and excess <= 0 and saturations == 0 and registers["SAT_COUNT"] == 0 and
+                  registers["CLAMP_COUNT"] == 0)
+        report(name, passed,
+               "deltas %s: worst layer part %s LSB from the own F, solve saturations %d, largest |Wm| %.3f of 2^29 "
+               "(%.2f at its own pivot's scale), SAT_COUNT %d, CLAMP_COUNT %d"
+               % (list(deltas), " ".join("%.1f" % v for v in worst), saturations,
+                  max(r["peaks"]["Wm"] for r in solved) / 2.0 ** 29,
+                  max(r["peaks"]["Wm_own"] for r in solved) / 2.0 ** 29,
+                  registers["SAT_COUNT"], registers["CLAMP_COUNT"]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject-gain", action="store_true")
+    parser.add_argument("--inject-row-scale", action="store_true")
     parser.add_argument("--every-pivot", action="store_true")
     args = parser.parse_args()
+    if args.inject_row_scale:
+        # A floor far below zero clamps to 0, so every row keeps z' = z
+        m.WEIGHT_FLOOR = -64
     check_rounding()
     check_pivot()
     check_float_slot()
@@ -469,6 +515,7 @@ def main():
     check_weak_block_slots()
     check_weak_pivot_slots()
     check_beam_weak_pivot_slots()
+    check_close_layers()
     if args.every_pivot:
         check_pivot_exhaustive()
     failed = results.count(False)
