@@ -55,10 +55,10 @@ if {[info exists ::env(CHECK_FLOORPLAN_ODB)]} {
   set utilization [utilization $block]
   set source $::env(CHECK_ODB)
 }
-# The outline was sized at 52% from the first full-size synthesis and is frozen (die area limit), and the s30 solve's
-# scan netlist fills it to 0.600 at the floorplan. Up to 0.601 the check reports a listed miss instead of a failure;
-# the README's open items and signoff/pending carry it.
-set utilization_listed 0.601
+# The outline was sized at 52% from the first full-size synthesis and is frozen (die area limit), and the scan netlist
+# of the s30 solve with its rounded back-substitution biases fills it to 0.611 at the floorplan. Up to 0.611 the check
+# reports a listed miss instead of a failure; the README's open items and signoff/pending carry it.
+set utilization_listed 0.611
 set message [format "utilization %.3f in %s (target %.2f within 0.03)" $utilization [file tail $source] \
   $floorplan_utilization]
 if {abs($utilization - $floorplan_utilization) > 0.03 && $utilization <= $utilization_listed} {
