@@ -347,70 +347,45 @@ bench-fold-copy-bad:
 	fi
 	@echo "bench_lanes rejected the fold that drops its copy writes, as it must"
 
-# The runs at three lanes must fail on the s28 solve of commit db0e65a (its RTL, macros and model), in cholesky_range
-# alone and only once its case beam_weak_pivots has started, although that RTL matches its own model's vectors.
-# The target reads the commit from the repository's history, so it stays out of make test, whose checkout may be
-# shallow.
-S28_COMMIT := db0e65a
-S28_WORK := $(BUILD)/bench_beam_pivots_bad
-.PHONY: bench-beam-pivots-bad
+# The bench at three lanes on an earlier solve, taken from the repository's history with its macros and model and run
+# on its own model's vectors, with the current bench and case generator: it must fail in cholesky_range alone, only
+# once the given case has started, and on that case's layer bounds. $(1) commit, $(2) work folder, $(3) case.
+# Targets built on it read the history, so they stay out of make test, whose checkout may be shallow.
+define bench_old_solve
+	@git cat-file -e '$(1)^{commit}' || { echo "commit $(1) is not in this checkout"; exit 1; }
+	@mkdir -p $(2)
+	rm -rf $(2)/design.json $(2)/rtl $(2)/tb $(2)/model $(2)/tests
+	git archive $(1) design.json rtl tb/macros model/irc_model.py tests/cases | tar -x -C $(2)
+	cp tb/irc_tb.sv $(2)/tb/
+	cp model/gen_cases.py $(2)/model/
+	cd $(2) && python3 model/gen_cases.py $(3)
+	@if (cd $(2) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 3 --work bench) | tee $(2)/bench_lanes.log; then \
+	  echo "bench_lanes passed the solve of $(1)"; exit 1; \
+	fi
+	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 3 lanes: test=cholesky_range$$' $(2)/bench_lanes.log; then \
+	  echo "bench_lanes failed, but not on cholesky_range alone"; exit 1; \
+	fi
+	@if ! awk '/^PASS $(3): case $(3) starts/ {seen = 1} /^ERROR/ {if (seen) caught = 1; else early = 1} \
+	  END {exit !(caught && !early)}' "$(2)/bench/test=cholesky_range.log"; then \
+	  echo "cholesky_range failed, but not in its case $(3)"; exit 1; \
+	fi
+	@if ! grep -q "$(3): .* layer values outside the float solve's bounds" "$(2)/bench/test=cholesky_range.log"; then \
+	  echo "$(3) failed, but not on the layer bounds"; exit 1; \
+	fi
+	@echo "bench_lanes rejected the solve of $(1), as it must"
+endef
 
+# The s28 solve of db0e65a fails case beam_weak_pivots, although that RTL matches its own model's vectors
+.PHONY: bench-beam-pivots-bad bench-close-layers-bad
 bench-beam-pivots-bad:
-	@echo "== scripts/bench_lanes.py at 3 lanes on the s28 solve of $(S28_COMMIT), with its own model's vectors"
-	@git cat-file -e '$(S28_COMMIT)^{commit}' || { echo "commit $(S28_COMMIT) is not in this checkout"; exit 1; }
-	@mkdir -p $(S28_WORK)
-	rm -rf $(S28_WORK)/design.json $(S28_WORK)/rtl $(S28_WORK)/tb $(S28_WORK)/model $(S28_WORK)/tests
-	git archive $(S28_COMMIT) design.json rtl tb/macros model/irc_model.py tests/cases | tar -x -C $(S28_WORK)
-	cp tb/irc_tb.sv $(S28_WORK)/tb/
-	cp model/gen_cases.py $(S28_WORK)/model/
-	cd $(S28_WORK) && python3 model/gen_cases.py beam_weak_pivots
-	@if (cd $(S28_WORK) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 3 --work bench) \
-	  | tee $(S28_WORK)/bench_lanes.log; then \
-	  echo "bench_lanes passed the s28 solve"; exit 1; \
-	fi
-	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 3 lanes: test=cholesky_range$$' $(S28_WORK)/bench_lanes.log; then \
-	  echo "bench_lanes failed, but not on cholesky_range alone"; exit 1; \
-	fi
-	@if ! awk '/^PASS beam_weak_pivots: case beam_weak_pivots starts/ {seen = 1} /^ERROR/ {if (seen) caught = 1; else early = 1} \
-	  END {exit !(caught && !early)}' "$(S28_WORK)/bench/test=cholesky_range.log"; then \
-	  echo "cholesky_range failed, but not in its case beam_weak_pivots"; exit 1; \
-	fi
-	@if ! grep -q "beam_weak_pivots: .* layer values outside the float solve's bounds" "$(S28_WORK)/bench/test=cholesky_range.log"; then \
-	  echo "beam_weak_pivots failed, but not on the layer bounds"; exit 1; \
-	fi
-	@echo "bench_lanes rejected the s28 solve, as it must"
+	@echo "== scripts/bench_lanes.py at 3 lanes on the s28 solve of db0e65a, with its own model's vectors"
+	$(call bench_old_solve,db0e65a,$(BUILD)/bench_beam_pivots_bad,beam_weak_pivots)
 
-# The runs at three lanes must fail on the s30 solve as committed at 2fc5cfc (RTL of d04395d, its macros and model), in
-# cholesky_range alone and only once its case close_layers has started, on the layer bounds, although that RTL matches
-# its own model's vectors. Like bench-beam-pivots-bad, it reads the repository's history and stays out of make test.
-S30_COMMIT := 2fc5cfc
-S30_WORK := $(BUILD)/bench_close_layers_bad
-.PHONY: bench-close-layers-bad
-
+# The s30 solve as committed at 2fc5cfc (RTL of d04395d), which holds each back-substitution row at its own pivot's
+# scale, fails case close_layers
 bench-close-layers-bad:
-	@echo "== scripts/bench_lanes.py at 3 lanes on the s30 solve of $(S30_COMMIT), with its own model's vectors"
-	@git cat-file -e '$(S30_COMMIT)^{commit}' || { echo "commit $(S30_COMMIT) is not in this checkout"; exit 1; }
-	@mkdir -p $(S30_WORK)
-	rm -rf $(S30_WORK)/design.json $(S30_WORK)/rtl $(S30_WORK)/tb $(S30_WORK)/model $(S30_WORK)/tests
-	git archive $(S30_COMMIT) design.json rtl tb/macros model/irc_model.py tests/cases | tar -x -C $(S30_WORK)
-	cp tb/irc_tb.sv $(S30_WORK)/tb/
-	cp model/gen_cases.py $(S30_WORK)/model/
-	cd $(S30_WORK) && python3 model/gen_cases.py close_layers
-	@if (cd $(S30_WORK) && python3 $(CURDIR)/scripts/bench_lanes.py --lanes 3 --work bench) \
-	  | tee $(S30_WORK)/bench_lanes.log; then \
-	  echo "bench_lanes passed the s30 solve"; exit 1; \
-	fi
-	@if ! grep -q '^bench_lanes: FAIL: 1 of 12 runs failed at 3 lanes: test=cholesky_range$$' $(S30_WORK)/bench_lanes.log; then \
-	  echo "bench_lanes failed, but not on cholesky_range alone"; exit 1; \
-	fi
-	@if ! awk '/^PASS close_layers: case close_layers starts/ {seen = 1} /^ERROR/ {if (seen) caught = 1; else early = 1} \
-	  END {exit !(caught && !early)}' "$(S30_WORK)/bench/test=cholesky_range.log"; then \
-	  echo "cholesky_range failed, but not in its case close_layers"; exit 1; \
-	fi
-	@if ! grep -q "close_layers: .* layer values outside the float solve's bounds" "$(S30_WORK)/bench/test=cholesky_range.log"; then \
-	  echo "close_layers failed, but not on the layer bounds"; exit 1; \
-	fi
-	@echo "bench_lanes rejected the s30 solve, as it must"
+	@echo "== scripts/bench_lanes.py at 3 lanes on the s30 solve of 2fc5cfc, with its own model's vectors"
+	$(call bench_old_solve,2fc5cfc,$(BUILD)/bench_close_layers_bad,close_layers)
 
 # SLVT share of the standard cells, on the final database unless SLVT_ODB names another
 SLVT_ODB ?= $(BUILD)/final.odb

@@ -54,6 +54,10 @@ holds every result and is not committed. Each stage writes its wall time and pea
      - every bench run at three lanes on the s28 solve of commit db0e65a with its own model's vectors; the
        ``cholesky_range`` run alone must fail, in its case ``beam_weak_pivots``, on the layer bounds. It reads that
        commit from the repository's history, so ``make test`` leaves it out
+   * - ``make bench-close-layers-bad``
+     - the same on the s30 solve as committed at 2fc5cfc (RTL of d04395d), which holds each back-substitution row at
+       its own pivot's scale; the ``cholesky_range`` run alone must fail, in its case ``close_layers``, on the layer
+       bounds
    * - ``make clock-gates``
      - the edges that each phase clock gate passes, on every bench run (specification, section Clock gating)
    * - ``make slvt-share``
@@ -73,4 +77,5 @@ holds every result and is not committed. Each stage writes its wall time and pea
    * - ``python3 model/gen_cases.py``
      - writes the test vectors in ``tests/cases`` from the reference model
    * - ``python3 model/selftest.py``
-     - the model's floating-point and review-case checks
+     - the model's floating-point and review-case checks; ``make model-check`` runs it with ``--every-pivot`` and
+       requires its runs with ``--inject-gain`` and ``--inject-row-scale`` to fail

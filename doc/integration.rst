@@ -7,7 +7,8 @@ programmed with NUM_RB = 136. This note gives what you need to place, power, con
 function and the register map are in the specification and the interface description.
 
 The views in ``views/`` come from run R23's final database (RTL 8345f0c, flow e83136f), whose sign-off ended
-SIGNOFF PASS. That RTL is older than the current one (d04395d, whose solve is s30), so the views and the figures
+SIGNOFF PASS. That RTL is older than the current one (9d7e9ad, whose solve is s30 with a back substitution held at each row's
+scale), so the views and the figures
 below are of the older layout until a layout of the current RTL is signed off; the ports, pins and outline did not
 change. Each figure below names the run that gave it: R23 for the views, the
 clocks, the port budgets' means, the model check, power, IR drop and scan, and R17 (the RTL before the six port

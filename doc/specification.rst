@@ -590,8 +590,8 @@ The block is one flat rectangle with a 3:2 aspect ratio, its long side east to w
 scan flops gave 16,136 um2 of standard cells, and the eight macros take 12,031 um2. At the planned 52% starting
 utilization (cells and macros over the core) the core is therefore 284.958 um by 190.080 um, and the die, with a
 2.16 um margin, is 289.278 um by 194.400 um. The outline is written by ``flow/derive_outline.tcl`` into
-``flow/outline.tcl`` and is frozen at RTL freeze. The netlist of the s30 solve fills it to 60.0% at the floorplan
-(run R27).
+``flow/outline.tcl`` and is frozen at RTL freeze. The netlist of RTL 9d7e9ad (the s30 solve with its rounded
+back-substitution biases) fills it to 61.1% at the floorplan (run R28), past the target.
 
 The plan's estimate of about 42,400 synthesized cells was low. The first full-size synthesis at ``LANES`` = 3, the
 smallest value allowed, gave 118,227 cells, mostly because a 25x24 Booth multiplier maps to about 2,300 ASAP7 cells and
