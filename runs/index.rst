@@ -312,9 +312,10 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 0 router violations; ECO routing stopped, not signed off
      - 134,133 synthesized; 138,828 core cells at detailed placement
      - 17,228.2 synthesized (standard cells)
-   * - R27 (the s30 solve, by ``make`` from synthesis; in progress)
+   * - R27 (the s30 solve, by ``make`` from synthesis; detailed routing ended unfinished with the build machine,
+       superseded by R28)
      - d04395d (tests a988eff), flow a24d993
-     - detailed routing started (``runs/r27_s30_solve.rst``)
+     - detailed routing started, not finished (``runs/r27_s30_solve.rst``)
      - -37.3 at global routing (-12.2 after the tree's repair, -16.1 at detailed placement)
      - -517.5
      - +731.9 at global routing
@@ -323,6 +324,17 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - not routed yet
      - 147,940 synthesized
      - 18,934.3 synthesized (standard cells)
+   * - R28 (the back substitution at each row's scale, by ``make final`` from an empty build folder)
+     - 9d7e9ad, flow a24d993 (the stages are unchanged since)
+     - detailed routing running at this record (29 violations after 18 iterations) (``runs/r28_row_scale.rst``)
+     - -24.8 at global routing (-23.8 after the tree's repair, -2.7 at detailed placement)
+     - -513.2
+     - +736.4 at global routing
+     - not analysed
+     - 0, 35.06% of the resources
+     - not routed yet
+     - 153,037 synthesized; 163,606 core cells at detailed placement
+     - 19,482.8 synthesized (standard cells)
 
 Studies beside the runs: ``runs/cts_hold_study.rst`` (clock tree and hold cells on R13's placement) and
 ``runs/reproducibility.rst`` (where two runs on the same input part).

@@ -184,3 +184,7 @@ Global routing ends with no overflow (M2 54.1%, M4 50.2%, M6 41.3% used, 35.89% 
 worst path at global routing runs from the pivot read register ``u_rf.pivot_read_data[1]`` through the subtraction
 of the next pivot and its saturation into the register file (``a_re[20][27]``), 966 ps of data against a capture
 clock 73 ps earlier than the launch; the lanes' complex products follow at -29.3 ps.
+
+Detailed routing of R27 started but ended unfinished: the build machine was replaced while it ran, and its
+databases went with it, so no routed figure of R27 exists. The RTL was then changed (the back substitution's row
+scale, 9d7e9ad), so R27 is superseded by run R28 (``runs/r28_row_scale.rst``) and was not run again.

@@ -146,8 +146,8 @@ Reproducibility
 Function and verification
 -------------------------
 
-- Sign-off's mutant check keeps survivors on the s30 RTL. Its run in the continuous-integration rehearsal of fe58ee5
-  caught 27 of 30 (control 20 of 20) and left three:
+- Sign-off's mutant check keeps survivors on RTL 9d7e9ad. Its run on the tree of e9c82ed
+  (``signoff run --only lock,design,bench,coverage,mutants``) caught 28 of 30 (control 20 of 20) and left two:
 
   - ``solve_busy`` stuck at 1 in the solve clock gate's enable. No port of the block shows it, and sign-off's bench
     may not look inside the design. The specification (section Clock gating) states the edges that each phase gate
@@ -156,18 +156,16 @@ Function and verification
     unreachable: the register file's d_j+1 is s30, so at most 2^29 - 1, and u is unsigned, so the difference never
     reaches 2^29 and bits 31 to 29 of a non-negative difference are always 0. No input can show the mutant; the arm
     is also among the branches that coverage lists as unreached. This rests on that reasoning, not on a proof run.
-  - Bit 5 of the diagonal pass's beam index inverted in its compare with 2, which adds C[0,0] in place of C[2,2] to
-    F_22 when the block exponent is found. Case ``beam_interferer`` caught it at the s28 solve, where 64 C[2,2] alone
-    set the exponent; at s30 the exponent starts two bits higher, so it no longer did. The case now has a second slot,
-    a channel of 0.85 2^29 on beam 2 under the same interferer, whose F_22 crosses 2^29 only with C[2,2]. The same
-    compare patched into the RTL of a scratch copy fails the bench there (run ``cholesky_range``, data beat 176 of
-    the case), and the unpatched RTL passes 16 of 16 items and 12 of 12 runs at four lanes. Sign-off's own mutant
-    run on the new vectors is recorded in the README once it has run.
 
-- Coverage passes (99.60% of lines, 98.83% of branches at 9c14be7), and 13 lines and branches stay unreached
+  The bit-5 mutant of the diagonal pass's beam index, which survived at fe58ee5, is caught since case
+  ``beam_interferer`` gained its second slot (237a509).
+
+- Coverage passes (99.49% of lines, 98.51% of branches at e9c82ed), and 12 lines and 17 branches stay unreached
   (``coverage/uncovered.txt`` of the sign-off run): among them the saturations of the fold engine's scaled value and
-  forgetting sum, of the guard accumulators' sums and of the pivot unit's difference, and the solve's weight excess
-  above 46 bits. No case drives those values out of range, so no bench run exercises those arms.
+  forgetting sum, of the guard accumulators' sums and of the pivot unit's difference, the solve's weight excess
+  above 46 bits, and both clamps of the back substitution's floor. The clamp to 27 is unreachable (e_r is at most 9,
+  so the floor at most 18); the clamp to 0 needs DIAG_LOAD of 2^20 or more with e_r of 0, which no case drives. No
+  case drives the other values out of range, so no bench run exercises those arms.
 - The rtl check passes, but 34 of its 51,400 compare points on R13 (bits of the fold engine's partial sums and 31
   more) rest on 20,000 random cycles, not a proof; on R16's netlist 35 of 51,400. Seven registers of the RTL that
   synthesis merged into others (``own_reg_4`` into ``cov_reg_4``, each lane's ``prod_im_y[0]`` into ``prod_re_y[0]``,
@@ -185,18 +183,33 @@ Function and verification
   and under four strong layers by up to 4% (interferer of 40 at DIAG_LOAD 1, float pivots 495 to 2,280 units of A)
   and 3% (layers of amplitude 14000 over an interferer of 200 at DIAG_LOAD 1, float pivots 684 to 3,897 units of A),
   with no pivot clamped. The layers are insensitive to these deviations, because the data has only noise in the weak
-  directions: over draws 0 to 9,999 of the weak-pivot slots at DIAG_LOAD 1 (``scripts/weak_pivot_sweep.py``, model
-  at 751d4eb) no pivot clamps and nothing saturates, and slots 2 to 4 stay within 5.17e-4 rms of the floating-point
-  MMSE-IRC and 13.0 LSB of a floating-point solve of each RB's own F with uniform channels, and within 2.89e-4 rms
-  and 15.1 LSB with beam-concentrated channels.
-- The bounds of ``beam_weak_pivots`` and the self-test's rule allow a layer value as far from the solve of the own F
-  as a float32 LDL^H solve lies, where that is over 128 LSB. On beam-concentrated draws a float32 solve lies up to
-  804.7 LSB from the own F, so on such RBs the rule is much looser than 128 LSB. The model's layers stay within
-  15.1 LSB on every draw swept, so the looser bound is not used by the current arithmetic.
+  directions: over the weak-pivot slots at DIAG_LOAD 1 (``scripts/weak_pivot_sweep.py``, model of 9d7e9ad, record
+  :doc:`r28_row_scale`) no pivot clamps and nothing saturates, and slots 2 to 4 stay within 5.18e-4 rms of the
+  floating-point MMSE-IRC and 13.0 LSB of a floating-point solve of each RB's own F with uniform channels (draws 0
+  to 9,999), and within 3.16e-4 rms and 27.7 LSB with beam-concentrated channels (draws 0 to 99,999).
+- The bounds of ``beam_weak_pivots`` and ``close_layers`` and the self-test's rule allow a layer value as far from
+  the solve of the own F as a float32 LDL^H solve lies, where that is over 128 LSB. On beam-concentrated draws a
+  float32 solve lies up to 2,402.6 LSB from the own F (draws 0 to 99,999), so on such RBs the rule is much looser
+  than 128 LSB. The model's
+  layers stay within 27.7 LSB on every beam-concentrated draw swept and within 55.5 LSB on the close-layer draws,
+  so the looser bound is not used by the current arithmetic.
+- The back substitution's range rests on a bound for a positive semidefinite covariance: every weight below
+  1/(16 sqrt(DIAG_LOAD)), held below 2^27 in W by the row scale. The covariance as the store holds it is rounded and
+  saturated per entry, and A is rounded by e_r, so the effective load can fall short of 64 DIAG_LOAD by a few units
+  of A; at DIAG_LOAD 1 with a large e_r that is not small against the load, and the factor of four under W's range
+  and the sweeps, not the argument, cover it. At DIAG_LOAD 0 nothing bounds the weights. The forward substitution's
+  T and Z are not covered by the argument; no draw swept saturates them. A row held at the floor keeps its weight to
+  2^(-31 - p) of a weight unit, coarser than the s30 solve held it at a strong pivot; over the sweeps and cases no
+  layer moved past the figures above.
 - Sign-off's DRC runs its deck on the windows that it draws; the rest of the die is not checked.
 
 Code
 ----
+
+- ``duplicates --change --base 2fc5cfc`` lists the solve's new pipeline registers of the own-port bias (its round
+  flag and row, stages 4 to 6) beside the existing own-port registers and beside the compute unit's lane port
+  declarations: runs of six declarations of the same shape, not shared logic. The two bench targets on an earlier
+  solve, which it also listed, now share one recipe (a41cee6).
 
 - ``duplicates --change --base 6905a1e`` lists the status crossing's register and synchronizer of the AHB reset
   beside the configuration crossing's (eight lines each). They stay apart, since each crossing's core side uses its

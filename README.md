@@ -7,41 +7,49 @@ gives four layers on a 128-bit stream. It is hardened flat in ASAP7 at 983.04 MH
 macros. The design is described in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); chip integration takes it by [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of run R26 by unit](runs/r26_routed.png)
+![Placed layout of run R28 by unit](runs/r28_placed.png)
 
-*Run R26's routed layout before its ECO, of the s28 RTL 3e6cf84 with flow d0d4dea, not signed off and superseded by
-the s30 RTL, whose layout R27 has no picture yet: cells coloured by unit, macros outlined and named, pins marked by
-port group on the die edge (`scripts/layout_map_png.py` on a DEF of `6_2_detail_route.odb`). The signed-off layout of
-an older RTL is run R23's ([runs/r23_layout.png](runs/r23_layout.png)).*
+*Run R28's placement as global routing leaves it, of the current RTL 9d7e9ad with the flow of a24d993, not routed
+in detail when this picture was made and not signed off: cells coloured by unit, macros outlined and named, pins
+marked by port group on the die edge (`scripts/layout_map_png.py` on a DEF of `6_1_global_route.odb`). The
+signed-off layout of an older RTL is run R23's ([runs/r23_layout.png](runs/r23_layout.png)).*
 
 ## Status
 
-The current RTL, d04395d, is **not signed off**. Its solve is s30: the entries A, T, Z, S and W, q and the lane
-operands are 30 bits wide, and the pivot unit normalizes each pivot by an even shift that drops none of its bits and
-gives a reciprocal within 6.5e-9 (commits 751d4eb, 3064cbe and d04395d). The s28 solve before it clamped weak pivots
-or saturated the back substitution on 284 of 10,000 draws of the weak-pivot case with channels concentrated on their
-own beams (design review case SR-3), and the layers of those RBs were wrong by up to 49,182 LSB. Over draws 0 to 9,999
-(`scripts/weak_pivot_sweep.py`, with and without `--beam-channel`) the s30 model clamps no pivot and saturates
-nothing, and the layers of slots 2 to 4 stay within 2.89e-4 rms of the floating-point MMSE-IRC and 15.1 LSB of a
-floating-point solve of each RB's own matrix with beam-concentrated channels, and within 5.17e-4 rms and 13.0 LSB
-with uniform ones. The model's self-test and the testbench case `beam_weak_pivots` fail on the s28 solve and pass on
-the s30 one, at 3 and 4 lanes (record [runs/r27_s30_solve.rst](runs/r27_s30_solve.rst)).
+The current RTL, 9d7e9ad, is **not signed off**. Its solve is s30 (entries A, T, Z, S and W, q and the lane
+operands 30 bits wide, a pivot reciprocal within 6.5e-9 from every bit of the pivot; commits 751d4eb, 3064cbe and
+d04395d), and its back substitution holds the weights of row i at the scale shift z'_i = max(z_i, 9 + e_r - p), with
+2^p <= sqrt(DIAG_LOAD) (commit 9d7e9ad; specification, section Substitution). The s30 solve before it held each row
+at its own pivot's scale, so a strong pivot's weights saturated S and W wherever two layers differed by a few percent
+on a strong beam: in case `close_layers` (reset DIAG_LOAD) its layers missed the floating-point solve of each RB's own
+matrix by up to 36,925.6 LSB. For a positive semidefinite covariance every weight is below
+1/(16 sqrt(DIAG_LOAD)), which the row scale keeps below 2^27 in W at any DIAG_LOAD of 1 or more; at DIAG_LOAD 0
+nothing bounds the weights. The mended solve is within 8.2 LSB of the own matrix's solve on `close_layers`, and
+within 55.5 LSB on the self-test's close-layer draws at DIAG_LOAD 1, with no solve value saturated. The model's
+self-test and the bench case `close_layers` fail on the s30 solve and pass on the mended one, at 3 and 4 lanes
+(record [runs/r28_row_scale.rst](runs/r28_row_scale.rst)). Over draws 0 to 9,999 with uniform channels
+(`scripts/weak_pivot_sweep.py`) the mended model clamps no pivot and saturates nothing, and the layers of slots 2 to 4
+stay within 5.18e-4 rms of the floating-point MMSE-IRC and 13.0 LSB of the own matrix's solve; over draws 0 to 99,999
+with beam-concentrated channels, within 3.16e-4 rms and 27.7 LSB.
 
-The layout of this RTL is run R27, made by `make` from synthesis with the flow of a24d993. It reached detailed routing
-with no global-routing overflow and setup at -37.3 ps at SS over 44 endpoints at global routing; the detailed routing,
-the ECO, the final stages and sign-off of R27 are not recorded yet, so no layout of this RTL has been signed off, and
-`signoff/pending` lists the open sign-off and the utilization miss. The earlier layout R26, of the s28 RTL 3e6cf84,
-was routed but not signed off and is superseded. RTL freeze: commit d04395d.
+The layout of this RTL is run R28, made by `make final` from an empty build folder at 9d7e9ad. It reached detailed routing with
+no global-routing overflow and setup at -24.8 ps at SS over 76 endpoints at global routing (-2.7 ps over 6 after
+detailed placement, all 5,561 slice registers within 1 um). Its detailed routing was still running when this
+commit was made (29 router violations after 18 iterations), and its ECO, fill, final stages, hand-off views and
+sign-off are not recorded. No
+layout of this RTL has been signed off, and `signoff/pending` lists the open sign-off and the utilization miss. The
+layouts of the earlier RTLs d04395d (R27, which reached detailed routing) and 3e6cf84 (R26, routed) were not signed
+off and are superseded. RTL freeze: commit 9d7e9ad.
 
 The last signed-off layout, run R23 (SIGNOFF PASS, 29 passed; RTL 8345f0c, flow e83136f, signed at ce8e091;
-[runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of an RTL two solve widths back, and `views/` still holds its
-timing models and abstract. Its layout figures in the table below are of that RTL, not of the current one. Release
-1.0 has not been made: it needs a clean `make signoff` from an empty build folder at the release commit with SIGNOFF
-PASS.
+[runs/r23_clock_slew.rst](runs/r23_clock_slew.rst)), is of an RTL three solve changes back, and `views/` still holds
+its timing models and abstract. Its layout figures in the table below are of that RTL, not of the current one.
+Release 1.0 has not been made: it needs a clean `make signoff` from an empty build folder at the release commit with
+SIGNOFF PASS.
 
-On the tree of 237a509 the sign-off bench passes 16 of 16 items and `make bench-lanes4` 12 of 12 runs. Coverage and
-the mutant check were last run at fe58ee5 (continuous-integration rehearsal), before case `beam_interferer` gained
-the slot that catches the bit-5 mutant of the diagonal pass (weakness list).
+On the tree of e9c82ed, sign-off's function checks (`signoff run --only lock,design,bench,coverage,mutants`) pass:
+bench 16 of 16 items, coverage, and mutants 28 of 30; `scripts/bench_lanes.py` passes 12 of 12 runs at 3 and at 4
+lanes on 9d7e9ad.
 
 | Target | Specification | Figure | Run |
 |---|---|---|---|
@@ -54,12 +62,12 @@ the slot that catches the bit-5 mutant of the diagonal pass (weakness list).
 | DRC, LVS | clean | R23's final layout: drc 3 of 3, lvs 7 of 7 items | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Crossings, RTL equivalence | every crossing has its listed structure; the final netlist matches the RTL | R23: crossings 8 of 8, rtl 7 of 7, equiv 6 of 6, gate-level simulation 24 of 24 | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Static IR drop | at most 2% per rail | 0.86% on VDD, 0.88% on VSS (ir 2 of 2) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
-| `re_cycles` | at most 11 | 10.995 | 237a509 (bench); R23 (RTL 8345f0c) the same |
-| `solve_cycles` | at most 80,000 | 57,146 | 237a509 (bench); R23 (RTL 8345f0c) the same |
-| `passthru_latency` | exactly 2 | 2 | 237a509 (bench); R23 (RTL 8345f0c) the same |
-| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | fe58ee5 (`make pivot-loop` in `make test`); R23's own checks (RTL 8345f0c) the same |
-| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.60% of lines, 98.83% of branches | fe58ee5 (`signoff run --only lock,design,bench,coverage,mutants` in `make test`) |
-| Mutants | 85% caught | 27 of 30, control 20 of 20 (survivors in the weakness list) | fe58ee5 (mutants check) |
+| `re_cycles` | at most 11 | 10.995 | e9c82ed (bench); R23 (RTL 8345f0c) the same |
+| `solve_cycles` | at most 80,000 | 57,557 | e9c82ed (bench); R23 (RTL 8345f0c): 57,146 |
+| `passthru_latency` | exactly 2 | 2 | e9c82ed (bench); R23 (RTL 8345f0c) the same |
+| Pivot loop | at most 18 cycles, from a pivot's register-file read to the next pivot's write-back | pivot loop check passes: 1,096 loops of 137 RBs, 16 cycles (13 for an RB's last pivot) | e9c82ed (`make pivot-loop`); R23's own checks (RTL 8345f0c) the same |
+| Coverage | 90% of lines and branches | coverage check passes, 3 of 3 items: 99.49% of lines, 98.51% of branches | e9c82ed (`signoff run --only lock,design,bench,coverage,mutants`) |
+| Mutants | 85% caught | 28 of 30, control 20 of 20 (survivors in the weakness list) | e9c82ed (mutants check) |
 | SLVT share | at most 25% of cells | 0.19% (267 of 137,005) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Slice placement | every slice-placed register within 1 um of its map position on the routed design | all 4,658 within 1 um on the final database | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
 | Die area | at most 56,236 um2 | 289.278 x 194.400 um, 56,236 um2 (frozen outline) | R23 (RTL 8345f0c, flow e83136f, signed at ce8e091) |
@@ -71,21 +79,26 @@ the slot that catches the bit-5 mutant of the diagonal pass (weakness list).
   leaf buffer; the ECO now splits such leaves on the routed design (e83136f), and the tree stage is unchanged, since
   a change there needs a run from the tree. Clock gates' clock pins and the head clock's root net, which sign-off's
   clock-pin count leaves out, read over 60 ps at TT on R22 (weakness list).
-- **Layout and sign-off of RTL d04395d**: run R27, made by `make` from synthesis, reached detailed routing (-6.7 ps
-  on 4 endpoints after placement's repair, -12.2 ps on 8 after the tree's repair, -37.3 ps on 44 at global
-  routing, no overflow, 5,561 slice registers within 1 um). The worst paths at global routing run from the pivot's
-  register-file read through the next pivot's subtraction into the register file, with a capture clock 73 ps
-  earlier than the launch. Its detailed routing, ECO, fill, final stages, hand-off views and sign-off are not
-  recorded, so setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row
-  `layout-signoff`).
-- **Utilization on the frozen outline**: the s30 scan netlist fills the outline to 60.0% at the floorplan (cells,
-  taps and macros over the core), against the 52% within 3 points at which it was sized from the first full-size
-  synthesis (s28: 56.8%). The die area is a locked limit, so the floorplan check reports this as a listed miss up to
-  0.601 and fails above it, and `signoff/pending` lists it (row `floorplan-utilization`).
-- **Weak pivots' precision**: no pivot clamps and no solve value saturates over 10,000 draws of the weak-pivot case
-  with uniform and with beam-concentrated channels. The weak pivots of the self-test's constructed weak blocks
-  deviate by up to 4% from a floating-point LDL^H (weakness list); the layers stay within 15.1 LSB of a
-  floating-point solve of each RB's own matrix.
+- **Layout and sign-off of RTL 9d7e9ad**: run R28, made by `make final` from an empty build folder, reached
+  detailed routing: +4.2 ps after placement's repair, -2.7 ps on 6 endpoints at detailed placement, -23.8 ps on 28
+  after the tree's repair, -24.8 ps on 76 at global routing with no overflow; the worst paths listed at global
+  routing run through lane 0's multiplier row adder into `term_re`. Its detailed routing was still running at this
+  commit (29 violations after 18 iterations, peak 46.8 GB); the ECO, fill, final stages, hand-off views and
+  `make signoff` were not reached, so the issue's clean `make signoff` to SIGNOFF PASS is not done.
+  Setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row `layout-signoff`).
+- **Utilization on the frozen outline**: the scan netlist of RTL 9d7e9ad fills the outline to 61.1% at the
+  floorplan (cells, taps and macros over the core), against the 52% within 3 points at which it was sized from the
+  first full-size synthesis (s30 solve before the row scale: 60.0%; s28: 56.8%). The die area is a locked limit, so
+  the floorplan check reports this as a listed miss up to 0.611 and fails above it, and `signoff/pending` lists it
+  (row `floorplan-utilization`).
+- **Range of the weights**: the row scale holds every weight of a positive semidefinite covariance at DIAG_LOAD 1 or
+  more with a factor of four to spare. The covariance as held is rounded, so it can fall a little short of positive
+  semidefinite, and A's rounding takes up to a few units off the load; where 64 DIAG_LOAD 2^-e_r is not large against
+  those, the bound rests on the factor of four and on the sweeps, not on the argument. At DIAG_LOAD 0 nothing bounds
+  the weights. The forward substitution's T and Z have no such bound; none saturates over the sweeps.
+- **Weak pivots' precision**: the weak pivots of the self-test's constructed weak blocks deviate by up to 4% from a
+  floating-point LDL^H (weakness list); the layers stay within 13.0 LSB (uniform channels) and 27.7 LSB
+  (beam-concentrated) of a floating-point solve of each RB's own matrix over the sweeps.
 - **ECO routing beside the kept wires**: the router does not see or check every kept wire beside the nets that it
   routes (R20, R21), and routing the nets at each miss again in a new round did not make the misses fall. The second
   ECO round is therefore dropped when its routing misses remain, and the first round's timing misses stand (R17:
@@ -125,9 +138,10 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the model's 
 simulation, the pivot loop, clock gate, four-lane bench and fold-copy checks with their failing cases, the flow through global
 placement and scan stitching with its checks, `signoff run --early` on the placed database, and the floorplan check's
 failing case.
-From a clean checkout with an empty `HOME` it took 29 minutes (1,731 s) on the tree of commit fe58ee5, beside a
-clock-tree stage and a global routing. The model's self-test is `make model-check`; `scripts/weak_pivot_sweep.py` runs its weak-pivot
-figures over many draws (10,000 took about half an hour on four processes) and is not part of `make test`.
+From a clean checkout with an empty `HOME` it took 36 minutes (2,131 s) on the tree of commit a41cee6, beside the
+detailed routing of run R28. The model's self-test is `make model-check`; `scripts/weak_pivot_sweep.py` runs its weak-pivot
+figures over many draws (100,000 beam-concentrated draws took about 2 hours 40 minutes on four processes) and is not
+part of `make test`.
 
 | Command | What it does |
 |---|---|
