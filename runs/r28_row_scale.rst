@@ -147,7 +147,7 @@ RTL and synthesis
 
 RTL 9d7e9ad: each lane's two bias registers keep a 5-bit shift loaded with the bias and round a held bias by it to
 nearest even; the solve keeps tables of z' and x for the eight rows, the floor from e_r and DIAG_LOAD, the back terms'
-shifts a stage ahead of the issue, and window 8's second pass. Synthesis (``make synth``, run R28) gives 153,037 cells
+shifts a stage ahead of the lane issue, and window 8's second pass. Synthesis (``make synth``, run R28) gives 153,037 cells
 and 19,482.8 um2 of standard cells (s30 solve of R27: 147,940 and 18,934.3), the lanes 74,941 cells and 9,626.2 um2,
 the solve engine 48,313 and 6,054.9. The scan netlist fills the frozen outline to 0.611 at the floorplan (R27: 0.600),
 a listed miss. The slice map is unchanged: 5,561 registers placed.

@@ -32,12 +32,11 @@ self-test and the bench case `close_layers` fail on the s30 solve and pass on th
 stay within 5.18e-4 rms of the floating-point MMSE-IRC and 13.0 LSB of the own matrix's solve; over draws 0 to 99,999
 with beam-concentrated channels, within 3.16e-4 rms and 27.7 LSB.
 
-The layout of this RTL is run R28, made by `make final` from an empty build folder at 9d7e9ad. It reached detailed routing with
-no global-routing overflow and setup at -24.8 ps at SS over 76 endpoints at global routing (-2.7 ps over 6 after
-detailed placement, all 5,561 slice registers within 1 um). Its detailed routing was still running when this
+The layout of this RTL is run R28, made by `make final` from an empty build folder at 9d7e9ad. It reached detailed
+routing with no global-routing overflow and setup at -24.8 ps at SS over 76 endpoints at global routing (-2.7 ps over
+6 after detailed placement, all 5,561 slice registers within 1 um). Its detailed routing was still running when this
 commit was made (29 router violations after 18 iterations), and its ECO, fill, final stages, hand-off views and
-sign-off are not recorded. No
-layout of this RTL has been signed off, and `signoff/pending` lists the open sign-off and the utilization miss. The
+sign-off are not recorded. No layout of this RTL has been signed off, and `signoff/pending` lists the open sign-off and the utilization miss. The
 layouts of the earlier RTLs d04395d (R27, which reached detailed routing) and 3e6cf84 (R26, routed) were not signed
 off and are superseded. RTL freeze: commit 9d7e9ad.
 
@@ -84,8 +83,7 @@ lanes on 9d7e9ad.
   after the tree's repair, -24.8 ps on 76 at global routing with no overflow; the worst paths listed at global
   routing run through lane 0's multiplier row adder into `term_re`. Its detailed routing was still running at this
   commit (29 violations after 18 iterations, peak 46.8 GB); the ECO, fill, final stages, hand-off views and
-  `make signoff` were not reached, so the issue's clean `make signoff` to SIGNOFF PASS is not done.
-  Setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row `layout-signoff`).
+  `make signoff` were not reached, so no clean `make signoff` of this RTL has reached SIGNOFF PASS. Setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row `layout-signoff`).
 - **Utilization on the frozen outline**: the scan netlist of RTL 9d7e9ad fills the outline to 61.1% at the
   floorplan (cells, taps and macros over the core), against the 52% within 3 points at which it was sized from the
   first full-size synthesis (s30 solve before the row scale: 60.0%; s28: 56.8%). The die area is a locked limit, so
