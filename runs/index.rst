@@ -326,7 +326,7 @@ without macros, from the stage's own report (design area less the 12,031 um2 of 
      - 18,934.3 synthesized (standard cells)
    * - R28 (the back substitution at each row's scale, by ``make final`` from an empty build folder)
      - 9d7e9ad, flow a24d993 (the stages are unchanged since)
-     - detailed routing running at this record (29 violations after 18 iterations) (``runs/r28_row_scale.rst``)
+     - detailed routing running at this record (13 violations after 31 iterations) (``runs/r28_row_scale.rst``)
      - -24.8 at global routing (-23.8 after the tree's repair, -2.7 at detailed placement)
      - -513.2
      - +736.4 at global routing

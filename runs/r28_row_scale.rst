@@ -216,6 +216,9 @@ adder to ``term_re``, the lanes' known critical path (R27: -29.3 ps there); R27'
 pivot loop's next pivot (-37.3 ps), is not among those five. The other 71 failing endpoints were not listed.
 
 Detailed routing (12 threads, ``make final``'s next stage) went from 68,437 violations after its first iteration to
-17,405 and 15,394 after the next two, and to 29 after 18 iterations, at a memory peak of 46,817 MB (of the machine's
-48 GB) in its first iterations. It was still running when this record was written; its end, the ECO, fill, final
-stages, hand-off views and sign-off of R28 are not recorded here.
+17,405 and 15,394 after the next two, to 29 after 18 iterations and to 13 after 31, at a memory peak of 46,817 MB
+(of the machine's 48 GB) in its first iterations. The 13 left after iteration 30 (``detail_route_drc.rpt-30.rpt``)
+are 4 shorts, 4 metal spacings, 3 end-of-line keep-outs, one end-of-line spacing and one cut spacing; five of them
+are between a signal net and VDD or VSS, and five between the same two signal nets. It was still running, in its
+stubborn-tiles iterations, about three hours in, when this record was written (R26 needed 20 iterations and 5,991
+s); its end, the ECO, fill, final stages, hand-off views and sign-off of R28 are not recorded here.

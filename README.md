@@ -35,7 +35,7 @@ with beam-concentrated channels, within 3.16e-4 rms and 27.7 LSB.
 The layout of this RTL is run R28, made by `make final` from an empty build folder at 9d7e9ad. It reached detailed
 routing with no global-routing overflow and setup at -24.8 ps at SS over 76 endpoints at global routing (-2.7 ps over
 6 after detailed placement, all 5,561 slice registers within 1 um). Its detailed routing was still running when this
-commit was made (29 router violations after 18 iterations), and its ECO, fill, final stages, hand-off views and
+commit was made (13 router violations after 31 iterations), and its ECO, fill, final stages, hand-off views and
 sign-off are not recorded. No layout of this RTL has been signed off, and `signoff/pending` lists the open sign-off and the utilization miss. The
 layouts of the earlier RTLs d04395d (R27, which reached detailed routing) and 3e6cf84 (R26, routed) were not signed
 off and are superseded. RTL freeze: commit 9d7e9ad.
@@ -82,7 +82,7 @@ lanes on 9d7e9ad.
   detailed routing: +4.2 ps after placement's repair, -2.7 ps on 6 endpoints at detailed placement, -23.8 ps on 28
   after the tree's repair, -24.8 ps on 76 at global routing with no overflow; the worst paths listed at global
   routing run through lane 0's multiplier row adder into `term_re`. Its detailed routing was still running at this
-  commit (29 violations after 18 iterations, peak 46.8 GB); the ECO, fill, final stages, hand-off views and
+  commit (13 violations after 31 iterations, about 3 hours in, peak 46.8 GB); the ECO, fill, final stages, hand-off views and
   `make signoff` were not reached, so no clean `make signoff` of this RTL has reached SIGNOFF PASS. Setup, hold, slew and every sign-off check of this RTL are open (`signoff/pending`, row `layout-signoff`).
 - **Utilization on the frozen outline**: the scan netlist of RTL 9d7e9ad fills the outline to 61.1% at the
   floorplan (cells, taps and macros over the core), against the 52% within 3 points at which it was sized from the
