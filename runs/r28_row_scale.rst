@@ -222,3 +222,77 @@ are 4 shorts, 4 metal spacings, 3 end-of-line keep-outs, one end-of-line spacing
 are between a signal net and VDD or VSS, and five between the same two signal nets. It was still running, in its
 stubborn-tiles iterations, about three hours in, when this record was written (R26 needed 20 iterations and 5,991
 s); its end, the ECO, fill, final stages, hand-off views and sign-off of R28 are not recorded here.
+
+Tool lines
+----------
+
+From ``make final`` (``build/irc/logs``, the stage logs of R28):
+
+.. code-block:: text
+
+   synth: 355.99 s wall, 1152340 kB peak
+   total                                            irc                        153037    19482.8
+   floorplan: die 289.278 x 194.400 um, core 284.958 x 190.080 um
+   slices: placed 5561 registers
+   global_place core_clk setup WNS -581.5 ps TNS -628231.9 ps over 3763 endpoints
+   repair core_clk setup WNS 4.2 ps TNS 0.0 ps over 0 endpoints
+   detail_place core_clk setup WNS -2.7 ps TNS -6.3 ps over 6 endpoints
+   place: 163606 core cells, 2709 SLVT (1.7%)
+   check_slices: PASS, 5561 registers within 1 um of their map positions
+   cts core_clk setup WNS -83.4 ps TNS -6141.8 ps over 323 endpoints
+   cts_repair core_clk setup WNS -23.8 ps TNS -220.7 ps over 28 endpoints
+   global_route_before_repair core_clk setup WNS -72.7 ps TNS -1982.1 ps over 109 endpoints
+   global_route core_clk setup WNS -24.8 ps TNS -513.2 ps over 76 endpoints
+   global_route ahb_clk setup WNS 736.4 ps TNS 0.0 ps over 0 endpoints
+   Total          7451414       2612137           35.06%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1808450 um
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 68437.
+   [INFO DRT-0199]   Number of violations = 17405.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 5.
+
+The last two are iterations 30 and 31 of the detailed router, which was still running.
+
+``make check-floorplan`` on ``4_2_scan_chains.odb``:
+
+.. code-block:: text
+
+   MISS  utilization 0.611 in 3_5_slices.odb (target 0.52 within 0.03), listed up to 0.611 for the frozen outline
+   floorplan check: passed, 1 listed miss
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the tree of e9c82ed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  mutants      2 of 2 items passed, 301 s
+   figures: bench_re_cycles=10.995 bench_solve_cycles=57557 bench_passthru_latency=2
+
+``scripts/weak_pivot_sweep.py --draws 100000 --processes 4 --beam-channel`` and ``--draws 10000 --processes 2``:
+
+.. code-block:: text
+
+   largest rms 3.16e-04, worst layer 100.5 LSB against the float MMSE-IRC, 27.7 LSB against the own F (float32 LDL^H solve 2402.6)
+   largest |Wm| part 0.0024 of 2^29, largest |S| part 0.0028 of 2^29, before saturation; largest weight at its own pivot's scale 0.9245 of 2^29
+   PASS: 100000 draws, 0 failed
+   largest rms 5.18e-04, worst layer 66.0 LSB against the float MMSE-IRC, 13.0 LSB against the own F (float32 LDL^H solve 14.5)
+   largest |Wm| part 0.0015 of 2^29, largest |S| part 0.0020 of 2^29, before saturation; largest weight at its own pivot's scale 0.2140 of 2^29
+   PASS: 10000 draws, 0 failed
+
+``make bench-close-layers-bad`` (a41cee6) and the same copy at 4 lanes:
+
+.. code-block:: text
+
+   bench_lanes: FAIL test=cholesky_range at 3 lanes in 19.7 s: ERROR cycle 244346: close_layers: 58 of 384 layer values outside the float solve's bounds, up to 36798 LSB past
+   bench_lanes rejected the solve of 2fc5cfc, as it must
+   bench_lanes: FAIL test=cholesky_range at 4 lanes in 17.7 s: ERROR cycle 214186: close_layers: 58 of 384 layer values outside the float solve's bounds, up to 36798 LSB past
+
+Continuous-integration rehearsal of a41cee6 (clean clone, empty ``HOME``, ``.ci/run``):
+
+.. code-block:: text
+
+   model/selftest.py rejected the back substitution at each row's own pivot scale, as it must
+   ci_rehearse: exit 0 in 2131 s
+
